@@ -24,7 +24,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        RTL_FILES="$(abspath $(RTL_FILES))" \
        SDC=$(abspath $(SDC))
 
-STAGE_ENV = FLOW_DIR=$(CURDIR)/flow \
+THREADS ?= 8
+
+STAGE_ENV = FLOW_THREADS=$(THREADS) \
+            FLOW_DIR=$(CURDIR)/flow \
             PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
             SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
             REPORTS_DIR=$(CURDIR)/$(REPORTS) \
@@ -99,7 +102,7 @@ $(STAGES)/$(1).odb: $(call hashed,$(STAGE_COMMON) flow/$(1).tcl $(2))
 	@echo "$(1): log in $(LOGS)/$(1).log"
 	@start=$$$$(date +%s); \
 	 if $(STAGE_ENV) STAGE_IN=$(CURDIR)/$(filter %.odb,$(2)) STAGE_OUT=$(CURDIR)/$$@ \
-	    openroad -threads 8 -no_init -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1; then \
+	    openroad -threads $(THREADS) -no_init -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1; then \
 	     echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"; \
 	 else \
 	     tail -25 $(LOGS)/$(1).log; \
@@ -168,7 +171,7 @@ $(BUILD)/mures_rbf_typ.lib $(BUILD)/mures_rbf_fast.lib: $(BUILD)/mures_rbf_slow.
 $(BUILD)/mures_rbf_%.lib: $(BUILD)/final.odb flow/views.tcl
 	@echo "views ($*): log in $(LOGS)/views_$*.log"
 	@if [ "$*" = slow ]; then rm -f $(BUILD)/final.spef; fi
-	@$(STAGE_ENV) VIEW_CORNER=$* openroad -threads 8 -no_init -exit flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	@$(STAGE_ENV) VIEW_CORNER=$* openroad -threads $(THREADS) -no_init -exit flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
 # ------------------------------------------------------------------

@@ -6,7 +6,12 @@
 # Session
 # ------------------------------------------------------------------
 
+# Results repeat exactly only at a fixed count, so trials that run
+# beside other work name theirs in FLOW_THREADS.
 set threads          8
+if {[info exists ::env(FLOW_THREADS)]} {
+    set threads $::env(FLOW_THREADS)
+}
 
 # ------------------------------------------------------------------
 # Floorplan
