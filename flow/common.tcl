@@ -231,7 +231,7 @@ proc clock_root_net {net} {
             }
         }
         if {$driver eq "" || [$driver getSourceType] ne "TIMING" ||
-            ![string match sg13g2_buf_* [[$driver getMaster] getName]] ||
+            ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]] ||
             [string match clkbuf_regs_* [$driver getName]]} {
             return [$net getName]
         }
@@ -239,16 +239,12 @@ proc clock_root_net {net} {
     }
 }
 
-# Register clock pins by the root of their tree, the held-state word
-# gates taken together
+# Register clock pins by the root of their tree. Banks are kept apart.
 proc leaves_by_root {} {
     set leaves {}
     foreach pin [all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         set root  [clock_root_net [$iterm getNet]]
-        if {[string match *g_state* $root]} {
-            set root clk_h_word_gates
-        }
         if {[[[$iterm getInst] getMaster] isBlock]} {
             append root " banks"
         }
@@ -257,61 +253,77 @@ proc leaves_by_root {} {
     return $leaves
 }
 
+# The worst path that the search keeps for a vertex was seen to lag
+# behind netlist edits, so every path at the vertex is read instead.
 proc latest_arrival {pin} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} {
-        return ""
-    }
-    return [sta::time_sta_ui [$path arrival]]
-}
-
-proc mean_arrival {pins} {
-    sta::worst_slack_cmd max
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        set time [latest_arrival $pin]
-        if {$time ne ""} {
-            set sum [expr {$sum + $time}]
-            incr count
+    set time ""
+    foreach corner {slow fast} {
+        set arrival [corner_arrival $pin max $corner]
+        if {$arrival ne "" && ($time eq "" || $arrival > $time)} {
+            set time $arrival
         }
     }
-    return [expr {$count ? $sum / $count : 0.0}]
+    return $time
+}
+
+# Rising clock arrival at a pin at one corner, the earliest (min) or
+# latest (max) over the clocks that reach it. The search's own tags for
+# a generated clock's source latency are skipped, because they hold one
+# corner for both.
+proc corner_arrival {pin side corner} {
+    set time ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        set tag  [$path tag]
+        if {[lindex $tag 1] ne $corner || ![string match "*(clock prop)*" $tag]} {
+            continue
+        }
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {$time eq "" || ($side eq "max" ? $arrival > $time : $arrival < $time)} {
+            set time $arrival
+        }
+    }
+    $paths finish
+    return $time
 }
 
 # Latest rising clock arrival at every register clock pin, by tree root
-# and by domain. The divider flops on the trunk form the clock-generation
-# group and are kept out of the clk_bf domain. Banks are listed apart.
+# and by clock. The divider flops on the trunk form the clock-generation
+# group and are kept out of the clk_bf domain. Banks are listed apart,
+# and roots that differ only in an index share a row.
 proc report_leaf_latency {file} {
     sta::worst_slack_cmd max
     dict for {root pins} [leaves_by_root] {
-        switch -glob $root {
-            clk_bf_trunk { set domain clock_generation }
-            clk_bf*      { set domain clk_bf }
-            clk_h*       { set domain clk_h }
-            clk_s*       { set domain clk_s }
-            default      { set domain $root }
-        }
-        if {[string match "* banks" $root]} {
-            append domain " banks"
-        }
         foreach pin $pins {
             set time [latest_arrival $pin]
-            if {$time ne ""} {
-                lappend by_root($root) $time
-                lappend by_domain($domain) $time
+            if {$time eq ""} {
+                continue
             }
+            set clocks [get_property $pin clocks]
+            if {[string match clk_bf_trunk* $root]} {
+                set domain clock_generation
+            } elseif {[llength $clocks]} {
+                set domain [get_name [lindex $clocks 0]]
+            } else {
+                set domain unclocked
+            }
+            if {[string match "* banks" $root]} {
+                append domain " banks"
+            }
+            lappend by_root([regsub -all {\\?\[\d+\\?\]} $root {[*]}]) $time
+            lappend by_domain($domain) $time
         }
     }
     set report [open $file w]
     foreach {title table} {"tree root" by_root domain by_domain} {
-        puts $report [format "%-24s %7s %9s %9s %9s %9s" $title sinks "min (ns)" "mean (ns)" "max (ns)" "skew (ns)"]
+        puts $report [format "%-40s %7s %9s %9s %9s %9s" $title sinks "min (ns)" "mean (ns)" "max (ns)" "skew (ns)"]
         foreach key [lsort [array names $table]] {
             set values [set ${table}($key)]
             set low  [tcl::mathfunc::min {*}$values]
             set high [tcl::mathfunc::max {*}$values]
             set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-            puts $report [format "%-24s %7d %9.3f %9.3f %9.3f %9.3f" \
+            puts $report [format "%-40s %7d %9.3f %9.3f %9.3f %9.3f" \
                 $key [llength $values] $low $mean $high [expr {$high - $low}]]
         }
         puts $report ""

@@ -204,6 +204,169 @@ create_ndr -name clock_trunk -width $widths -spacing $spacings
 assign_ndr -ndr clock_trunk -net clk_bf_trunk
 
 # ------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------
+
+# A local gate whose registers spread over a lane channel gave the
+# latest leaves of the block, through a deep tree of its own. Such a
+# gate is copied, and each copy clocks one strip of its registers from
+# their middle.
+set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set gate_copies  0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $gate_masters || $inst in [list $gate_bf $gate_chain $gate_s]} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    set loads  [input_loads $output]
+    set count  [llength $loads]
+    if {$count <= $gate_fanout} {
+        continue
+    }
+    set groups [expr {($count + $gate_fanout - 1) / $gate_fanout}]
+    set size   [expr {($count + $groups - 1) / $groups}]
+
+    set keyed {}
+    foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        lappend keyed [list [$box xMin] [$box yMin] $iterm]
+    }
+    set xs     [lmap item $keyed {lindex $item 0}]
+    set ys     [lmap item $keyed {lindex $item 1}]
+    set axis   [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $keyed]
+    set base   [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        if {$group == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] ${base}_copy_$group]
+            set net  [odb::dbNet_create $block ${base}_copy_$group]
+            $net setSigType CLOCK
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            [$gate findITerm GCLK] connect $net
+            foreach item $members {
+                [lindex $item 2] disconnect
+                [lindex $item 2] connect $net
+            }
+            incr gate_copies
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach item $members {
+            incr sum_x [lindex $item 0]
+            incr sum_y [lindex $item 1]
+        }
+        $gate setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $gate setPlacementStatus PLACED
+    }
+}
+utl::info FLW 38 "$gate_copies clock gate copies"
+
+# ------------------------------------------------------------------
+# clk_bf_dp branches
+# ------------------------------------------------------------------
+
+# The tree builder hangs clock gates and banks on a coarse tree of its
+# own, which drove lane gates across the die from the far branch. The
+# datapath clock is therefore split by region first: a vertical branch
+# from the hub to the north and to the south lane channels, a
+# horizontal branch from each into the west and east channel, and a tap
+# for the centre band at the hub. Each tap roots its own tree.
+set dp_net     [$block findNet clk_bf_dp]
+set dp_buffer  [driver_of $dp_net]
+set west_edge  [$core xMin]
+set east_edge  [$core xMax]
+foreach bank [bank_instances] {
+    set box [$bank getBBox]
+    if {[$box xMax] < $centre_x} {
+        set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+        set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+}
+
+set regions {}
+foreach iterm [input_loads $dp_net] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set half [expr {$y >= $centre_y ? "north" : "south"}]
+    if {$x <= $west_edge} {
+        dict lappend regions ${half}_west $iterm
+    } elseif {$x >= $east_edge} {
+        dict lappend regions ${half}_east $iterm
+    } else {
+        dict lappend regions centre $iterm
+    }
+}
+
+proc centroid {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# A buffer of the flow's own, with its output net, placed and fixed
+proc branch_buffer {name x y} {
+    global trunk_buffer
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] ${name}_buffer]
+    set net    [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    place_in_row [list $buffer] [row_at $x $y] $x
+    return $buffer
+}
+
+set taps {}
+dict for {region iterms} $regions {
+    lassign [centroid $iterms] x y
+    set tap [branch_buffer clk_bf_dp_$region $x $y]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect [[$tap findITerm X] getNet]
+    }
+    dict set taps $region $tap
+}
+
+foreach half {north south} {
+    set ends {}
+    foreach side {west east} {
+        if {[dict exists $taps ${half}_$side]} {
+            lappend ends [[dict get $taps ${half}_$side] findITerm A]
+        }
+    }
+    if {![llength $ends]} {
+        continue
+    }
+    lassign [centroid $ends] x y
+    set branch [branch_buffer clk_bf_dp_$half $centre_x $y]
+    [$branch findITerm A] connect $dp_net
+    foreach iterm $ends {
+        $iterm connect [[$branch findITerm X] getNet]
+    }
+    assign_ndr -ndr clock_trunk -net clk_bf_dp_$half
+}
+if {[dict exists $taps centre]} {
+    [[dict get $taps centre] findITerm A] connect $dp_net
+}
+utl::info FLW 43 "clk_bf_dp split into [dict size $taps] regions: [dict keys $taps]"
+
+# ------------------------------------------------------------------
 # Leaf trees
 # ------------------------------------------------------------------
 
@@ -213,10 +376,16 @@ assign_ndr -ndr clock_trunk -net clk_bf_trunk
 set tree_nets [list clk_bf_free clk_h_free clk_s_free \
     [[[$block findBTerm clk_cfg] getNet] getName]]
 foreach buffer $gated {
-    lappend tree_nets [[[$buffer findITerm X] getNet] getName]
+    set net [[[$buffer findITerm X] getNet] getName]
+    if {$net ne "clk_bf_dp"} {
+        lappend tree_nets $net
+    }
+}
+foreach region [dict keys $taps] {
+    lappend tree_nets clk_bf_dp_$region
 }
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $inst ni [list $gate_bf $gate_chain $gate_s]} {
+    if {[[$inst getMaster] getName] in $gate_masters && $inst ni [list $gate_bf $gate_chain $gate_s]} {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
@@ -227,10 +396,128 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -sink_clustering_enable -sink_clustering_buffer $tree_sink_buffer \
     -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter \
+    -macro_clustering_size $gate_cluster_size \
+    -macro_clustering_max_diameter $gate_cluster_diameter \
     -distance_between_buffers $buffer_distance \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 report_cts -out_file $reports_dir/cts.rpt
+
+# ------------------------------------------------------------------
+# Bank clock pins and fanout
+# ------------------------------------------------------------------
+
+# Each bank clock pin gets a buffer of its own just outside the halo.
+# The gate trees drove several banks from one buffer across the die,
+# which left up to 1 ns of slew at pins with a 0.38 ns limit.
+set row_dbu [expr {round($row_height * $dbu)}]
+set halo    [expr {round($bank_halo * $dbu)}]
+set bank_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend bank_clock_pins $iterm
+    }
+}
+set bank_buffers {}
+foreach iterm $bank_clock_pins {
+    set bank [$iterm getInst]
+    set box  [$bank getBBox]
+    set net  [$iterm getNet]
+    if {$net ne "NULL"} {
+        set name   [string map {\\ {} [ _ ] _ . _} [$bank getName]]_[[$iterm getMTerm] getName]
+        set buffer [buffer_loads $net [list $iterm] $bank_clock_buffer ${name}_buffer $name]
+        $buffer setSourceType TIMING
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {[$bank getOrient] eq "R0"} {
+            set y [expr {[$box yMin] - $halo - 2 * $row_dbu}]
+        } else {
+            set y [expr {[$box yMax] + $halo + $row_dbu}]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        lappend bank_buffers $buffer
+    }
+}
+utl::info FLW 48 "[llength $bank_buffers] bank clock buffers"
+
+# The tree builder leaves some buffers driving 16 loads where a level of
+# its tree came out without buffers. The loads of such a net are split
+# by position between the driver and copies of it on the same input, so
+# the depth of the tree stays as it is.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set copies 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set loads  {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set count [llength $loads]
+        if {$count <= $limit || $driver eq "" ||
+            ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set inst   [$driver getInst]
+        set input  [[$inst findITerm A] getNet]
+        set groups [expr {($count + $limit - 1) / $limit}]
+        set size   [expr {($count + $groups - 1) / $groups}]
+
+        # Sort the loads along the longer side of their bounding box
+        set keyed {}
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            lappend keyed [list [$box xMin] [$box yMin] $iterm]
+        }
+        set xs [lmap item $keyed {lindex $item 0}]
+        set ys [lmap item $keyed {lindex $item 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $keyed]
+
+        for {set group 1} {$group < $groups} {incr group} {
+            set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set name  [$inst getName]_split_$group
+            set copy  [odb::dbInst_create $block [$inst getMaster] $name]
+            set split [odb::dbNet_create $block $name]
+            $split setSigType CLOCK
+            $copy setSourceType TIMING
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $split
+            set sum_x 0
+            set sum_y 0
+            foreach item $members {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $split
+                incr sum_x [lindex $item 0]
+                incr sum_y [lindex $item 1]
+            }
+            $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+    }
+    return $copies
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+    set copies [split_clock_fanout $clock_fanout_limit]
+    utl::info FLW 49 "fanout pass $pass: $copies buffer copies"
+    if {$copies == 0} {
+        break
+    }
+}
 
 # ------------------------------------------------------------------
 # Legalisation
@@ -264,58 +551,259 @@ report_leaf_latency $reports_dir/cts_latency.rpt
 # Balance within each domain
 # ------------------------------------------------------------------
 
-# The tree builder balances each root alone, so the small trees at the
-# hub come out early against the large tree of their domain. Delay cells
-# ahead of each small tree's first cell bring its mean arrival to that of
-# the large tree.
-set leaves [leaves_by_root]
-foreach {large small} $balanced_trees {
-    set target [mean_arrival [dict get $leaves $large]]
-    set pins   [dict get $leaves $small]
-    set driver [driver_of [$block findNet $small]]
-    set count  0
-    while {[set gap [expr {$target - [mean_arrival $pins]}]] > $balance_tolerance && $count < 8} {
-        set cell   [expr {$gap > $coarse_delay_step ? $coarse_delay_cell : $fine_delay_cell}]
-        set input  [$driver findITerm A]
-        set parent [$input getNet]
-        set delay  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${small}_delay_$count]
-        set net    [odb::dbNet_create $block ${small}_delay_$count]
-        $net setSigType CLOCK
-        $input disconnect
-        $input connect $net
-        [$delay findITerm A] connect $parent
-        [$delay findITerm X] connect $net
-        set box [$driver getBBox]
-        $delay setLocation [$box xMin] [$box yMin]
-        $delay setPlacementStatus PLACED
-        incr count
+# The tree builder balances each root alone. Delay cells go ahead of
+# every root of a leaf tree, every clock gate and every bank buffer
+# whose leaves arrive early against the domain, tree roots first. The
+# target is the domain's upper quartile, held below the insertion limit,
+# and no group is delayed past the limit less a margin for routing. Both
+# the target and the groups are measured again after every pass, and a
+# cell that overshoots is swapped for the next smaller one or taken out.
+proc leaves_below {net} {
+    global leaf_pins gate_masters
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $leaf_pins $iterm] && $master ni $gate_masters} {
+            lappend leaves [dict get $leaf_pins $iterm]
+            continue
+        }
+        if {$master ni $gate_masters && ![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend leaves {*}[leaves_below [$output getNet]]
+            }
+        }
     }
-    utl::info FLW 45 [format "%s: %d delay cells, %.3f ns from the mean of %s" $small $count $gap $large]
+    return $leaves
 }
 
-# The South inputs count from clk_s_o, which leaves the ungated root
-# well ahead of the capture registers, so the forwarded clock is delayed
-# to them too rather than padding each input for hold.
-set target [mean_arrival [dict get $leaves clk_s_cap_regs]]
-set port   [sta::get_port_pin [get_ports clk_s_o]]
-set count  0
-while {[set gap [expr {$target - [latest_arrival $port]}]] > $balance_tolerance && $count < 8} {
-    set cell   [expr {$gap > $coarse_delay_step ? $coarse_delay_cell : $fine_delay_cell}]
-    set input  [$clk_s_buffer findITerm A]
+proc quantile {values fraction} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+proc delay_ahead {input cell name} {
+    set block  [ord::get_db_block]
     set parent [$input getNet]
-    set delay  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_s_o_delay_$count]
-    set net    [odb::dbNet_create $block clk_s_o_delay_$count]
+    set delay  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net    [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     $input disconnect
     $input connect $net
     [$delay findITerm A] connect $parent
     [$delay findITerm X] connect $net
-    set box [$clk_s_buffer getBBox]
+    set box [[$input getInst] getBBox]
     $delay setLocation [$box xMin] [$box yMin]
     $delay setPlacementStatus PLACED
+    $delay setSourceType TIMING
+    return $delay
+}
+
+proc take_out {delay} {
+    set input  [$delay findITerm A]
+    set output [$delay findITerm X]
+    set parent [$input getNet]
+    set net    [$output getNet]
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            $iterm disconnect
+            $iterm connect $parent
+        }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+}
+
+# Units: the loads of each tree net, each clock gate below them, and
+# each bank buffer, with the register and bank clock pins below each
+set leaf_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set leaf_pins [sta::sta_to_db_pin $pin] $pin
+}
+
+set units {}
+foreach net_name $tree_nets {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getMaster]
+        }
+    }
+    if {$driver ne "" && [$driver getName] in $gate_masters} {
+        continue
+    }
+    foreach iterm [input_loads $net] {
+        lappend units $iterm
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $gate_masters && $inst ni [list $gate_bf $gate_chain $gate_s]} {
+        lappend units [$inst findITerm CLK]
+    }
+}
+foreach buffer $bank_buffers {
+    lappend units [$buffer findITerm A]
+}
+
+sta::worst_slack_cmd max
+set domain_leaves {}
+set unit_leaves {}
+foreach input $units {
+    set inst   [$input getInst]
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    if {$output in {"" NULL}} {
+        continue
+    }
+    set leaves [leaves_below $output]
+    if {![llength $leaves]} {
+        continue
+    }
+    set clocks [get_property [lindex $leaves 0] clocks]
+    if {![llength $clocks]} {
+        continue
+    }
+    set domain [get_name [lindex $clocks 0]]
+    if {![dict exists $insertion_limit $domain]} {
+        continue
+    }
+    dict lappend unit_leaves $domain [list $input $leaves]
+}
+foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1} {
+        dict lappend domain_leaves [get_name $clocks] $pin
+    }
+}
+
+set delay_cells [lsort -real -decreasing -index 1 $delay_cells]
+
+proc next_smaller {cell} {
+    global delay_cells
+    set index [lsearch -index 0 $delay_cells $cell]
+    return [lindex $delay_cells [expr {$index + 1}] 0]
+}
+
+# Each pass times the design once. A unit that came out late from its
+# last cell has that cell swapped down or taken out, and one that is
+# still early gets one more cell, unless a unit above it changed in the
+# same pass. The estimate is made again first, because a net whose pins
+# change loses its parasitics and would read too fast.
+set added {}
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set changes 0
+    set moved {}
+    dict for {domain list} $unit_leaves {
+        set times  [lmap pin [dict get $domain_leaves $domain] {latest_arrival $pin}]
+        set cap    [expr {[dict get $insertion_limit $domain] - $balance_margin}]
+        set target [expr {min([quantile $times $balance_quantile],
+                              [dict get $insertion_limit $domain] - $balance_headroom)}]
+        foreach unit $list {
+            lassign $unit input leaves
+            if {[llength [lmap pin $leaves {if {[dict exists $moved $pin]} {set pin} else continue}]]} {
+                continue
+            }
+            set times [lmap pin $leaves {latest_arrival $pin}]
+            set gap   [expr {min($target - [tcl::mathop::+ {*}$times] / [llength $times],
+                                 $cap - [tcl::mathfunc::max {*}$times])}]
+            set last [expr {[dict exists $added $input] ? [lindex [dict get $added $input] end] : ""}]
+            if {$gap < -$balance_tolerance && $last ne ""} {
+                set smaller [next_smaller [[$last getMaster] getName]]
+                if {$smaller eq ""} {
+                    take_out $last
+                    dict set added $input [lrange [dict get $added $input] 0 end-1]
+                } else {
+                    $last swapMaster [[ord::get_db] findMaster $smaller]
+                }
+            } elseif {$gap > $balance_tolerance} {
+                set choice ""
+                foreach entry $delay_cells {
+                    if {[lindex $entry 1] <= $gap + $balance_tolerance} {
+                        set choice [lindex $entry 0]
+                        break
+                    }
+                }
+                if {$choice eq ""} {
+                    continue
+                }
+                set name  [string map {\\ {} [ _ ] _ . _} [[$input getInst] getName]]_delay
+                set count [expr {[dict exists $added $input] ? [llength [dict get $added $input]] : 0}]
+                dict lappend added $input [delay_ahead $input $choice ${name}_$count]
+            } else {
+                continue
+            }
+            incr changes
+            foreach pin $leaves {
+                dict set moved $pin 1
+            }
+        }
+    }
+    utl::info FLW 45 "balance pass $pass: $changes groups changed"
+    if {$changes == 0} {
+        break
+    }
+}
+set inserted 0
+dict for {input cells} $added {
+    incr inserted [llength $cells]
+}
+utl::info FLW 46 "$inserted delay cells ahead of early leaf groups"
+
+# The South inputs count from clk_s_o, so its early edge must not lead
+# the late edge of the registers that capture them, at either corner.
+# Each corner is read alone, because a forwarded clock's own latency
+# mixes the corners in a session that holds both.
+set south_captures {}
+foreach endpoint [get_fanout -from [get_ports s_*] -flat -endpoints_only] {
+    if {[catch {get_cells -of_objects $endpoint} cell]} {
+        continue
+    }
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+        lappend south_captures $clock_pin
+    }
+}
+if {![llength $south_captures]} {
+    utl::error FLW 39 "no register captures the South inputs"
+}
+set port_pin [get_pins [$clk_s_buffer getName]/X]
+set count 0
+while {$count < $south_cells} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set gap -1e9
+    foreach corner {slow fast} {
+        set times  [lmap pin $south_captures {corner_arrival $pin max $corner}]
+        set latest [tcl::mathfunc::max {*}[lsearch -all -inline -not $times {}]]
+        set gap [expr {max($gap, $latest + $south_margin - [corner_arrival $port_pin min $corner])}]
+    }
+    if {$gap <= 0} {
+        break
+    }
+    set cell [lindex $delay_cells end 0]
+    foreach entry $delay_cells {
+        if {[lindex $entry 1] <= $gap} {
+            set cell [lindex $entry 0]
+            break
+        }
+    }
+    delay_ahead [$clk_s_buffer findITerm A] $cell clk_s_o_delay_$count
     incr count
 }
-utl::info FLW 46 [format "clk_s_o: %d delay cells, %.3f ns from the mean of clk_s_cap_regs" $count $gap]
+utl::info FLW 47 [format "clk_s_o: %d delay cells, early edge %.3f ns behind the capture registers" $count [expr {-$gap}]]
 
 # The netlist changed under the estimate
 estimate_parasitics -placement

@@ -86,42 +86,60 @@ set place_density    0.60
 # ------------------------------------------------------------------
 
 # One repeater at the clk_bf pin drives the whole trunk to the hub
-set trunk_buffer     sg13g2_buf_16
-set trunk_layer      Metal4
-set trunk_width      0.40
-set trunk_spacing    0.42
+set trunk_buffer          sg13g2_buf_16
+set trunk_layer           Metal4
+set trunk_width           0.40
+set trunk_spacing         0.42
 
 # The ungated clk_bf leaves hang on a buffer of their own at the hub
-set hub_buffer       sg13g2_buf_8
+set hub_buffer            sg13g2_buf_8
+
+# Each bank clock pin gets a buffer of its own
+set bank_clock_buffer     sg13g2_buf_8
 
 # The kit's fanout limit of 8 also binds the tree
-set tree_library     sg13g2_stdcell_slow_1p08V_125C
-set tree_buffers     {sg13g2_buf_8 sg13g2_buf_16}
-set tree_root_buffer sg13g2_buf_16
-set tree_sink_buffer sg13g2_buf_4
-set cluster_size     8
-set cluster_diameter 60
-set buffer_distance  300
+set tree_library          sg13g2_stdcell_slow_1p08V_125C
+set tree_buffers          {sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer      sg13g2_buf_16
+set tree_sink_buffer      sg13g2_buf_4
+set cluster_size          8
+set cluster_diameter      60
+set clock_fanout_limit    8
 
-# Small trees delayed to the large tree of their domain
-set balanced_trees   {clk_bf_dp_regs clk_bf_free
-                      clk_h_word_gates clk_h_chain
-                      clk_h_word_gates clk_h_free_regs
-                      clk_s_cap_regs clk_s_free_regs}
-set balance_tolerance 0.15
-set coarse_delay_cell sg13g2_dlygate4sd3_1
-set coarse_delay_step 0.5
-set fine_delay_cell   sg13g2_buf_2
+# Clock gates and banks are clustered apart by the tree builder, whose
+# default diameter for them is most of the die.
+set gate_cluster_size     8
+set gate_cluster_diameter 100
 
-set setup_margin     0.0
-set setup_iterations 200
-set hold_margin      0.05
+# A buf_16 drives 600 um of Metal4 well inside the slew limit, and each
+# repeater saved takes about 0.15 ns off the insertion delay.
+set buffer_distance       600
+
+# Registers that one local clock gate may clock before it is copied
+set gate_fanout           64
+
+# Balancing against the latest leaf targets (ns)
+set insertion_limit       {clk_bf 2.7 clk_h 3.0 clk_s 3.0}
+set balance_quantile      0.75
+set balance_headroom      0.35
+set balance_margin        0.12
+set balance_tolerance     0.08
+set balance_passes        6
+set delay_cells           {{sg13g2_dlygate4sd3_1 0.70} {sg13g2_dlygate4sd2_1 0.42}
+                           {sg13g2_dlygate4sd1_1 0.33} {sg13g2_buf_2 0.16}}
+set south_margin          0.05
+set south_cells           16
+
+set setup_margin          0.0
+set setup_iterations      200
+set hold_margin           0.05
 
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set antenna_cell     sg13g2_antennanp
-set fill_cells       {sg13g2_fill_1 sg13g2_fill_2}
-set route_end_iteration 64
+set layer_adjustment      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell          sg13g2_antennanp
+set fill_cells            {sg13g2_fill_1 sg13g2_fill_2}
+set route_end_iteration   64
+
