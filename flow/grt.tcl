@@ -96,6 +96,27 @@ if {$overflow != 0} {
 }
 
 # ------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------
+
+# Hold that the tree stage met can fail again once the wires are known,
+# so it is repaired on the global routes with both corners loaded, and
+# the nets that change are routed again incrementally.
+estimate_parasitics -global_routing
+report_slack_by_clock $reports_dir/grt_before_repair.rpt
+
+set_dont_touch [get_nets clk_bf_trunk]
+repair_timing -hold -hold_margin $route_hold_margin -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_hold_repair.rpt
+
+global_connect
+check_legal hold_repair
+check_supplies
+
+# ------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------
 
