@@ -144,3 +144,8 @@ set antenna_cell          sg13g2_antennanp
 set fill_cells            {sg13g2_fill_1 sg13g2_fill_2}
 set route_end_iteration   64
 
+# ------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------
+
+set eco_setup_iterations  50

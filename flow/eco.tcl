@@ -1,0 +1,199 @@
+# ------------------------------------------------------------------
+# eco.tcl   Timing repair on the routed database
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $::env(STAGE_IN)
+read_corner_views
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+check_legal drt
+check_supplies
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $route_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+# The incremental router needs the global routes. A database that was
+# saved without them is routed globally again, which leaves its wires.
+remove_fillers
+if {![grt::have_routes]} {
+    global_route -congestion_iterations 50 -allow_congestion
+}
+global_route -start_incremental
+
+# Extracted parasitics are read for each corner when they are given
+# (SPEF_SLOW, SPEF_FAST), else the global routes stand in for them.
+if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)]} {
+    read_spef -corner slow $::env(SPEF_SLOW)
+    read_spef -corner fast $::env(SPEF_FAST)
+    set parasitics "extracted"
+} else {
+    estimate_parasitics -global_routing
+    set parasitics "global routes"
+}
+utl::info FLW 80 "parasitics from $parasitics"
+
+report_slack_by_clock $reports_dir/eco_before.rpt
+
+# ------------------------------------------------------------------
+# Snapshot
+# ------------------------------------------------------------------
+
+# Cells by master and nets by their pins, so that the cells and nets
+# that the repair touches can be found afterwards
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lappend masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [$iterm getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        lappend pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+set cells_before [cell_masters]
+set nets_before  [net_pins]
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+set_dont_touch [get_nets clk_bf_trunk]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations $eco_setup_iterations
+repair_timing -hold -hold_margin $route_hold_margin
+
+# Cells that the repair neither added nor resized are locked, so that
+# legalisation moves only the new and resized ones.
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] ||
+        [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+utl::info FLW 81 "[llength $changed] cells added or resized"
+
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires go on every net whose pins changed or moved. The router keeps
+# the rest as they are.
+set touched {}
+set nets_after [net_pins]
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+foreach name $changed {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 82 "[dict size $touched] nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
+
+# ------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------
+
+proc route {} {
+    global reports_dir route_end_iteration
+    tee -variable ::route_log [list detailed_route \
+        -output_drc $reports_dir/eco_drc.rpt \
+        -droute_end_iter $route_end_iteration -verbose 1]
+    set violations -1
+    foreach line [split $::route_log "\n"] {
+        regexp {Number of violations = (\d+)} $line -> violations
+    }
+    return $violations
+}
+
+set violations 0
+set round 0
+if {[dict size $touched]} {
+    set violations [route]
+    for {} {$round < 2 && [check_antennas]} {incr round} {
+        repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
+        set violations [route]
+    }
+}
+
+# ------------------------------------------------------------------
+# Fill and supplies
+# ------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_legal eco
+check_supplies
+check_antennas -report_file $reports_dir/eco_antennas.rpt
+
+if {![design_is_routed]} {
+    utl::error FLW 83 "the design has unrouted nets"
+}
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+if {$parasitics eq "global routes"} {
+    estimate_parasitics -global_routing
+}
+report_slack_by_clock $reports_dir/eco_summary.rpt
+
+set report [open $reports_dir/eco_route.rpt w]
+puts $report [format "%-28s %10d" "cells added or resized" [llength $changed]]
+puts $report [format "%-28s %10d" "nets routed again" [dict size $touched]]
+puts $report [format "%-28s %10d" "router violations" $violations]
+puts $report [format "%-28s %10d" "antenna repair rounds" $round]
+close $report
+utl::info FLW 84 "ECO ends with $violations router violations"
+
+write_db $::env(STAGE_OUT)
