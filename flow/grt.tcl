@@ -96,16 +96,21 @@ if {$overflow != 0} {
 }
 
 # ------------------------------------------------------------------
-# Hold repair
+# Repair
 # ------------------------------------------------------------------
 
 # Hold that the tree stage met can fail again once the wires are known,
 # so it is repaired on the global routes with both corners loaded, and
-# the nets that change are routed again incrementally.
+# the nets that change are routed again incrementally. Wires that the
+# router lengthened come first: a single-strength gate on a 0.18 pF
+# detour took 1.4 ns and gave clk_bf its worst path.
 estimate_parasitics -global_routing
 report_slack_by_clock $reports_dir/grt_before_repair.rpt
 
 set_dont_touch [get_nets clk_bf_trunk]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 \
+    -max_iterations $route_iterations -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 
 global_route -start_incremental

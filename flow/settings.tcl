@@ -140,6 +140,7 @@ set hold_margin           0.05
 
 set layer_adjustment      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_hold_margin     0.03
+set route_iterations      100
 set antenna_cell          sg13g2_antennanp
 set fill_cells            {sg13g2_fill_1 sg13g2_fill_2}
 set route_end_iteration   64
