@@ -219,21 +219,40 @@ ci-early: $(STAGES)/place.odb
 # Sign-off
 # ------------------------------------------------------------------
 
-# The command and the project's own scripts all run, and the target fails
-# if any of them fails, after the last one has run.
-.PHONY: signoff
+# The command and the project's own scripts run side by side, and the
+# target fails if any of them fails, after the last one has ended.
+SIGNOFF_REPORTS = $(REPORTS)/signoff
+SIGNOFF_PARTS   = command scan_shift reset_x clock_tree port_paths utilization idle_power
+SIGNOFF_JOBS   ?= 4
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_PARTS))
 signoff: final views
-	@mkdir -p $(REPORTS)/signoff
+	@mkdir -p $(SIGNOFF_REPORTS)
 	@status=0; \
-	 signoff run $(SIGNOFF_CONFIG) --out build/signoff/mures_rbf || status=1; \
-	 python3 scripts/scan_shift.py $(BUILD)/final.v > $(REPORTS)/signoff/scan_shift.txt 2>&1 || status=1; \
-	 python3 scripts/reset_x.py $(BUILD)/final.v > $(REPORTS)/signoff/reset_x.txt 2>&1 || status=1; \
-	 ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef WORK=build/clock_tree \
-	     openroad -no_init -exit scripts/clock_tree_report.tcl > $(REPORTS)/signoff/clock_tree.txt 2>&1 || status=1; \
-	 ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef \
-	     openroad -no_init -exit scripts/port_paths.tcl > $(REPORTS)/signoff/port_paths.txt 2>&1 || status=1; \
-	 openroad -python -exit scripts/utilization.py --odb $(BUILD)/final.odb > $(REPORTS)/signoff/utilization.txt 2>&1 || status=1; \
-	 openroad -python -exit scripts/idle_power.py --odb $(BUILD)/final.odb --spef $(BUILD)/final.spef \
-	     > $(REPORTS)/signoff/idle_power.txt 2>&1 || status=1; \
-	 grep -h -E '^[a-z_]+: (PASS|FAIL)|^(PASS|FAIL) ' $(REPORTS)/signoff/*.txt; \
+	 $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_PARTS)) || status=1; \
+	 grep -h -E '^[a-z_]+: (PASS|FAIL)|^(PASS|FAIL) |^SIGNOFF ' $(SIGNOFF_REPORTS)/*.txt; \
 	 exit $$status
+
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mures_rbf > $(SIGNOFF_REPORTS)/command.txt 2>&1
+
+signoff-scan_shift:
+	python3 scripts/scan_shift.py $(BUILD)/final.v > $(SIGNOFF_REPORTS)/scan_shift.txt 2>&1
+
+signoff-reset_x:
+	python3 scripts/reset_x.py $(BUILD)/final.v > $(SIGNOFF_REPORTS)/reset_x.txt 2>&1
+
+signoff-clock_tree:
+	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef WORK=build/clock_tree \
+	    openroad -no_init -exit scripts/clock_tree_report.tcl > $(SIGNOFF_REPORTS)/clock_tree.txt 2>&1
+
+signoff-port_paths:
+	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef \
+	    openroad -no_init -exit scripts/port_paths.tcl > $(SIGNOFF_REPORTS)/port_paths.txt 2>&1
+
+signoff-utilization:
+	openroad -python -exit scripts/utilization.py --odb $(BUILD)/final.odb > $(SIGNOFF_REPORTS)/utilization.txt 2>&1
+
+signoff-idle_power:
+	openroad -python -exit scripts/idle_power.py --odb $(BUILD)/final.odb --spef $(BUILD)/final.spef \
+	    > $(SIGNOFF_REPORTS)/idle_power.txt 2>&1
