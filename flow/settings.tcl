@@ -104,13 +104,13 @@ set cluster_diameter 60
 set buffer_distance  300
 
 # Small trees delayed to the large tree of their domain
-set balanced_trees   {clk_bf_dp_regs clk_bf_free
+set balanced_trees   {clk_bf_dp_regs clk_bf_free_regs
                       clk_h_word_gates clk_h_chain
                       clk_h_word_gates clk_h_free_regs
                       clk_s_cap_regs clk_s_free_regs}
 set balance_tolerance 0.15
 set coarse_delay_cell sg13g2_dlygate4sd3_1
-set coarse_delay_step 0.5
+set coarse_delay_step 1.0
 set fine_delay_cell   sg13g2_buf_2
 
 set setup_margin     0.0
