@@ -146,6 +146,10 @@ enough for every geometry the host can describe).
 3. If after two steps the condition of step 2 still holds, the slope flag of
    channel ``c`` is set and the state is left as it is.
 
+The generators run ahead of the formation of outputs, so the steps for up to
+five outputs after the last one that a receive forms are also made before it
+closes, and their slope flags are set like any other.
+
 The host computes the initial state so that ``E = A0 - T^2``, where ``A0`` is
 ``256`` times the squared receive path of output 0 in units of ``c/(2 f_s)``,
 ``A`` is its first difference and ``T = 2(q - q_off) + 16 rho + 1`` with the
@@ -243,6 +247,11 @@ With ``Dq = floor(q/16)`` ranging from ``Dq_min`` to ``Dq_max`` over a receive,
 this holds when ``Dq_max + 4 + FILL <= L + p`` and ``L + p - Dq_min <= 513``.
 ``L`` must also be at least ``FILL + 3``, so that the generators run two
 samples ahead of the reads.
+
+Stepping starts ``L + p - 4`` samples after the copy, so that the delay of
+output 1 holds from ``S_(L+p-2)``. With ``L + p`` below 5, which the limit on
+``L`` excludes, stepping starts as for ``L + p = 5`` and output ``k`` takes the
+delay of output ``max(0, k - 5 + L + p)``.
 
 4.8 Idle
 --------

@@ -264,6 +264,8 @@ report_leaf_latency $reports_dir/cts_latency.rpt
 # Balance within each domain
 # ------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/balance_gates.tcl
+
 # The tree builder balances each root alone, so the small trees at the
 # hub come out early against the large tree of their domain. Delay cells
 # ahead of each small tree's first cell bring its mean arrival to that of

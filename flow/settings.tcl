@@ -109,6 +109,11 @@ set balanced_trees   {clk_bf_dp_regs clk_bf_free_regs
                       clk_h_word_gates clk_h_free_regs
                       clk_s_cap_regs clk_s_free_regs}
 set balance_tolerance 0.15
+
+# Local gates whose trees come out late are fed from a tap buffer higher
+# up their domain's tree, and the buffer's delay counts in the choice.
+set gate_tap_buffer  sg13g2_buf_8
+set gate_tap_delay   0.25
 set coarse_delay_cell sg13g2_dlygate4sd3_1
 set coarse_delay_step 1.0
 set fine_delay_cell   sg13g2_buf_2
