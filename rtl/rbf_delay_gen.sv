@@ -18,8 +18,10 @@ module rbf_delay_gen (
   localparam int CHANNELS = 16;
   localparam int HELD     = 84;
 
-  logic        copy;
-  logic        step;
+  logic        copy_next;
+  logic        copy_cycle;
+  logic        advance_next;
+  logic        advancing;
   logic [9:0]  lead_samples;
   logic [9:0]  lead_start;
   logic [9:0]  lead_count;
@@ -30,47 +32,82 @@ module rbf_delay_gen (
   // Start of a receive
   // The copy is taken at the clk_bf edge that ends slot 1 after S_0, which
   // is the first clk_h edge. Stepping starts L + p - 4 samples later, so
-  // that q(1) is held across S_(L+p-2).
+  // that q(1) is held across S_(L+p-2). The specification's least L keeps
+  // this at one sample or more, and a smaller L is taken as one.
   assign lead_samples = 10'(latency) + 10'(position);
-  assign lead_start   = (lead_samples > 10'd4) ? lead_samples - 10'd4 : '0;
+  assign lead_start   = (lead_samples > 10'd5) ? lead_samples - 10'd4 : 10'd1;
 
-  // Copy and step drive every engine, so both are registers. rx_start
-  // holds for the whole clk_s cycle, so a copy flag set at the end of
-  // slot 0 is high exactly in slot 1.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      copy <= 1'b0;
+  // rx_start holds for the whole clk_s cycle, so a copy flag set at the
+  // end of slot 0 is high exactly in slot 1.
+  assign copy_next = rx_start && (slot == 2'd0);
+
+  // A state steps on its pass through the stepper, once per sample, from
+  // the moment the lead count reaches zero. The passes of one sample enter
+  // in slots 1, 2, 3 and 0, lines 2, 3, 0 and 1, so that in slot 3 the two
+  // lines inside the stepper still show the delays of the passes before.
+  // A pass is advanced in the cycle before it enters, so the advance flag
+  // rises one slot ahead of the step flag, which follows it.
+  always_comb begin
+    if (copy_cycle) begin
+      advance_next = 1'b0;
+    end else if (slot == 2'd3 && lead_count == 10'd1) begin
+      advance_next = 1'b1;
     end else begin
-      copy <= rx_start && (slot == 2'd0);
+      advance_next = advancing;
     end
   end
 
-  // A state steps on its pass through the stepper, once per sample, from
-  // the moment the lead count reaches zero. The pass that enters in slot 2
-  // is line 3, and its step completes at the clk_s edge, ahead of lines 2,
-  // 1 and 0.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_cycle <= 1'b0;
+      advancing  <= 1'b0;
+    end else begin
+      copy_cycle <= copy_next;
+      advancing  <= advance_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lead_count <= '0;
-      step       <= 1'b0;
-    end else if (copy) begin
+    end else if (copy_cycle) begin
       lead_count <= lead_start;
-      step       <= (lead_start == '0);
-    end else if (slot == 2'd1 && lead_count != '0) begin
+    end else if (slot == 2'd0 && lead_count != '0) begin
       lead_count <= lead_count - 10'd1;
-      step       <= (lead_count == 10'd1);
     end
   end
 
   // Engines, one per channel
   for (genvar c = 0; c < CHANNELS; c++) begin : g_engine
+    logic [3:0] copy;
+    logic       advance;
+    logic       step;
+
+    // Each engine keeps its own flags, one copy flag for each ring
+    // position, since a single flag would select all 5,376 held bits
+    // across the die. keep stops synthesis from merging the equal
+    // registers.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        copy    <= '0;
+        advance <= 1'b0;
+        step    <= 1'b0;
+      end else begin
+        copy    <= {4{copy_next}};
+        advance <= advance_next;
+        step    <= advance && !copy[0];
+      end
+    end
+
     rbf_delay_engine u_engine (
-      .clk   (clk),
-      .copy  (copy),
-      .step  (step),
-      .held  (held_state[4*HELD*c+:4*HELD]),
-      .delay (gen_q[64*c+:64]),
-      .slope (engine_slope[c])
+      .clk     (clk),
+      .copy    (copy),
+      .advance (advance),
+      .step    (step),
+      .held    (held_state[4*HELD*c+:4*HELD]),
+      .delay   (gen_q[64*c+:64]),
+      .slope   (engine_slope[c])
     );
   end
 
