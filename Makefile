@@ -24,14 +24,19 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        RTL_FILES="$(abspath $(RTL_FILES))" \
        SDC=$(abspath $(SDC))
 
-STAGE_ENV = FLOW_DIR=$(CURDIR)/flow \
+THREADS ?= 8
+
+STAGE_ENV = FLOW_THREADS=$(THREADS) \
+            FLOW_DIR=$(CURDIR)/flow \
             PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
             SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
             REPORTS_DIR=$(CURDIR)/$(REPORTS) \
             NETLIST=$(CURDIR)/$(NETLIST) \
-            SDC=$(abspath $(SDC))
+            SDC=$(abspath $(SDC)) \
+            PROJECT_DIR=$(CURDIR) \
+            FINAL_DIR=$(CURDIR)/$(BUILD)
 
-.PHONY: all synth cell-count floorplan scan pdn place check pin-table clean
+.PHONY: all synth cell-count floorplan scan pdn place cts grt drt final views check pin-table clean
 all: check
 
 # ------------------------------------------------------------------
@@ -97,7 +102,7 @@ $(STAGES)/$(1).odb: $(call hashed,$(STAGE_COMMON) flow/$(1).tcl $(2))
 	@echo "$(1): log in $(LOGS)/$(1).log"
 	@start=$$$$(date +%s); \
 	 if $(STAGE_ENV) STAGE_IN=$(CURDIR)/$(filter %.odb,$(2)) STAGE_OUT=$(CURDIR)/$$@ \
-	    openroad -threads 8 -no_init -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1; then \
+	    openroad -threads $(THREADS) -no_init -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1; then \
 	     echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"; \
 	 else \
 	     tail -25 $(LOGS)/$(1).log; \
@@ -109,6 +114,65 @@ $(eval $(call stage,floorplan,$(NETLIST) flow/pin_order.tcl))
 $(eval $(call stage,scan,$(STAGES)/floorplan.odb))
 $(eval $(call stage,pdn,$(STAGES)/scan.odb))
 $(eval $(call stage,place,$(STAGES)/pdn.odb flow/stitch.tcl $(SDC)))
+$(eval $(call stage,cts,$(STAGES)/place.odb $(SDC)))
+$(eval $(call stage,grt,$(STAGES)/cts.odb $(SDC)))
+$(eval $(call stage,drt,$(STAGES)/grt.odb))
+$(eval $(call stage,final,$(STAGES)/drt.odb $(SDC) constraints/shift.sdc))
+
+# ------------------------------------------------------------------
+# Final database and GDS
+# ------------------------------------------------------------------
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_NAME    = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+final: $(BUILD)/final.odb $(BUILD)/final.gds
+
+$(BUILD)/final.odb: $(STAGES)/final.odb
+	cp $< $@
+
+# The layer file names its LEFs relative to the DEF's folder, so the
+# DEF is streamed from where it was written.
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $< --output $@ \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	                $(SRAM_DIR)/lef/$(SRAM_NAME).lef \
+	    --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+# The SRAM's GDS holds empty placeholder cells, which the merge may skip.
+$(BUILD)/final.gds: $(STAGES)/final.odb $(BUILD)/klayout.lyt
+	@echo "gds: log in $(LOGS)/gds.log"
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=mures_rbf \
+	    -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds" \
+	    -rd seal_file="" -rd out_file=$@.new \
+	    -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/gds.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# Each corner's model is written in a session of its own. The slow
+# session also extracts the parasitics and writes the abstract.
+VIEW_CORNERS = slow typ fast
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/mures_rbf_$(corner).lib)
+
+$(BUILD)/final.spef $(BUILD)/mures_rbf.lef: $(BUILD)/mures_rbf_slow.lib
+
+$(BUILD)/mures_rbf_typ.lib $(BUILD)/mures_rbf_fast.lib: $(BUILD)/mures_rbf_slow.lib
+
+$(BUILD)/mures_rbf_%.lib: $(BUILD)/final.odb flow/views.tcl
+	@echo "views ($*): log in $(LOGS)/views_$*.log"
+	@if [ "$*" = slow ]; then rm -f $(BUILD)/final.spef; fi
+	@$(STAGE_ENV) VIEW_CORNER=$* openroad -threads $(THREADS) -no_init -exit flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
 # ------------------------------------------------------------------
 # Floorplan targets
@@ -146,7 +210,30 @@ ci-model:
 
 # Each signoff run gets its own folder, since a run empties it
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-early: $(STAGES)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGES)/place.odb --out build/signoff/ci_early
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# The command and the project's own scripts all run, and the target fails
+# if any of them fails, after the last one has run.
+.PHONY: signoff
+signoff: final views
+	@mkdir -p $(REPORTS)/signoff
+	@status=0; \
+	 signoff run $(SIGNOFF_CONFIG) --out build/signoff/mures_rbf || status=1; \
+	 python3 scripts/scan_shift.py $(BUILD)/final.v > $(REPORTS)/signoff/scan_shift.txt 2>&1 || status=1; \
+	 python3 scripts/reset_x.py $(BUILD)/final.v > $(REPORTS)/signoff/reset_x.txt 2>&1 || status=1; \
+	 ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef WORK=build/clock_tree \
+	     openroad -no_init -exit scripts/clock_tree_report.tcl > $(REPORTS)/signoff/clock_tree.txt 2>&1 || status=1; \
+	 ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef \
+	     openroad -no_init -exit scripts/port_paths.tcl > $(REPORTS)/signoff/port_paths.txt 2>&1 || status=1; \
+	 openroad -python -exit scripts/utilization.py --odb $(BUILD)/final.odb > $(REPORTS)/signoff/utilization.txt 2>&1 || status=1; \
+	 openroad -python -exit scripts/idle_power.py --odb $(BUILD)/final.odb --spef $(BUILD)/final.spef \
+	     > $(REPORTS)/signoff/idle_power.txt 2>&1 || status=1; \
+	 grep -h -E '^[a-z_]+: (PASS|FAIL)|^(PASS|FAIL) ' $(REPORTS)/signoff/*.txt; \
+	 exit $$status
