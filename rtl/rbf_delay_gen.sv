@@ -45,12 +45,13 @@ module rbf_delay_gen (
   // the moment the lead count reaches zero. The passes of one sample enter
   // in slots 1, 2, 3 and 0, lines 2, 3, 0 and 1, so that in slot 3 the two
   // lines inside the stepper still show the delays of the passes before.
-  // A pass is advanced in the cycle before it enters, so the advance flag
-  // rises one slot ahead of the step flag, which follows it.
+  // A pass is advanced on its way from the hold position into position
+  // 0, two cycles before it enters the stepper, so the flag rises in
+  // slot 2 and the copy clears it in slot 0.
   always_comb begin
-    if (copy_cycle) begin
+    if (copy_next) begin
       advance_next = 1'b0;
-    end else if (slot == 2'd3 && lead_count == 10'd1) begin
+    end else if (slot == 2'd2 && lead_count == 10'd1) begin
       advance_next = 1'b1;
     end else begin
       advance_next = advancing;
@@ -81,7 +82,6 @@ module rbf_delay_gen (
   for (genvar c = 0; c < CHANNELS; c++) begin : g_engine
     logic [3:0] copy;
     logic       advance;
-    logic       step;
 
     // Each engine keeps its own flags, one copy flag for each ring
     // position, since a single flag would select all 5,376 held bits
@@ -92,11 +92,9 @@ module rbf_delay_gen (
       if (rst) begin
         copy    <= '0;
         advance <= 1'b0;
-        step    <= 1'b0;
       end else begin
         copy    <= {4{copy_next}};
         advance <= advance_next;
-        step    <= advance && !copy[0];
       end
     end
 
@@ -104,7 +102,6 @@ module rbf_delay_gen (
       .clk     (clk),
       .copy    (copy),
       .advance (advance),
-      .step    (step),
       .held    (held_state[4*HELD*c+:4*HELD]),
       .delay   (gen_q[64*c+:64]),
       .slope   (engine_slope[c])

@@ -7,31 +7,28 @@ module rbf_delay_step #(
 ) (
   input  logic                     clk,
 
-  // Advance, from ring position 0 into position 1
-  input  logic                     advance,
-  input  logic [19:0]              ahead_threshold,
-  input  logic [DECISION_BITS-1:0] ahead_decision,
-  input  logic [23:0]              ahead_difference,
-  output logic [DECISION_BITS:0]   advanced_decision,
-  output logic [23:0]              advanced_difference,
-
-  // Decisions, from ring position 1 back to position 0
-  input  logic                     step,
+  // Entering from ring position 1, E already advanced
+  input  logic                     enter_step,
   input  logic [15:0]              enter_delay,
   input  logic [19:0]              enter_threshold,
   input  logic [DECISION_BITS:0]   enter_decision,
   input  logic [23:0]              enter_difference,
-  input  logic                     load,
-  input  logic [15:0]              load_delay,
-  input  logic [19:0]              load_threshold,
-  input  logic [DECISION_BITS-1:0] load_decision,
-  input  logic [23:0]              load_difference,
+
+  // Copy into the pipeline and hold positions
+  input  logic                     load_pipe,
+  input  logic [83:0]              pipe_state,
+  input  logic                     load_hold,
+  input  logic [83:0]              hold_state,
+
   output logic [15:0]              pipe_delay,
+  output logic                     hold_step,
+  output logic [2:0]               hold_move,
   output logic [15:0]              hold_delay,
+  output logic [19:0]              hold_threshold,
+  output logic [DECISION_BITS-1:0] hold_decision,
+  output logic [23:0]              hold_difference,
   output logic [15:0]              leave_delay,
   output logic [19:0]              leave_threshold,
-  output logic [DECISION_BITS-1:0] leave_decision,
-  output logic [23:0]              leave_difference,
   output logic                     slope
 );
 
@@ -43,68 +40,102 @@ module rbf_delay_step #(
   localparam int WIDE = DECISION_BITS + 1;
 
   // ------------------------------------------------------------------
-  // Quadratic advance
+  // Stage 1: direction and low halves
   // ------------------------------------------------------------------
 
-  // The advance of E and A for the next pass is made one position ahead
-  // of the stepper, with the step flag of that pass, and position 1
-  // holds the advanced E in WIDE bits.
-  logic signed [WIDE-1:0] decision_wide;
-  logic signed [WIDE-1:0] difference_term;
-  logic signed [WIDE-1:0] threshold_term;
+  // One move gives E + 4*offset and two moves E + 8*(offset - 1), with
+  // offset -(T1 + 1) rising and T1 - 1 falling, T1 = T + 16. Both sums
+  // and the test after two falling moves are split at bit 16, and only
+  // the low halves and their carries are formed here.
+  logic        rising;
+  logic [21:0] threshold_wide;
+  logic [21:0] offset;
+  logic [21:0] offset_twice;
+  logic [21:0] beyond_offset;
+  logic [15:0] once_low;
+  logic        once_carry;
+  logic [15:0] twice_low;
+  logic        twice_carry;
+  logic        beyond_carry;
 
-  assign decision_wide   = WIDE'(signed'(ahead_decision));
-  assign difference_term = advance ? WIDE'(signed'(ahead_difference)) : '0;
-  assign threshold_term  = advance ? signed'(WIDE'({ahead_threshold, 5'd0})) : '0;
+  assign rising = enter_step && !enter_decision[WIDE-1] && (enter_decision != '0);
 
-  assign advanced_decision   = decision_wide + difference_term - threshold_term - (advance ? WIDE'(256) : '0);
-  assign advanced_difference = ahead_difference + (advance ? 24'd512 : 24'd0);
+  assign threshold_wide = 22'(enter_threshold);
+  assign offset         = rising ? ~(threshold_wide + 22'd16) : threshold_wide + 22'd15;
+  assign offset_twice   = rising ? ~(threshold_wide + 22'd17) : threshold_wide + 22'd14;
 
-  // ------------------------------------------------------------------
-  // Stage 1: direction and offset
-  // ------------------------------------------------------------------
+  // After two falling moves the test is E + 4*T - 4 < 0 once more, with
+  // T = T1 - 4. In terms of the E entering here that is
+  // E/4 + 3*T + 39 < 0, formed in 30 bits.
+  assign beyond_offset = threshold_wide + {threshold_wide[20:0], 1'b0} + 22'd39;
 
-  logic                   rising;
-  logic signed [21:0]     offset;
+  assign {once_carry, once_low}   = 17'(enter_decision[15:0]) + 17'({offset[13:0], 2'd0});
+  assign {twice_carry, twice_low} = 17'(enter_decision[15:0]) + 17'({offset_twice[12:0], 3'd0});
 
-  // A pass that does not step leaves rising low, so the decisions below
-  // see no move and the state goes through unchanged.
-  assign rising = step && !enter_decision[WIDE-1] && (enter_decision != '0);
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the carry of the low half is needed
+  logic [15:0] beyond_low;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // Quantum offset for T1 = T + 16. One move gives E + 4*offset, two
-  // moves E + 8*offset - 8, with offset -(T1 + 1) rising and T1 - 1
-  // falling.
-  assign offset = rising ? ~(22'(enter_threshold) + 22'd16) : 22'(enter_threshold) + 22'd15;
+  assign {beyond_carry, beyond_low} = 17'(enter_decision[17:2]) + 17'(beyond_offset[15:0]);
 
   // ------------------------------------------------------------------
   // Pipeline position
   // ------------------------------------------------------------------
 
-  // T goes through unchanged, and stage 3 adds the step and the moves
+  // A copied state enters with step and rising low, so the sums taken
+  // beside it are never used.
   logic                   pipe_step;
   logic                   pipe_rising;
   logic [19:0]            pipe_threshold;
-  logic signed [WIDE-1:0] pipe_decision;
+  logic [WIDE-1:0]        pipe_decision;
   logic [23:0]            pipe_difference;
-  logic signed [21:0]     pipe_offset;
+  logic [15:0]            pipe_once_low;
+  logic                   pipe_once_carry;
+  logic [7:0]             pipe_offset;
+  logic [15:0]            pipe_twice_low;
+  logic                   pipe_twice_carry;
+  logic [8:0]             pipe_offset_twice;
+  logic                   pipe_beyond_carry;
+  logic [5:0]             pipe_beyond_offset;
 
   always_ff @(posedge clk) begin
-    pipe_step       <= step;
-    pipe_rising     <= rising;
-    pipe_delay      <= enter_delay;
-    pipe_threshold  <= enter_threshold;
-    pipe_decision   <= enter_decision;
-    pipe_difference <= enter_difference;
-    pipe_offset     <= offset;
+    if (load_pipe) begin
+      pipe_step       <= 1'b0;
+      pipe_rising     <= 1'b0;
+      pipe_delay      <= pipe_state[15:0];
+      pipe_threshold  <= pipe_state[35:16];
+      pipe_decision   <= WIDE'(signed'(pipe_state[59:36]));
+      pipe_difference <= pipe_state[83:60];
+    end else begin
+      pipe_step       <= enter_step;
+      pipe_rising     <= rising;
+      pipe_delay      <= enter_delay;
+      pipe_threshold  <= enter_threshold;
+      pipe_decision   <= enter_decision;
+      pipe_difference <= enter_difference;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_once_low      <= once_low;
+    pipe_once_carry    <= once_carry;
+    pipe_offset        <= offset[21:14];
+    pipe_twice_low     <= twice_low;
+    pipe_twice_carry   <= twice_carry;
+    pipe_offset_twice  <= offset_twice[21:13];
+    pipe_beyond_carry  <= beyond_carry;
+    pipe_beyond_offset <= beyond_offset[21:16];
   end
 
   // ------------------------------------------------------------------
-  // Stage 2: quantum decisions
+  // Stage 2: high halves and quantum decisions
   // ------------------------------------------------------------------
 
-  logic signed [WIDE-1:0]   once;
-  logic signed [WIDE-1:0]   twice;
-  logic signed [WIDE-3:0]   beyond;
+  logic [15:0]              once_high;
+  logic [15:0]              twice_high;
+  logic [WIDE-1:0]          once;
+  logic [WIDE-1:0]          twice;
   logic                     once_positive;
   logic                     twice_positive;
   logic                     up_once;
@@ -115,12 +146,17 @@ module rbf_delay_step #(
   logic [DECISION_BITS-1:0] decision_next;
   logic [2:0]               move;
 
-  assign once  = pipe_decision + (WIDE'(pipe_offset) <<< 2);
-  assign twice = pipe_decision + (WIDE'(pipe_offset) <<< 3) - WIDE'(8);
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the sign of the test is needed
+  logic [13:0] beyond_high;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // After two falling moves the test is E + 4*T - 4 < 0 once more, with
-  // T = T1 - 4, which is twice/4 + T1 - 5 < 0.
-  assign beyond = (WIDE-2)'(twice >>> 2) + (WIDE-2)'(pipe_offset) - (WIDE-2)'(4);
+  assign once_high   = pipe_decision[WIDE-1:16] + {{8{pipe_offset[7]}}, pipe_offset} + 16'(pipe_once_carry);
+  assign twice_high  = pipe_decision[WIDE-1:16] + {{7{pipe_offset_twice[8]}}, pipe_offset_twice} + 16'(pipe_twice_carry);
+  assign beyond_high = pipe_decision[WIDE-1:18] + 14'(pipe_beyond_offset) + 14'(pipe_beyond_carry);
+
+  assign once  = {once_high, pipe_once_low};
+  assign twice = {twice_high, pipe_twice_low};
 
   assign once_positive  = !once[WIDE-1] && (once != '0);
   assign twice_positive = !twice[WIDE-1] && (twice != '0);
@@ -130,7 +166,7 @@ module rbf_delay_step #(
   assign down_once  = pipe_step && !pipe_rising && once[WIDE-1];
   assign down_twice = down_once && twice[WIDE-1];
 
-  assign slope_next = (up_twice && twice_positive) || (down_twice && beyond[WIDE-3]);
+  assign slope_next = (up_twice && twice_positive) || (down_twice && beyond_high[13]);
 
   always_comb begin
     if (up_twice || down_twice) begin
@@ -163,22 +199,17 @@ module rbf_delay_step #(
 
   // q and T are updated one stage later, so that the adders stay out of
   // the decision path. The position takes a held state on a copy.
-  logic                     hold_step;
-  logic                     hold_slope;
-  logic [2:0]               hold_move;
-  logic [19:0]              hold_threshold;
-  logic [DECISION_BITS-1:0] hold_decision;
-  logic [23:0]              hold_difference;
+  logic hold_slope;
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load_hold) begin
       hold_step       <= 1'b0;
       hold_slope      <= 1'b0;
       hold_move       <= 3'd0;
-      hold_delay      <= load_delay;
-      hold_threshold  <= load_threshold;
-      hold_decision   <= load_decision;
-      hold_difference <= load_difference;
+      hold_delay      <= hold_state[15:0];
+      hold_threshold  <= hold_state[35:16];
+      hold_decision   <= DECISION_BITS'(signed'(hold_state[59:36]));
+      hold_difference <= hold_state[83:60];
     end else begin
       hold_step       <= pipe_step;
       hold_slope      <= slope_next;
@@ -202,10 +233,8 @@ module rbf_delay_step #(
   assign step_add      = 5'd16 + {hold_move[2], hold_move, 1'b0};
   assign threshold_add = hold_step ? 20'(step_add) : 20'd0;
 
-  assign slope            = hold_slope;
-  assign leave_threshold  = hold_threshold + threshold_add;
-  assign leave_delay      = hold_delay + {{13{hold_move[2]}}, hold_move};
-  assign leave_decision   = hold_decision;
-  assign leave_difference = hold_difference;
+  assign slope           = hold_slope;
+  assign leave_threshold = hold_threshold + threshold_add;
+  assign leave_delay     = hold_delay + {{13{hold_move[2]}}, hold_move};
 
 endmodule
