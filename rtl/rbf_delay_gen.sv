@@ -20,8 +20,8 @@ module rbf_delay_gen (
 
   logic        copy_next;
   logic        copy_cycle;
-  logic        step_next;
-  logic        stepping;
+  logic        advance_next;
+  logic        advancing;
   logic [9:0]  lead_samples;
   logic [9:0]  lead_start;
   logic [9:0]  lead_count;
@@ -32,35 +32,39 @@ module rbf_delay_gen (
   // Start of a receive
   // The copy is taken at the clk_bf edge that ends slot 1 after S_0, which
   // is the first clk_h edge. Stepping starts L + p - 4 samples later, so
-  // that q(1) is held across S_(L+p-2).
+  // that q(1) is held across S_(L+p-2). The specification's least L keeps
+  // this at one sample or more, and a smaller L is taken as one.
   assign lead_samples = 10'(latency) + 10'(position);
-  assign lead_start   = (lead_samples > 10'd4) ? lead_samples - 10'd4 : '0;
+  assign lead_start   = (lead_samples > 10'd5) ? lead_samples - 10'd4 : 10'd1;
 
   // rx_start holds for the whole clk_s cycle, so a copy flag set at the
   // end of slot 0 is high exactly in slot 1.
   assign copy_next = rx_start && (slot == 2'd0);
 
   // A state steps on its pass through the stepper, once per sample, from
-  // the moment the lead count reaches zero. The pass that enters in slot 2
-  // is line 3, and its step completes at the clk_s edge, ahead of lines 2,
-  // 1 and 0.
+  // the moment the lead count reaches zero. The passes of one sample enter
+  // in slots 1, 2, 3 and 0, lines 2, 3, 0 and 1, so that in slot 3 the two
+  // lines inside the stepper still show the delays of the passes before.
+  // A pass is advanced on its way from the hold position into position
+  // 0, two cycles before it enters the stepper, so the flag rises in
+  // slot 2 and the copy clears it in slot 0.
   always_comb begin
-    if (copy_cycle) begin
-      step_next = (lead_start == '0);
-    end else if (slot == 2'd1 && lead_count != '0) begin
-      step_next = (lead_count == 10'd1);
+    if (copy_next) begin
+      advance_next = 1'b0;
+    end else if (slot == 2'd2 && lead_count == 10'd1) begin
+      advance_next = 1'b1;
     end else begin
-      step_next = stepping;
+      advance_next = advancing;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       copy_cycle <= 1'b0;
-      stepping   <= 1'b0;
+      advancing  <= 1'b0;
     end else begin
       copy_cycle <= copy_next;
-      stepping   <= step_next;
+      advancing  <= advance_next;
     end
   end
 
@@ -69,37 +73,38 @@ module rbf_delay_gen (
       lead_count <= '0;
     end else if (copy_cycle) begin
       lead_count <= lead_start;
-    end else if (slot == 2'd1 && lead_count != '0) begin
+    end else if (slot == 2'd0 && lead_count != '0) begin
       lead_count <= lead_count - 10'd1;
     end
   end
 
   // Engines, one per channel
   for (genvar c = 0; c < CHANNELS; c++) begin : g_engine
-    logic copy;
-    logic step;
+    logic [3:0] copy;
+    logic       advance;
 
-    // Each engine keeps its own copy of both flags, placed with it, since
-    // a single flag would select all 5,376 held bits across the die.
-    // keep stops synthesis from merging the equal registers.
+    // Each engine keeps its own flags, one copy flag for each ring
+    // position, since a single flag would select all 5,376 held bits
+    // across the die. keep stops synthesis from merging the equal
+    // registers.
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
-        copy <= 1'b0;
-        step <= 1'b0;
+        copy    <= '0;
+        advance <= 1'b0;
       end else begin
-        copy <= copy_next;
-        step <= step_next;
+        copy    <= {4{copy_next}};
+        advance <= advance_next;
       end
     end
 
     rbf_delay_engine u_engine (
-      .clk   (clk),
-      .copy  (copy),
-      .step  (step),
-      .held  (held_state[4*HELD*c+:4*HELD]),
-      .delay (gen_q[64*c+:64]),
-      .slope (engine_slope[c])
+      .clk     (clk),
+      .copy    (copy),
+      .advance (advance),
+      .held    (held_state[4*HELD*c+:4*HELD]),
+      .delay   (gen_q[64*c+:64]),
+      .slope   (engine_slope[c])
     );
   end
 
