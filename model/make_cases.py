@@ -9,7 +9,7 @@ import math
 import shutil
 import sys
 import tempfile
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -561,6 +561,225 @@ def make_limits_span(window):
 
 
 # ------------------------------------------------------------------
+# Decision boundaries of the delay update
+# ------------------------------------------------------------------
+
+RISE = "E = 0"
+HOLD = "E + 4T - 4 = 0"
+FALL = "E + 4T - 4 = -1"
+
+BOUNDARY_SPREAD = (3, 6, 9, 12)
+
+
+def falling_level(state, k, comparison):
+    # E + 4T - 4 at one comparison of output k, reached by falling moves only
+    for _ in range(1, k):
+        state, _ = rbf_model.step(state)
+    E = state.E + state.A - 32 * state.T - 256
+    T = state.T + 16
+    for index in range(comparison + 1):
+        level = E + 4 * T - 4
+        if E > 0 or (index < comparison and level >= 0):
+            return None
+        if index == comparison:
+            return level
+        E, T = level, T - 2
+
+
+def falling_pairs(element, start, lateral, k, comparison, steps=60):
+    # Foci a hair apart whose E + 4T - 4 at one comparison of output k is
+    # exactly 0 and -1. The pair rests on the last bits of the host's
+    # rounding, so the foci are returned as built, never rebuilt later from
+    # a lateral distance.
+    def focus(distance):
+        return Focus(element, Line(0.0, element - distance * UNIT), start, 0)
+
+    def level(distance):
+        return falling_level(focus(distance).state(), k, comparison)
+
+    def below(distance):
+        value = level(distance)
+        return value is not None and value < 0
+
+    pairs = []
+    grid = [lateral - 0.5 + index / steps for index in range(steps + 1)]
+    for low, high in zip(grid, grid[1:]):
+        low_below = below(low)
+        if low_below == below(high):
+            continue
+        for _ in range(100):
+            middle = (low + high) / 2
+            if middle in (low, high):
+                break
+            if below(middle) == low_below:
+                low = middle
+            else:
+                high = middle
+        ends = {level(distance): focus(distance) for distance in (low, high)}
+        if set(ends) == {0, -1}:
+            pairs.append((ends[0], ends[-1]))
+    return pairs
+
+
+def lateral_for_slope(depth, slope):
+    # Lateral distance at which a line at angle 0 falls by slope quanta per sample
+    ratio = 1 + slope / 8
+    return depth * math.sqrt(1 / ratio ** 2 - 1)
+
+
+def midpoint_focus(element, angle, start, delay):
+    # A delay just below q + 1/2 that stays there. The host rounds A0 up to
+    # T^2 and A to 32 T + 256, so E is 0 after every step 1.
+    threshold = 2 * delay + int(16 * start) + 1
+    path = math.sqrt(threshold ** 2 - 0.25) / 16
+    sine, cosine = math.sin(math.radians(angle)), math.cos(math.radians(angle))
+    lateral = start * sine - math.copysign(math.sqrt(path ** 2 - (start * cosine) ** 2), sine)
+    focus = Focus(element, Line(angle, element - lateral * UNIT), start, 0)
+    state = focus.state()
+    if state.E != 0 or state.A != 32 * state.T + 256:
+        raise ValueError("midpoint geometry does not behave as meant")
+    return focus
+
+
+def placed(focus, quantum):
+    # Offset moved to reach quantum at output 0
+    return replace(focus, offset=focus.offset + quantum - focus.state().q)
+
+
+def lowered(state, quanta):
+    # q loaded below the nearest quantum, with T and E kept on the host's
+    # relations. No geometry makes the delay rise, so this is how the
+    # rising moves are reached.
+    threshold = state.T - 2 * quanta
+    return rbf_model.State(state.q - quanta, threshold, state.E + state.T ** 2 - threshold ** 2, state.A)
+
+
+def place_falling(row, count):
+    row = [placed(focus, 16 * 20 + spread) for focus, spread in zip(row, BOUNDARY_SPREAD)]
+    check_foci([row], count)
+    return [focus.state() for focus in row]
+
+
+def slope_flags(state, count):
+    flags = []
+    for _ in range(1, count):
+        state, flag = rbf_model.step(state)
+        flags.append(flag)
+    return flags
+
+
+def boundary_rows(position, count):
+    rows = {}
+
+    # E = 0 after every step 1, and after one or two rising moves
+    for channel, angle, start, lines in ((8, 20.0, 1000 + 5 / 16, ((0, 0), (1, 1), (2, 2), (3, 2))),
+                                         (9, -25.0, 700 + 11 / 16, ((0, 1), (1, 0), (2, 3), (3, 3)))):
+        element = geometry.element_x(position, channel)
+        row = []
+        for line, quanta in lines:
+            focus = placed(midpoint_focus(element, angle, start, line), 16 * 12 + BOUNDARY_SPREAD[line])
+            check_foci([[focus]], count)
+            nearest = delay_table([[focus.state()]], count)[0][0]
+            state = lowered(focus.state(), quanta)
+            caught = delay_table([[state]], count)[0][0]
+            if caught[min(quanta, 2):] != nearest[min(quanta, 2):]:
+                raise ValueError("a lowered line does not catch up as meant")
+            row.append(state)
+        rows[channel] = row
+
+    # E + 4T - 4 at 0 and at -1 on the first and on the second falling move
+    for channel, start, slope, targets, comparison in ((10, 1000.0, -0.5, (1, 70), 0),
+                                                       (11, 1000.0, -1.5, (1, 70), 1),
+                                                       (12, 600 + 3 / 16, -0.6, (2, 120), 0),
+                                                       (13, 600 + 9 / 16, -1.6, (2, 120), 1)):
+        element = geometry.element_x(position, channel)
+        row = []
+        for k in targets:
+            pairs = falling_pairs(element, start, lateral_for_slope(start, slope), k, comparison)
+            if not pairs:
+                raise ValueError(f"no boundary at output {k} for channel {channel}")
+            row += pairs[0]
+        rows[channel] = place_falling(row, count)
+
+    # The slope check at 0 in channel 14, which never raises the flag, and
+    # at -1 in channel 15, which raises it once
+    start = 40.0
+    lateral = lateral_for_slope(start + 2, -2.03)
+    for channel, side in ((14, 0), (15, 1)):
+        element = geometry.element_x(position, channel)
+        row = []
+        for k in (2, 3):
+            chosen = [pair[side] for pair in falling_pairs(element, start, lateral, k, 2)
+                      if slope_flags(pair[side].state(), count).count(True) == side]
+            if len(chosen) < 2:
+                raise ValueError(f"too few slope check boundaries at output {k} for channel {channel}")
+            row += chosen[:2]
+        rows[channel] = place_falling(row, count)
+
+    # Lines of a channel within one sample
+    for channel, row in rows.items():
+        table = delay_table([row], count)[0]
+        for k in range(count):
+            wholes = [k + (sequence[k] >> 4) for sequence in table]
+            if max(wholes) - min(wholes) > 1:
+                raise ValueError(f"lines of channel {channel} spread at output {k}")
+    return rows
+
+
+def flipped_step(kind, comparison, starts, first):
+    # The update with one decision taken the wrong way on its boundary,
+    # either at the first update of a receive or at the later ones. A held
+    # state as input marks the first update.
+    def variant(state):
+        q, T, A = state.q, state.T + 16, state.A + 512
+        E = state.E + state.A - 32 * state.T - 256
+        here = (state in starts) == first
+        moves = 0
+        while True:
+            edge = here and moves == comparison
+            level = E + 4 * T - 4
+            rise = E > 0 or (edge and kind == RISE and E == 0)
+            fall = level < 0 or (edge and kind == HOLD and level == 0)
+            if edge and kind == FALL and level == -1:
+                fall = False
+            if moves == 2 or not (rise or fall):
+                break
+            if rise:
+                q, E, T = q + 1, E - 4 * T - 4, T + 2
+            else:
+                q, E, T = q - 1, E + 4 * T - 4, T - 2
+            moves += 1
+        return rbf_model.State(q, T, E, A), moves == 2 and (rise or fall)
+    return variant
+
+
+def run_with_step(step, samples, writes, window):
+    # The model looks its step up at every call, so a variant can stand in
+    original = rbf_model.step
+    rbf_model.step = step
+    try:
+        return rbf_model.Slice(window).run(samples, None, writes, 2 * len(samples))
+    finally:
+        rbf_model.step = original
+
+
+BOUNDARY_DECISIONS = ((RISE, 0, True), (RISE, 0, False), (RISE, 1, True), (RISE, 1, False), (RISE, 2, True),
+                      (HOLD, 0, True), (HOLD, 0, False), (FALL, 0, True), (FALL, 0, False),
+                      (HOLD, 1, True), (HOLD, 1, False), (FALL, 1, True), (FALL, 1, False),
+                      (HOLD, 2, False), (FALL, 2, False))
+
+
+def check_boundaries(case, held):
+    # Every decision taken the wrong way on its boundary must show at the ports
+    starts = {state for row in held for state in row}
+    for kind, comparison, first in BOUNDARY_DECISIONS:
+        trace = run_with_step(flipped_step(kind, comparison, starts, first), case.samples, case.writes, case.window)
+        if (trace.east, trace.slope_channels) == (case.trace.east, case.trace.slope_channels):
+            when = "first update" if first else "later updates"
+            raise ValueError(f"{case.name}: {kind} at comparison {comparison + 1}, {when}, is not seen")
+
+
+# ------------------------------------------------------------------
 # limits_slope: the slope limit passed by a single line
 # ------------------------------------------------------------------
 
@@ -570,37 +789,49 @@ def make_limits_slope(window):
     valid_length = 160
     count = valid_length + 60
 
-    # Channel c has only line c % 4 steep, and channels 8 to 15 none
+    # Channel c has only line c % 4 steep, and channels 8 to 15 hold the
+    # decision boundaries of the update
     start = 60.0
-    fill = (window + 1) // 2
     rows = []
     flagged = 0
-    for channel in range(CHANNELS):
+    for channel in range(8):
         element = geometry.element_x(position, channel)
         steady = geometry.constant_focus(element, start, 16 * 20 + channel)
         row = [steady] * LINES
-        if channel < 8:
-            steep = Focus(element, Line(0.0, element - (70 + 2 * channel) * UNIT), start, 0)
-            high = whole_delay_range([delay_table([[steep.state()]], count)])[1]
-            steep = Focus(element, steep.line, start, 16 * (20 - high) + channel)
-            report = geometry.check_delays(steep, count)
-            if report.faults or not report.flagged:
-                raise ValueError("slope geometry does not behave as meant")
-            row[channel % LINES] = steep
-            flagged |= 1 << channel
+        steep = Focus(element, Line(0.0, element - (70 + 2 * channel) * UNIT), start, 0)
+        high = whole_delay_range([delay_table([[steep.state()]], count)])[1]
+        steep = Focus(element, steep.line, start, 16 * (20 - high) + channel)
+        report = geometry.check_delays(steep, count)
+        if report.faults or not report.flagged:
+            raise ValueError("slope geometry does not behave as meant")
+        row[channel % LINES] = steep
+        flagged |= 1 << channel
         rows.append(row)
-    table = delay_table(states(rows), count)
+    held = states(rows)
+    boundaries = boundary_rows(position, count)
+    for channel in range(8, CHANNELS):
+        held.append(boundaries[channel])
+        if any(any(slope_flags(state, count)) for state in boundaries[channel]):
+            flagged |= 1 << channel
+    table = delay_table(held, count)
     latency = latency_for({position: table}, window)
 
     length = valid_length + latency + position + 8 + 4
     valid = [cycle < valid_length for cycle in range(length)]
     data = rng.integers(-8192, 8192, size=(length, CHANNELS))
     samples = sample_lines(data, valid, {0}, rng)
-    writes = setup_writes(position, False, latency, 0xFFFF, states(rows))
+    writes = setup_writes(position, False, latency, 0xFFFF, held)
     note = ("Position 0. In each of channels 0 to 7 a single line, line c mod 4, starts above two "
-            "quanta per sample, and the other lines stay at a constant delay")
-    return finish("limits_slope", window, position, False, latency, 0xFFFF, samples, writes, None, note,
+            "quanta per sample, and the other lines stay at a constant delay. Channels 8 to 15 put each "
+            "decision of the update exactly on its boundary. In channels 8 and 9, E is 0 after step 1 at "
+            "every output, and lines loaded one to three quanta low first rise onto E = 0 at the second "
+            "move, the slope check or the next output. E + 4T - 4 is 0 and -1 on the first falling move "
+            "in channels 10 and 12 and on the second in channels 11 and 13, at outputs 1 or 2 and later. "
+            "At the slope check it is 0 in channel 14, which never raises the flag, and -1 in channel 15")
+    case = finish("limits_slope", window, position, False, latency, 0xFFFF, samples, writes, None, note,
                   rbf_model.STATUS_SLOPE | rbf_model.STATUS_SPAN, flagged)
+    check_boundaries(case, held)
+    return case
 
 
 CASES = (make_workload, make_position0, make_gaps, make_limits, make_events, make_limits_span,
