@@ -769,12 +769,21 @@ BOUNDARY_DECISIONS = ((RISE, 0, True), (RISE, 0, False), (RISE, 1, True), (RISE,
                       (HOLD, 2, False), (FALL, 2, False))
 
 
-def check_boundaries(case, held):
-    # Every decision taken the wrong way on its boundary must show at the ports
+def check_boundaries(case, held, second):
+    # Every decision taken the wrong way on its boundary must show at the
+    # ports, and a wrong first update must show in both receives. The slope
+    # check moves nothing, so it shows in SLOPE_CH alone.
     starts = {state for row in held for state in row}
     for kind, comparison, first in BOUNDARY_DECISIONS:
         trace = run_with_step(flipped_step(kind, comparison, starts, first), case.samples, case.writes, case.window)
-        if (trace.east, trace.slope_channels) == (case.trace.east, case.trace.slope_channels):
+        changed = [m for m, word in enumerate(trace.east) if word != case.trace.east[m]]
+        if comparison == 2:
+            seen = trace.slope_channels != case.trace.slope_channels
+        elif first:
+            seen = any(m < 2 * second for m in changed) and any(m >= 2 * second for m in changed)
+        else:
+            seen = bool(changed)
+        if not seen:
             when = "first update" if first else "later updates"
             raise ValueError(f"{case.name}: {kind} at comparison {comparison + 1}, {when}, is not seen")
 
@@ -787,6 +796,7 @@ def make_limits_slope(window):
     rng = np.random.default_rng(707)
     position = 0
     valid_length = 160
+    second_length = 40
     count = valid_length + 60
 
     # Channel c has only line c % 4 steep, and channels 8 to 15 hold the
@@ -816,10 +826,14 @@ def make_limits_slope(window):
     table = delay_table(held, count)
     latency = latency_for({position: table}, window)
 
-    length = valid_length + latency + position + 8 + 4
-    valid = [cycle < valid_length for cycle in range(length)]
+    # The second start comes after the last valid output, with the
+    # receive still open
+    second = valid_length - 1 + latency + 5
+    after_second = second + second_length
+    length = after_second + latency + position + 8 + 4
+    valid = [cycle < valid_length or second <= cycle < after_second for cycle in range(length)]
     data = rng.integers(-8192, 8192, size=(length, CHANNELS))
-    samples = sample_lines(data, valid, {0}, rng)
+    samples = sample_lines(data, valid, {0, second}, rng)
     writes = setup_writes(position, False, latency, 0xFFFF, held)
     note = ("Position 0. In each of channels 0 to 7 a single line, line c mod 4, starts above two "
             "quanta per sample, and the other lines stay at a constant delay. Channels 8 to 15 put each "
@@ -827,10 +841,12 @@ def make_limits_slope(window):
             "every output, and lines loaded one to three quanta low first rise onto E = 0 at the second "
             "move, the slope check or the next output. E + 4T - 4 is 0 and -1 on the first falling move "
             "in channels 10 and 12 and on the second in channels 11 and 13, at outputs 1 or 2 and later. "
-            "At the slope check it is 0 in channel 14, which never raises the flag, and -1 in channel 15")
+            "At the slope check it is 0 in channel 14, which never raises the flag, and -1 in channel 15. "
+            "A second receive starts after the last valid output of the first, so that the first updates "
+            "also follow a copy in mid-receive")
     case = finish("limits_slope", window, position, False, latency, 0xFFFF, samples, writes, None, note,
                   rbf_model.STATUS_SLOPE | rbf_model.STATUS_SPAN, flagged)
-    check_boundaries(case, held)
+    check_boundaries(case, held, second)
     return case
 
 
