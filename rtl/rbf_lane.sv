@@ -68,7 +68,8 @@ module rbf_lane #(
   logic                   clk_hold;
   logic                   clk_odd_line;
 
-  logic [127:0]           delay;
+  logic [15:0]            even_fraction;
+  logic [63:0]            odd_delay;
 
   logic                   schedule_fill;
   logic                   schedule_step;
@@ -82,7 +83,10 @@ module rbf_lane #(
   logic signed [11:0]     whole [4];
   logic [12:0]            pair_difference [2];
   logic signed [11:0]     pair_low [2];
-  logic [12:0]            base_difference;
+  logic [12:0]            cross_difference [4];
+  logic [2:0]             cross_rise [4];
+  logic [1:0]             base_pair;
+  logic                   base_negative;
   logic signed [11:0]     bound_low;
   logic [2:0]             bound_first;
   logic [2:0]             bound_spread [2];
@@ -220,7 +224,10 @@ module rbf_lane #(
   // The generators hold q(k) across the clk_s edge three samples before
   // output k is formed.
   always_ff @(posedge clk_sample) begin
-    delay <= line_delay;
+    for (int line = 0; line < 4; line++) begin
+      even_fraction[4*line+:4] <= line_delay[16*line+:4];
+    end
+    odd_delay <= line_delay[127:64];
   end
 
   // Taken one slot after the clk_s edge, clear of the clk_s change
@@ -252,31 +259,44 @@ module rbf_lane #(
 
   assign channel = slot[1];
 
-  // Whole samples of each line's delay, q >>> 4
-  always_comb begin
+  // Whole samples q >>> 4 of the channel in the next bound stage. They
+  // are loaded one slot ahead, channel 0 from the generators at the clk_s
+  // edge and channel 1 from its delay register, so that no slot decode
+  // lies between a register and the compares.
+  always_ff @(posedge clk_plan) begin
     for (int line = 0; line < 4; line++) begin
-      whole[line] = delay[64*channel+16*line+4+:12];
+      whole[line] <= slot[1] ? line_delay[16*line+4+:12] : odd_delay[16*line+4+:12];
     end
   end
 
   // The base is the lowest line. Each line's distance above it is kept
   // to three bits, saturating at 7, which is above every window offset.
   // The differences that order the lines also give the distances: within
-  // a pair, and from the lower of each pair to the base.
+  // a pair, and from the lower of each pair to the base. The four
+  // differences across the pairs are all formed and limited, and the pair
+  // signs pick the one between the lower lines, so only one carry chain
+  // is in series.
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       pair_difference[pair] = 13'(whole[2*pair]) - 13'(whole[2*pair+1]);
       pair_low[pair]        = pair_difference[pair][12] ? whole[2*pair] : whole[2*pair+1];
     end
-    base_difference = 13'(pair_low[0]) - 13'(pair_low[1]);
+    for (int first = 0; first < 2; first++) begin
+      for (int second = 0; second < 2; second++) begin
+        cross_difference[2*first+second] = 13'(whole[first]) - 13'(whole[2+second]);
+        cross_rise[2*first+second]       = limit(cross_difference[2*first+second]);
+      end
+    end
+    base_pair     = {!pair_difference[0][12], !pair_difference[1][12]};
+    base_negative = cross_difference[base_pair][12];
   end
 
   always_ff @(posedge clk_bound) begin
-    bound_low       <= base_difference[12] ? pair_low[0] : pair_low[1];
-    bound_first     <= {base_difference[12], pair_difference[1][12], pair_difference[0][12]};
+    bound_low       <= base_negative ? pair_low[0] : pair_low[1];
+    bound_first     <= {base_negative, pair_difference[1][12], pair_difference[0][12]};
     bound_spread[0] <= limit(pair_difference[0]);
     bound_spread[1] <= limit(pair_difference[1]);
-    bound_rise      <= limit(base_difference);
+    bound_rise      <= cross_rise[base_pair];
   end
 
   // ------------------------------------------------------------------
@@ -487,7 +507,7 @@ module rbf_lane #(
     .test_enable      (test_enable),
     .slot             (slot),
     .channel_enable   (channel_enable[0]),
-    .line_fraction    ({delay[48+:4], delay[32+:4], delay[16+:4], delay[0+:4]}),
+    .line_fraction    (even_fraction),
     .line_load        (slot == 2'd3),
     .line_offset      (plan_codes),
     .line_pointer     (plan_pointer),
@@ -513,7 +533,7 @@ module rbf_lane #(
     .test_enable      (test_enable),
     .slot             (slot),
     .channel_enable   (channel_enable[1]),
-    .line_fraction    ({delay[112+:4], delay[96+:4], delay[80+:4], delay[64+:4]}),
+    .line_fraction    ({odd_delay[48+:4], odd_delay[32+:4], odd_delay[16+:4], odd_delay[0+:4]}),
     .line_load        (slot == 2'd1),
     .line_offset      (plan_codes),
     .line_pointer     (plan_pointer),
