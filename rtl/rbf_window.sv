@@ -66,7 +66,7 @@ module rbf_window #(
   logic [CODE_BITS-1:0]   next_offset;
   logic [2:0]             next_pointer;
   logic [3:0]             next_fraction;
-  logic [2:0]             present_position;
+  logic [ENTRIES-1:0]     present_select;
   logic [3:0]             present_fraction;
   logic                   present_valid;
 
@@ -173,8 +173,10 @@ module rbf_window #(
     end
   end
 
+  // The entry is kept one-hot, so that no decode lies between this
+  // register and the entry multiplexers ahead of the interpolator
   always_ff @(posedge clk) begin
-    present_position <= wrap(4'(next_pointer) + 4'(next_offset));
+    present_select   <= ENTRIES'(1) << wrap(4'(next_pointer) + 4'(next_offset));
     present_fraction <= next_fraction;
   end
 
@@ -192,13 +194,13 @@ module rbf_window #(
     sample0_enable = 1'b0;
     sample1_enable = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (present_position == 3'(e)) begin
-        sample0        = entry[e];
-        sample1        = entry[(e+1)%ENTRIES];
-        sample0_enable = present_valid && filled[e];
-        sample1_enable = present_valid && filled[(e+1)%ENTRIES];
-      end
+      sample0        = sample0 | (entry[e] & {14{present_select[e]}});
+      sample1        = sample1 | (entry[(e+1)%ENTRIES] & {14{present_select[e]}});
+      sample0_enable = sample0_enable | (present_select[e] && filled[e]);
+      sample1_enable = sample1_enable | (present_select[e] && filled[(e+1)%ENTRIES]);
     end
+    sample0_enable = sample0_enable && present_valid;
+    sample1_enable = sample1_enable && present_valid;
   end
 
   assign fraction = present_fraction;
