@@ -90,6 +90,7 @@ module rbf_weight (
   logic        clk_handoff;
   logic        divide_enable;
   logic        upper;
+  logic        line_upper;
   logic [21:0] coherent_in;
   logic [21:0] magnitude_in;
   logic [7:0]  weight;
@@ -101,6 +102,14 @@ module rbf_weight (
 
   assign divide_enable = (e_valid && last) || (|ratio_valid);
   assign upper         = slot[0];
+
+  // A copy of slot[0] selects the divider's input line, so that the 44
+  // multiplexer selects do not load the slot counter. keep stops
+  // synthesis from merging it with slot[0].
+  (* keep *)
+  always_ff @(posedge clk_bf) begin
+    line_upper <= clocks_stop || !slot[0];
+  end
 
   rbf_clock_gate u_gate_divide (
     .clk         (clk_bf),
@@ -123,8 +132,8 @@ module rbf_weight (
     .gated_clk   (clk_handoff)
   );
 
-  assign coherent_in  = upper ? e_sum[65:44] : e_sum[21:0];
-  assign magnitude_in = upper ? e_sum[87:66] : e_sum[43:22];
+  assign coherent_in  = line_upper ? e_sum[65:44] : e_sum[21:0];
+  assign magnitude_in = line_upper ? e_sum[87:66] : e_sum[43:22];
 
   rbf_ratio u_ratio (
     .clk          (clk_divide),
