@@ -33,10 +33,11 @@ module rbf_tree (
   logic [18:0]        line_offset;
   logic [16:0]        quarter_coherent [4];
   logic [16:0]        quarter_magnitude [4];
+  logic [2:0]         quarter_negative [4];
+  logic [17:0]        half_coherent [2];
+  logic [17:0]        half_magnitude [2];
   logic signed [18:0] line_coherent;
   logic [18:0]        line_magnitude;
-  logic signed [18:0] late_coherent;
-  logic [18:0]        late_magnitude;
   logic signed [18:0] even_coherent;
   logic [18:0]        even_magnitude;
   logic signed [18:0] odd_coherent;
@@ -74,7 +75,7 @@ module rbf_tree (
   // addend needs sign extension. A quarter then holds C + 2^16 and the
   // line C + 2^18, whose top bit is flipped back. |v| is taken as the
   // ones' complement of a negative v, and the count of negative values
-  // is added into each quarter.
+  // is added one stage later, off the path through the sign bits.
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -93,24 +94,26 @@ module rbf_tree (
       quarter_coherent[q]  <= 17'(offset_value[4*q]) + 17'(offset_value[4*q+1])
                             + 17'(offset_value[4*q+2]) + 17'(offset_value[4*q+3]);
       quarter_magnitude[q] <= 17'(ones[4*q]) + 17'(ones[4*q+1])
-                            + 17'(ones[4*q+2]) + 17'(ones[4*q+3]) + 17'(negative[q]);
+                            + 17'(ones[4*q+2]) + 17'(ones[4*q+3]);
+      quarter_negative[q]  <= negative[q];
     end
   end
 
-  assign line_offset = 19'(quarter_coherent[0]) + 19'(quarter_coherent[1])
-                     + 19'(quarter_coherent[2]) + 19'(quarter_coherent[3]);
+  // The interpolators form a value in one stage, so the quarters are
+  // added over two stages to keep the slot of each line
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      half_coherent[h]  <= 18'(quarter_coherent[2*h]) + 18'(quarter_coherent[2*h+1]);
+      half_magnitude[h] <= 18'(quarter_magnitude[2*h]) + 18'(quarter_magnitude[2*h+1])
+                         + 18'(quarter_negative[2*h]) + 18'(quarter_negative[2*h+1]);
+    end
+  end
+
+  assign line_offset = 19'(half_coherent[0]) + 19'(half_coherent[1]);
 
   always_ff @(posedge clk) begin
     line_coherent  <= {!line_offset[18], line_offset[17:0]};
-    line_magnitude <= 19'(quarter_magnitude[0]) + 19'(quarter_magnitude[1])
-                    + 19'(quarter_magnitude[2]) + 19'(quarter_magnitude[3]);
-  end
-
-  // The interpolators form a value in one stage, so the line sums wait
-  // one clk_bf cycle here to keep their slot
-  always_ff @(posedge clk) begin
-    late_coherent  <= line_coherent;
-    late_magnitude <= line_magnitude;
+    line_magnitude <= 19'(half_magnitude[0]) + 19'(half_magnitude[1]);
   end
 
   // ------------------------------------------------------------------
@@ -143,13 +146,13 @@ module rbf_tree (
   );
 
   always_ff @(posedge clk_even) begin
-    even_coherent  <= late_coherent;
-    even_magnitude <= late_magnitude;
+    even_coherent  <= line_coherent;
+    even_magnitude <= line_magnitude;
   end
 
   always_ff @(posedge clk_odd) begin
-    odd_coherent  <= late_coherent;
-    odd_magnitude <= late_magnitude;
+    odd_coherent  <= line_coherent;
+    odd_magnitude <= line_magnitude;
   end
 
   // Formed flag of the output in the pipeline
