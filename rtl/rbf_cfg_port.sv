@@ -34,6 +34,9 @@ module rbf_cfg_port (
   logic        acknowledge_sync;
   logic        blocked_sync;
   logic        request_sync;
+  logic        write_h;
+  logic [15:0] address_h;
+  logic [23:0] write_data_h;
   logic        acknowledge;
   logic        blocked;
   logic [31:0] read_hold;
@@ -120,10 +123,23 @@ module rbf_cfg_port (
     .q   (request_sync)
   );
 
+  // Transfer fields on clk_h
+  // They follow the clk_cfg side until the request is seen and then hold.
+  // The fields change together with the request, so they have settled
+  // one clk_h edge before the synchroniser passes it on. The register and
+  // held-state decoders then time on clk_h, not on the clk_cfg crossing.
+  always_ff @(posedge clk_h) begin
+    if (!request_sync) begin
+      write_h      <= write_hold;
+      address_h    <= address_hold;
+      write_data_h <= write_data_hold;
+    end
+  end
+
   assign access     = request_sync && !acknowledge && !rst_h;
-  assign write      = write_hold;
-  assign address    = address_hold;
-  assign write_data = write_data_hold;
+  assign write      = write_h;
+  assign address    = address_h;
+  assign write_data = write_data_h;
 
   always_ff @(posedge clk_h) begin
     if (rst_h) begin
