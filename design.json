@@ -16,6 +16,7 @@
     "rtl/rbf_lane.sv",
     "rtl/rbf_multiply.sv",
     "rtl/rbf_ratio.sv",
+    "rtl/rbf_region_clock.sv",
     "rtl/rbf_regs.sv",
     "rtl/rbf_reset_sync.sv",
     "rtl/rbf_sram_bank.sv",

@@ -32,12 +32,15 @@ module rbf_clock_hub (
   logic [6:0] reset_age;
   logic [1:0] slot;
 
-  // Each region captures its own copy alongside, so this one is kept
-  // apart from them.
-  (* keep *)
-  always_ff @(posedge clk_bf) begin
-    rst_bf <= !rst_bf_n;
-  end
+  // The hub's own capture and slot, for the stop condition. The rst_bf
+  // output serves the units that have no copy of their own.
+  rbf_region_clock u_region (
+    .clk_free    (clk_bf),
+    .rst_bf_n    (rst_bf_n),
+    .clocks_stop (clocks_stop),
+    .rst         (rst_bf),
+    .slot        (slot)
+  );
 
   // Bit k is set once rst_bf has been seen at k + 1 edges. A thermometer
   // code, unlike a counter, also fills from an unknown power-up state.
@@ -56,20 +59,10 @@ module rbf_clock_hub (
   assign clocks_stop = rst_bf && ((reset_age[3] && slot == 2'd3) || reset_age[6]);
 
   // ------------------------------------------------------------------
-  // Slot counters, leaf copies of the divider state
+  // Generator slot
   // ------------------------------------------------------------------
-  // Every region that uses the slot counts it itself from clocks_stop.
-  // The hub keeps one for the stop condition and one for the
-  // generators, and keep stops flat synthesis from merging them.
-
-  (* keep *)
-  always_ff @(posedge clk_bf) begin
-    if (clocks_stop) begin
-      slot <= 2'd3;
-    end else begin
-      slot <= slot + 2'd1;
-    end
-  end
+  // The generators take no rst_bf, so their slot copy stands alone. keep
+  // stops flat synthesis from merging it with the region copies.
 
   (* keep *)
   always_ff @(posedge clk_bf) begin

@@ -153,23 +153,14 @@ module rbf_lane #(
   // ------------------------------------------------------------------
   // Local reset and slot
   // ------------------------------------------------------------------
-  // Each lane keeps its own copy of the rst_bf capture and of the slot
-  // counter, on the ungated clk_bf, so that neither fans out from the
-  // hub. keep stops flat synthesis from merging the copies.
 
-  (* keep *)
-  always_ff @(posedge clk_free) begin
-    rst <= !rst_bf_n;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk_free) begin
-    if (clocks_stop) begin
-      slot <= 2'd3;
-    end else begin
-      slot <= slot + 2'd1;
-    end
-  end
+  rbf_region_clock u_region (
+    .clk_free    (clk_free),
+    .rst_bf_n    (rst_bf_n),
+    .clocks_stop (clocks_stop),
+    .rst         (rst),
+    .slot        (slot)
+  );
 
   // ------------------------------------------------------------------
   // Slot gates

@@ -54,19 +54,13 @@ module rbf_tree (
   // Local reset and slot
   // ------------------------------------------------------------------
 
-  (* keep *)
-  always_ff @(posedge clk_free) begin
-    rst <= !rst_bf_n;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk_free) begin
-    if (clocks_stop) begin
-      slot <= 2'd3;
-    end else begin
-      slot <= slot + 2'd1;
-    end
-  end
+  rbf_region_clock u_region (
+    .clk_free    (clk_free),
+    .rst_bf_n    (rst_bf_n),
+    .clocks_stop (clocks_stop),
+    .rst         (rst),
+    .slot        (slot)
+  );
 
   // ------------------------------------------------------------------
   // Adder tree, one line per slot

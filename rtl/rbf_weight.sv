@@ -31,19 +31,13 @@ module rbf_weight (
   // Local reset, slot and phase
   // ------------------------------------------------------------------
 
-  (* keep *)
-  always_ff @(posedge clk_bf) begin
-    rst_bf <= !rst_bf_n;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk_bf) begin
-    if (clocks_stop) begin
-      slot <= 2'd3;
-    end else begin
-      slot <= slot + 2'd1;
-    end
-  end
+  rbf_region_clock u_region (
+    .clk_free    (clk_bf),
+    .rst_bf_n    (rst_bf_n),
+    .clocks_stop (clocks_stop),
+    .rst         (rst_bf),
+    .slot        (slot)
+  );
 
   // Changes only between clk_h edges, as in the chain
   (* keep *)
