@@ -159,8 +159,11 @@ The hub keeps one slot counter for its stop condition and one for the
 generators. Every lane, the tree, the chain and the weighting keep their own
 counter with the same stop condition, and the chain and the weighting their
 own ``h_second``, so that no slot or phase register drives loads across the
-die. These copies carry a keep attribute, because synthesis would otherwise
-merge the equal registers into one. Registers that load once per sample (the
+die. Each region's copy of the counter and of the ``rst_bf`` capture is one
+instance of a small shared block (``rbf_region_clock``), and the weighting
+keeps its own register for the divider's line select. These copies carry a
+keep attribute, because synthesis would otherwise merge the equal registers
+into one. Registers that load once per sample (the
 lane's delay copy, schedule, plan and fetch stages, each window entry, the
 tree's handoff words and the weighting's divider) sit behind local clock
 gates in place of an enable multiplexer on every bit.
