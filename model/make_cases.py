@@ -850,8 +850,170 @@ def make_limits_slope(window):
     return case
 
 
+# ------------------------------------------------------------------
+# limits_spread: window positions read after their samples left
+# ------------------------------------------------------------------
+
+GROWS, CLOSES, JUMPS, RISES = range(4)
+
+SPREAD_START = 60.0
+FALL_SLOPE   = -1.6
+RISE_SAMPLES = 3
+
+
+def kept_window_changes(case, channel, depth, leaves):
+    # clk_h cycles of the East words that change when one channel's window
+    # keeps its samples in depth positions and drops only leaves(indices) of
+    # those below a new base. A position that was never fetched then reads
+    # whatever sample it last held.
+    trace = case.trace
+    model = rbf_model.Slice(case.window)
+    latency = case.latency + case.position
+    changed = set()
+    for number, receive in enumerate(trace.receives):
+        if not receive.aperture >> channel & 1:
+            continue
+        delays = trace.delays[number][channel]
+        formed = max(0, len(receive.samples) - latency)
+        fetched = {}
+        held = [None] * depth
+        for k in range(formed):
+            formation = k + latency
+            positions = [k + (delays[line][k] >> 4) for line in range(LINES)]
+            base = min(positions)
+            top = max(positions) + 1
+            last_held = base + case.window - 1
+
+            if k == 0:
+                origin = base
+                indices = range(base, min(top, last_held) + 1)
+                cycles = [formation - 1 - model.fill + m // 2 for m in range(len(indices))]
+            else:
+                indices = range(max(base, previous_top + 1), min(top, last_held) + 1)
+                cycles = [formation - 2] * len(indices)
+                for index in leaves(list(range(previous_base, base))):
+                    held[(index - origin) % depth] = None
+            for index, cycle in zip(indices, cycles):
+                fetched[index] = model._fetch_value(receive, channel, index, cycle, set(), True)
+                held[(index - origin) % depth] = fetched[index]
+            previous_top, previous_base = top, base
+
+            output = trace.outputs[(number, k)]
+            for line in range(LINES):
+                n = positions[line]
+                if n + 1 > last_held:
+                    continue
+                kept = [held[(i - origin) % depth] or 0 for i in (n, n + 1)]
+                fraction = delays[line][k] & 15
+                right = rbf_model.interpolate(fetched.get(n, 0), fetched.get(n + 1, 0), fraction)
+                m = 2 * (output.formed_at + 2) + 1 + line // 2
+                if rbf_model.interpolate(*kept, fraction) != right and trace.east[m].valid:
+                    changed.add(m)
+    return changed
+
+
+def check_leaving(case, jump_channels):
+    # Samples that stay after the base has passed them must show at the
+    # East port in every channel, for window storage of W to W + 2 positions,
+    # and the lower of two samples leaving at once must show alone in the
+    # jump channels.
+    for channel in range(CHANNELS):
+        for depth in range(case.window, case.window + 3):
+            if not kept_window_changes(case, channel, depth, lambda indices: []):
+                raise ValueError(f"{case.name}: channel {channel} never reads a left sample of a {depth}-deep window")
+        lower_only = kept_window_changes(case, channel, case.window + 2, lambda indices: indices[:1])
+        if channel in jump_channels and not lower_only:
+            raise ValueError(f"{case.name}: channel {channel} never reads the upper sample of a jump of two")
+
+
+def spread_row(pattern, element, base, window, fractions):
+    # Held states of one channel and the foci that they come from, with the
+    # moving line last
+    def steady(whole, line, fraction=None):
+        fraction = fractions[line] if fraction is None else fraction
+        return geometry.constant_focus(element, SPREAD_START, 16 * whole + fraction)
+
+    lateral = lateral_for_slope(SPREAD_START, FALL_SLOPE)
+    falling = Focus(element, Line(0.0, element - lateral * UNIT), SPREAD_START, 0)
+
+    # Lowest line falls below the others
+    if pattern == GROWS:
+        row = [steady(base + 6, 0), steady(base + 6, 1), steady(base + 7, 2),
+               placed(falling, 16 * (base + 6) + fractions[3])]
+        return [focus.state() for focus in row], row
+
+    # Highest line falls from above the window
+    if pattern == CLOSES:
+        row = [steady(base, 0), steady(base, 1), steady(base + 1, 2),
+               placed(falling, 16 * (base + window + 2) + fractions[3])]
+        return [focus.state() for focus in row], row
+
+    # Two quanta low on a fraction of 1, so that all three rise onto the
+    # next whole sample together at output 1
+    if pattern == JUMPS:
+        row = [steady(base + 1, line, 1) for line in range(3)] + [steady(base + window + 1, 3)]
+        states = [focus.state() for focus in row]
+        return [lowered(state, 2) for state in states[:3]] + states[3:], row
+
+    # Highest line chases its delay from below
+    row = [steady(base, 0), steady(base, 1), steady(base + 1, 2), steady(base + window - 2 + RISE_SAMPLES, 3)]
+    states = [focus.state() for focus in row]
+    return states[:3] + [lowered(states[3], 16 * RISE_SAMPLES)], row
+
+
+def make_limits_spread(window):
+    rng = np.random.default_rng(808)
+    position = 0
+    valid_length = 150
+    count = valid_length + 60
+
+    # Bank b takes pattern b mod 4 in both its channels, and the moving
+    # line is line c mod 4
+    held, flagged, jump_channels = [], 0, set()
+    for channel in range(CHANNELS):
+        element = geometry.element_x(position, channel)
+        pattern = (channel // 2) % 4
+        fractions = [1 + (5 * channel + 3 * line) % 15 for line in range(LINES)]
+        states, foci = spread_row(pattern, element, 3 + channel % 3, window, fractions)
+        check_foci([foci], count)
+        moving = channel % LINES
+        states[moving], states[3] = states[3], states[moving]
+        held.append(states)
+        if pattern == JUMPS:
+            jump_channels.add(channel)
+        if pattern == RISES:
+            flagged |= 1 << channel
+
+    # The jumping lines are on their delay from output 1. The expected
+    # SLOPE_CH holds only the rising lines to the slope limit.
+    table = delay_table(held, count)
+    for channel in sorted(jump_channels):
+        for line in range(LINES):
+            sequence = table[channel][line]
+            if line != channel % LINES and sequence[1] - sequence[0] != 2:
+                raise ValueError(f"line {line} of channel {channel} does not jump at output 1")
+
+    latency = latency_for({position: table}, window)
+    length = valid_length + latency + position + 8 + 4
+    valid = [cycle < valid_length for cycle in range(length)]
+    data = rng.integers(-8192, 8192, size=(length, CHANNELS))
+    samples = sample_lines(data, valid, {0}, rng)
+    writes = setup_writes(position, False, latency, 0xFFFF, held)
+    note = ("Position 0. Every channel reads window positions whose samples have left without a new fetch "
+            "into them, because the index there fell above the window when it was due. In channels 0, 1, 8 "
+            "and 9 the lowest line falls and the spread grows past W. In channels 2, 3, 10 and 11 the highest "
+            "line falls from above the window into it. In channels 4, 5, 12 and 13 the other lines are loaded "
+            "two quanta low, so that the base jumps by two at output 1 below a line above the window. In "
+            "channels 6, 7, 14 and 15 the highest line is loaded three samples low and chases its delay, so "
+            "that t grows by two at every eighth output")
+    case = finish("limits_spread", window, position, False, latency, 0xFFFF, samples, writes, None, note,
+                  rbf_model.STATUS_SLOPE | rbf_model.STATUS_SPAN, flagged)
+    check_leaving(case, jump_channels)
+    return case
+
+
 CASES = (make_workload, make_position0, make_gaps, make_limits, make_events, make_limits_span,
-         make_limits_slope)
+         make_limits_slope, make_limits_spread)
 
 
 # ------------------------------------------------------------------

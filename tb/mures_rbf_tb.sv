@@ -223,15 +223,6 @@ module mures_rbf_tb;
   int    case_window    = 0;
   bit    case_timed     = 1'b0;
 
-  function automatic bit file_exists(input string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0)
-      return 1'b0;
-    $fclose(handle);
-    return 1'b1;
-  endfunction
-
   function automatic int count_lines(input string path);
     int    handle;
     int    lines;
@@ -249,10 +240,6 @@ module mures_rbf_tb;
     end
     $fclose(handle);
     return lines;
-  endfunction
-
-  function automatic bit case_exists(input string name);
-    return file_exists({cases_folder, "/", name, "/params.hex"});
   endfunction
 
   string file_names [0:4] = '{"samples.hex", "west.hex", "east.hex", "beam.hex", "regs.hex"};
@@ -2002,23 +1989,17 @@ module mures_rbf_tb;
   // ------------------------------------------------------------------
 
   task automatic test_limits();
-    string names [0:8];
-    int    found;
+    string names [0:3];
     int    flags;
     watchdog_ns = 3.0e6;
-    names = '{"limits", "limits_ahead", "limits_stale", "limits_span", "limits_slope", "ahead", "stale", "span", "slope"};
+    names = '{"limits", "limits_span", "limits_slope", "limits_spread"};
     power_up();
-    found = 0;
     flags = 0;
-    foreach (names[index])
-      if (case_exists(names[index])) begin
-        run_case(names[index], 1'b1);
-        found++;
-        flags |= case_status;
-        sticky_bits();
-      end
-    if (found == 0)
-      fail("no limits case found");
+    foreach (names[index]) begin
+      run_case(names[index], 1'b1);
+      flags |= case_status;
+      sticky_bits();
+    end
     if (!flags[FLAG_SLOPE] || !flags[FLAG_AHEAD] || !flags[FLAG_STALE] || !flags[FLAG_SPAN])
       fail($sformatf("the limits cases set STATUS bits %02h, not all of SLOPE, AHEAD, STALE and SPAN", flags));
   endtask
