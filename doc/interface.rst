@@ -166,7 +166,7 @@ The read position of line ``l`` of channel ``c`` for output ``k`` is
 Each channel has a window of ``W`` samples. For output ``k`` let
 ``b(k) = min n`` and ``t(k) = max n + 1`` over the four lines. The window for
 output ``k`` holds samples ``b(k)`` to ``b(k)+W-1``. Both ``b`` and ``t`` never
-decrease from one output to the next, and ``t`` grows by at most two.
+decrease from one output to the next, and each grows by at most two.
 
 Samples are fetched from the banks in increasing index order. For output 0 the
 fetches are indices ``b(0)`` to ``t(0)``, made in the ``FILL`` ``clk_s`` cycles
@@ -183,7 +183,10 @@ Condition                  Sample used    Status
 ``w - i > 511``            0              ``STALE``
 =========================  =============  =========================
 
-Any other sample in the window that has not been fetched reads as zero. If
+Any other sample in the window that has not been fetched reads as zero. An
+index that lay above ``b(k)+W-1`` when it was due is never fetched later, so
+it reads as zero while it is inside the window. Both ``b`` and ``t`` can grow
+by two from one output to the next. If
 ``t(k) - b(k) + 1 > W`` the ``SPAN`` flag is set, and a line whose ``n+1`` lies
 above ``b(k)+W-1`` contributes zero to both sums for that output. Flags are set
 only for channels enabled in ``APERTURE``.
