@@ -185,8 +185,7 @@ Condition                  Sample used    Status
 
 Any other sample in the window that has not been fetched reads as zero. An
 index that lay above ``b(k)+W-1`` when it was due is never fetched later, so
-it reads as zero while it is inside the window. Both ``b`` and ``t`` can grow
-by two from one output to the next. If
+it reads as zero while it is inside the window. If
 ``t(k) - b(k) + 1 > W`` the ``SPAN`` flag is set, and a line whose ``n+1`` lies
 above ``b(k)+W-1`` contributes zero to both sums for that output. Flags are set
 only for channels enabled in ``APERTURE``.
