@@ -148,11 +148,11 @@ $(BUILD)/final.gds: $(STAGES)/final.odb $(BUILD)/klayout.lyt
 	klayout -zz -rd design_name=mures_rbf \
 	    -rd in_def=$(BUILD)/final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds" \
-	    -rd seal_file="" -rd out_file=$@.new \
+	    -rd seal_file="" -rd out_file=$(BUILD)/final_new.gds \
 	    -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
-	    || { tail -20 $(LOGS)/gds.log; rm -f $@.new; exit 1; }
-	@mv $@.new $@
+	    || { tail -20 $(LOGS)/gds.log; rm -f $(BUILD)/final_new.gds; exit 1; }
+	@mv $(BUILD)/final_new.gds $@
 
 # ------------------------------------------------------------------
 # Hand-off views
