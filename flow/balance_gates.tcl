@@ -84,7 +84,7 @@ proc delay_ahead {iterm cell name} {
     set block  [ord::get_db_block]
     set parent [$iterm getNet]
     set delay  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     $iterm disconnect
     $iterm connect $net
@@ -168,7 +168,7 @@ foreach {name pins} $gate_trees {
         if {$choice ne ""} {
             set driver [net_driver $choice]
             set tap    [odb::dbInst_create $block [[ord::get_db] findMaster $gate_tap_buffer] ${name}_tap]
-            set net    [odb::dbNet_create $block ${name}_tap]
+            set net    [odb::dbNet_create $block ${name}_tapped]
             $net setSigType CLOCK
             [$tap findITerm A] connect $choice
             [$tap findITerm X] connect $net

@@ -281,7 +281,7 @@ foreach {large small} $balanced_trees {
         set input  [$driver findITerm A]
         set parent [$input getNet]
         set delay  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${small}_delay_$count]
-        set net    [odb::dbNet_create $block ${small}_delay_$count]
+        set net    [odb::dbNet_create $block ${small}_delayed_$count]
         $net setSigType CLOCK
         $input disconnect
         $input connect $net
@@ -306,7 +306,7 @@ while {[set gap [expr {$target - [latest_arrival $port]}]] > $balance_tolerance 
     set input  [$clk_s_buffer findITerm A]
     set parent [$input getNet]
     set delay  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_s_o_delay_$count]
-    set net    [odb::dbNet_create $block clk_s_o_delay_$count]
+    set net    [odb::dbNet_create $block clk_s_o_delayed_$count]
     $net setSigType CLOCK
     $input disconnect
     $input connect $net

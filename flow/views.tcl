@@ -29,7 +29,7 @@ read_constraints $::env(SDC)
 
 if {![file exists $final_dir/final.spef]} {
     define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-    extract_parasitics
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $final_dir/final.spef.new
     file rename -force $final_dir/final.spef.new $final_dir/final.spef
     write_abstract_lef -bloat_occupied_layers $final_dir/mures_rbf.lef
