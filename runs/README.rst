@@ -33,6 +33,10 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
                                                     clk_h -0.70       clk_h -12.2
                                                     clk_s 0.00
                                                     clk_cfg 0.00
+2026-12-24 fifth place        placement   89cf04a   clk_bf 0.00       0             --     --        --           2.25
+                                                    clk_h 0.00
+                                                    clk_s 0.00
+                                                    clk_cfg 0.00
 ============================  ==========  ========  ================  ============  =====  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
