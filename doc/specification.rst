@@ -665,16 +665,16 @@ needed, and no chain ends on a synchroniser's first stage, so no port is
 driven from a flop that samples an asynchronous input. Chains are balanced
 within each group.
 
-The split of the fourth placement (run 2026-12-24 fourth place) is listed
+The split of the fifth placement (run 2026-12-24 fifth place) is listed
 below. The flow sets it from the flop count of each group after scan
 insertion, so it follows the RTL.
 
 ==============  ===========================================  ===========  ========  ================
 Group           Content                                      Flops        Chains    Flops per chain
 ==============  ===========================================  ===========  ========  ================
-``clk_bf``      generators, lanes, windows, interpolators,   12,859       9         1,427 to 1,429
+``clk_bf``      generators, lanes, windows, interpolators,   13,999       10        1,399 to 1,400
                 trees, weighting divider, hub
-``clk_h``       held states, chain, weighting, registers     5,770        5         1,154
+``clk_h``       held states, chain, weighting, registers     5,821        4         1,453 to 1,456
 ``clk_s``       sample register, receive control             287          1         287
 ``clk_cfg``     register port side                           75           1         75
 ==============  ===========================================  ===========  ========  ================
@@ -683,7 +683,7 @@ In test mode (``test_mode_i`` high) the test multiplexers put ``clk_bf`` on
 the divided roots, ``scan_en_i`` holds every clock gate open while the chains
 shift, and the reset synchronisers are bypassed so that the tester controls
 every domain reset. Shift and capture run at 20 MHz (50 ns) on ``clk_bf`` and
-``clk_cfg``, and a chain of 1,130 flops loads in about 57 us. The ``shift``
+``clk_cfg``, and a chain of 1,456 flops loads in about 73 us. The ``shift``
 SDC holds ``test_mode_i`` high and leaves ``scan_en_i`` free, so that shift and
 capture paths are both timed.
 
@@ -766,7 +766,9 @@ The first synthesis counted 141,060 logic cells by unit at ``W = 4``, and
 ``W`` from 3 to 6 moves the total by about 3,200 cells, so no value comes
 near 32,000 and ``W`` stays at 4. After the generators moved to rings of four
 states and the lanes, interpolators and weighting were simplified, the
-synthesised netlist holds 88,450 logic cells (buffers and ties aside), inside
-the ceiling of 96,000 that sign-off allows for the specification's 64,000.
+synthesised netlist held 88,450 logic cells (buffers and ties aside). The
+timing work of the fifth placement brought it to 94,868 logic cells and
+20,182 registers, inside the ceiling of 96,000 that sign-off allows for the
+specification's 64,000.
 The generators and held states, about 62,000 cells by unit, account for most
 of the difference from the plan.
