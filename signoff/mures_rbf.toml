@@ -104,3 +104,13 @@ hold   = { scan_en_i = 0, test_mode_i = 0 }
 ports  = ["scan_in_i*", "scan_out_o*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after synthesis; the RTL ties scan_out_o low"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata_i[24]", "cfg_wdata_i[25]", "cfg_wdata_i[26]", "cfg_wdata_i[27]",
+          "cfg_wdata_i[28]", "cfg_wdata_i[29]", "cfg_wdata_i[30]", "cfg_wdata_i[31]"]
+reason = "no register field lies above bit 23, so writes ignore the top byte"
