@@ -114,3 +114,61 @@ what   = "unread_input"
 names  = ["cfg_wdata_i[24]", "cfg_wdata_i[25]", "cfg_wdata_i[26]", "cfg_wdata_i[27]",
           "cfg_wdata_i[28]", "cfg_wdata_i[29]", "cfg_wdata_i[30]", "cfg_wdata_i[31]"]
 reason = "no register field lies above bit 23, so writes ignore the top byte"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.acknowledge", "u_cfg_port.request"]
+reason = "register port handshake levels, two flops into each side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cfg_port.blocked"]
+reason = "clk_h and clk_bf reset level seen by the register port through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+to     = ["u_rst_cfg_sync.sync_q"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the clk_cfg reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_h_n"]
+to     = ["u_rst_h_sync.g_held_request.request_q"]
+modes  = ["func"]
+reason = "request held until the divided clocks run, released through the clk_bf synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_s_n"]
+to     = ["u_rst_s_sync.g_held_request.request_q"]
+modes  = ["func"]
+reason = "request held until the divided clocks run, released through the clk_bf synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.read_hold"]
+to     = ["u_cfg_port.cfg_rdata_o"]
+reason = "read word held on clk_h until the synchronised acknowledge loads it on clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.address_hold", "u_cfg_port.write_hold", "u_cfg_port.write_data_hold"]
+reason = "transfer fields held on clk_cfg while the request is up, and copied on clk_h only until the synchronised request is seen"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_cfg_port.cfg_rdata_o"]
+to     = ["scan_out_o"]
+reason = "tail of the clk_cfg chain on a scan output; the tester shifts clk_cfg and clk_bf together at one period"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_cfg_n", "rst_h_n", "rst_s_n", "u_cfg_port.address_hold", "u_cfg_port.write_hold", "u_cfg_port.write_data_hold"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronisers so that the tester drives every domain reset, and the tester never pulses clk_cfg with clk_bf"
