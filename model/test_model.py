@@ -334,6 +334,6 @@ def test_cases_in_place_match_the_model():
 def test_cases_build_for_other_windows(window, tmp_path):
     cases = make_cases.build(tmp_path, window)
     assert [case.name for case in cases] == ["workload", "pos0", "gaps", "limits", "events", "limits_span",
-                                             "limits_slope"]
+                                             "limits_slope", "limits_spread"]
     params = (tmp_path / "limits" / "params.hex").read_text().split("\n")[1:]
     assert int(params[9], 16) == window
