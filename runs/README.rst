@@ -33,6 +33,9 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
                                                     clk_h -0.70       clk_h -12.2
                                                     clk_s 0.00
                                                     clk_cfg 0.00
+2026-12-24 first full pass    detailed    81a9880   -3.31 (worst,     -490.6 (all)  -0.26  0         0            2.23
+                              route,                at clk_bf)
+                              sign-off
 2026-12-24 fifth place        placement   89cf04a   clk_bf 0.00       0             --     --        --           2.25
                                                     clk_h 0.00
                                                     clk_s 0.00
@@ -40,5 +43,7 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
 ============================  ==========  ========  ================  ============  =====  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
-the clock tree. DRC markers come from detailed routing, which has
-not run yet.
+the clock tree. DRC markers are the router's own after its last iteration.
+The first full pass's slack is sign-off's on the extracted database, for all
+endpoints of the func mode; its area is the standard cells without the
+banks, tie cells or fill.

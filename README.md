@@ -10,82 +10,92 @@ factor. The block runs on `clk_bf` (118 MHz) with `clk_h` (59 MHz) and `clk_s`
 (29.5 MHz) divided on the block, and a register port on an asynchronous
 `clk_cfg` (25 MHz).
 
-![Placed layout: lanes blue, delay generators red, held states pink, chain and weighting green, capture purple, banks hatched](runs/2026-12-24_fourth_place.png)
+![Routed layout of the first full pass, metal layers in the kit's colours](runs/2026-12-24_first_full_pass.png)
 
-The picture is the placed block of the run `2026-12-24 fourth place`
-(112ba70). Registers are coloured by unit, and logic that synthesis
-flattened is grey. The lanes sit in the four lane channels between the
-banks, and the generators and held states fill the centre band.
+The picture is the routed block of the run `2026-12-24 first full pass`
+(RTL of 81a9880), streamed to GDS. The banks sit in two columns of four at
+the east and west edges, and the logic fills the centre and the lane
+channels between the banks.
 
 ## Status
 
-The design is **not signed off**. The RTL of every unit, the testbench, the
-constraints, the flow through placement with its checks, and first versions
-of the clock-tree, routing and final stages are in. The design has not yet
-been routed in detail, so no GDS exists and the whole sign-off has not run.
-The synthesised netlist is now inside the size ceiling.
+The design is **not signed off**. Every stage runs to GDS, and the first
+whole `signoff run` has run on the routed design of 81a9880. Of its 33
+checks, 19 passed or had nothing to judge, and the others are listed in
+signoff/pending with their figures. Since that pass the RTL was changed for
+timing (the generators, lanes, divider, multiplier, tree and register
+bridge), and every clock now meets timing at placement (run `2026-12-24
+fifth place`, 89cf04a). That RTL has not yet been routed.
 
 Targets against measured results, with the run that gave each:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, fourth place, 112ba70 |
-| Bench runs | all pass | 12 of 12 | `signoff --only bench`, fourth place, 112ba70 |
-| Coverage, lines and branches | 90% | passes | `signoff --only coverage`, fourth place, 112ba70 |
-| Mutants, all / control | 85% / 70% | 29 of 30 / 20 of 20 | `signoff --only mutants`, fourth place, 112ba70 |
-| Cells (synthesised, logic) | at most 96,000 (1.5 x 64,000) | 88,450 (18,991 registers) | `signoff --only size` on the netlist of fourth place, 112ba70 |
-| Utilization at floorplan | 52% | 51.93% | fourth place, 112ba70 |
-| Aspect | 1.6:1, long side east-west | 1.600, 3017.8 x 1886.2 um core | fourth place, 112ba70 |
-| Placed clk_bf WNS, slow | within 5% (-0.42 ns) | -0.93 ns (generator copy flags and stepper) | fourth place, 112ba70 (miss) |
-| Placed clk_h WNS, slow | within 5% (-0.85 ns) | -0.70 ns | fourth place, 112ba70 |
-| Placed clk_cfg WNS, slow | within 5% (-2.0 ns) | 0.00 ns | fourth place, 112ba70 |
-| Insertion delay, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.99, 3.20, 3.08 ns | first clock tree, 5904a42 (miss) |
-| Skew within a domain, slow | 0.6 ns | clk_bf 1.23 ns with the bank clock pins (script, after the tree); 0.64 ns over registers alone, clk_h 0.66, clk_s 0.35 ns (stage report, global routing) | first clock tree, 5904a42 (miss) |
-| Skew clk_bf to divided leaves | 0.8 ns | 0.47 ns | first clock tree, 5904a42 (script, estimated parasitics) |
-| Hold after the tree, slow and fast | met | met (-0.29 ns on clk_s after global routing) | first clock tree, 5904a42 |
-| Global routing overflow | none | none | first clock tree, 5904a42 |
-| West and East internal paths | at most 6.55 ns | 3.99 ns | first clock tree, 5904a42 (script, estimated parasitics) |
-| Idle power | at most 15% of full load | 12.0% | placed database without a tree, 5904a42 (estimate) |
-| Static IR drop | 2% per rail | not measured | no routed database yet |
-| No control output unknown after reset | none | none on the RTL | `scripts/reset_x.py rtl`, 112ba70 |
-| Scan shift through every chain | 16 chains | 16 of 16 (19,350 flops) | `scripts/scan_shift.py`, placed netlist of 5904a42 |
+| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, fifth place, 89cf04a |
+| Bench runs | all pass | 12 of 12 | `signoff --only bench`, fifth place, 89cf04a |
+| Coverage, lines and branches | 90% | passes | `signoff --only coverage`, fifth place, 89cf04a |
+| Mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 (one more in each set proved equivalent) | `signoff --only mutants` in CI on a clean clone of 635d674 |
+| Cells (synthesised, logic) | at most 96,000 (1.5 x 64,000) | 94,868 (20,182 registers) | `signoff --only size`, fifth place, 89cf04a |
+| Utilization at floorplan | 52% | 52.05% | fifth place, 89cf04a |
+| Aspect | 1.6:1, long side east-west | 1.600, 3072.5 x 1920.2 um core | fifth place, 89cf04a |
+| Placed WNS, slow, every clock | within 5% (clk_bf -0.42 ns) | 0.00 ns on every clock | fifth place, 89cf04a |
+| Routed setup, slow | met | clk_bf -3.31 ns (982 endpoints) | whole sign-off, first full pass, 81a9880 (miss) |
+| Routed hold, every corner | met | -0.26 ns (up to 18 endpoints) | whole sign-off, first full pass, 81a9880 (miss) |
+| Insertion delay, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 3.23, 3.07, 2.71 ns | `scripts/clock_tree_report.tcl`, first full pass, 81a9880 (miss) |
+| Skew within a domain, slow | 0.6 ns | clk_bf 1.62, clk_h 0.43, clk_s 0.72 ns | `scripts/clock_tree_report.tcl`, first full pass, 81a9880 (miss) |
+| Skew clk_bf to divided leaves, slow | 0.8 ns | 1.00 ns (clk_bf to clk_h) | `scripts/clock_tree_report.tcl`, first full pass, 81a9880 (miss) |
+| Detailed routing | no violation | 0 router violations, 1 antenna net | first full pass, 81a9880 |
+| West and East internal paths | at most 6.55 ns | 5.64 ns | `scripts/port_paths.tcl`, first full pass, 81a9880 |
+| Idle power | at most 15% of full load | 4.8% (5.91 of 124.1 mW) | `scripts/idle_power.py`, typical, SPEF, first full pass, 81a9880 |
+| Static IR drop | 2% per rail | 0.12% VDD, 0.20% VSS | whole sign-off, first full pass, 81a9880 |
+| No control output unknown after reset | none | none on the routed netlist | `scripts/reset_x.py`, first full pass, 81a9880 |
+| Scan shift through every chain | 16 chains | 16 of 16 (18,991 flops) on the routed netlist | `scripts/scan_shift.py`, first full pass, 81a9880 |
 
-The runs `2026-12-24 fourth place` and `first clock tree` are recorded in
-runs/. The fourth placement is `.ci/run` on a clean clone of 112ba70, which
-passed in 33 minutes with an empty HOME.
+The runs are recorded in runs/. The fifth placement is the flow of CI on a
+clean clone of 89cf04a, and `.ci/run` passed on a clean clone of 635d674
+with an empty HOME in 32 minutes.
 
 ### Closed
 - Interface specification, specification, review table and integration
   notes (doc/).
 - Bit-exact reference model with the geometric delay check and a chain of
   eight slices, and the generated test cases (model/, tests/cases/).
-- RTL of every unit at full size, inside the size ceiling; self-checking
-  testbench with twelve runs, all passing, including idle entry and exit at
-  every phase the ports allow (review finding S2).
-- Constraints for the func and shift modes; early sign-off of the SDC on the
+- RTL of every unit at full size, inside the size ceiling, with every clock
+  met at placement; self-checking testbench with twelve runs, all passing,
+  including idle entry and exit at every phase, every decision of the delay
+  update on its boundary, and window positions read after their samples
+  leave.
+- Constraints for the func and shift modes; early sign-off passes on the
   placed database.
-- Flow through placement with its own checks, and the floorplan check.
-- The project's own scripts: scan shift, four-state reset simulation,
-  insertion delay and skew, West and East paths, utilization, idle power.
+- Flow to GDS: floorplan, scan, power grid, placement, clock hub and trunk
+  with a tree per root and gate, global and detailed routing with antenna
+  repair, fill, final database, GDS and timing views.
+- A whole sign-off run on the routed design, and the project's own scripts
+  on the same database: scan shift, four-state reset simulation, idle power,
+  West and East paths and utilization pass.
 
 ### Open
-- Placed `clk_bf` timing is outside 5% (-0.93 ns against -0.42 ns). The
-  worst paths are each engine's copy flag into the stepper's first stage,
-  the stepper's second stage (two carry chains and the next-state selection
-  in one cycle) and the lane bound stage. The held-state read multiplexer
-  misses the 8.0 ns bound of its `clk_cfg` crossing by 0.70 ns.
-- The clock tree misses the insertion targets by up to 0.3 ns and the
-  `clk_bf` and `clk_h` skew by about 0.05 ns at global routing; the ungated
-  `clk_bf` leaves (slot and reset copies) sit latest.
-- Detailed routing, fill, the final database, GDS and hand-off views have
-  run on no database yet; the whole sign-off (`make signoff`) has not run.
-- Mutant 20 survives: it inverts bit 2 of the beam product below the rounding
-  offset, and a Yosys SAT miter run here found no input for which an output
-  changes. It stays listed, as the rules keep the draw as it is.
-- The scan chains hold up to 1,430 flops against the plan's 600, since 16
-  chains must hold about 19,000 flops.
+- The RTL of the fifth placement has not been routed; routed timing is
+  known only for the older RTL of the first full pass, which misses setup
+  by 3.31 ns on the crossing from the chain's East register into the
+  divider, and hold by 0.26 ns into scan data pins.
+- The flow has no repair after global routing and no ECO stage on the
+  routed database, so slew, capacitance and hold misses that routing brings
+  stay (216 slew and 93 capacitance pins at slow).
+- The clock tree misses the insertion and skew targets; the gate balancing
+  added to the tree stage (87ae678) has not run in a full pass.
+- One antenna violation remains on a clock net into bank 6.
+- The shift SDC budgets every scan output on `clk_bf`, so the `clk_cfg`
+  chain's tail misses output hold by 0.95 ns.
+- The crossing schemes are listed but were checked only on the first full
+  pass's netlist.
+- `make signoff` has not run from a clean checkout; the first full pass
+  ran its parts stage by stage.
+- The scan chains hold up to 1,456 flops against the plan's 600, since 16
+  chains must hold about 20,000 flops.
 - Every open item of sign-off is listed in signoff/pending.
-- RTL freeze has not been declared.
+- RTL freeze has not been declared, since routed timing on the current RTL
+  is still to come.
 
 ### Window depth
 The window depth W is set at 4. The lanes were counted at W = 3 to 6
@@ -110,15 +120,17 @@ the flow through placement with the floorplan check, and
 `signoff run --early` on the placed database.
 
 `make signoff` rebuilds everything from the checkout to the final database,
-GDS and timing views, runs the whole `signoff run signoff/mures_rbf.toml`,
-and then the project's own scripts (scan shift, four-state reset
-simulation, clock insertion and skew, West and East paths, utilization and
-idle power, described in scripts/README.rst). It takes hours and is not
-part of CI.
+GDS and timing views, and runs the whole `signoff run signoff/mures_rbf.toml`
+beside the project's own scripts (scan shift, four-state reset simulation,
+clock insertion and skew, West and East paths, utilization and idle power,
+described in scripts/README.rst), `SIGNOFF_JOBS` at a time (4). It fails if
+any of them fails. It takes about four hours and is not part of CI.
 
 Other targets: `make synth`, `make cell-count`, `make floorplan scan pdn place`,
-`make cts grt drt final views` and `make check`. Build output goes to `build/`, which may be a link to a folder
-outside the checkout.
+`make cts grt drt final views` and `make check`. Flow stages run on 8
+threads, and `THREADS=N` names another count for a trial beside other work
+(results repeat exactly only at one count). Build output goes to `build/`,
+which may be a link to a folder outside the checkout.
 
 ## Layout
 
