@@ -53,8 +53,8 @@ for a crossing that leaves ``clk_h``.
 2 Whole Sign-Off
 ================
 
-The whole run took about 45 minutes on the final database and GDS. Its
-verdict lines (``build/flow/reports/signoff/command.txt``)::
+The whole run read the final database and GDS. Its verdict lines
+(``build/flow/reports/signoff/command.txt``)::
 
     N/A   frozen       the configuration freezes nothing
     N/A   lock         there is no ../shared/lock, so nothing was compared
@@ -85,6 +85,12 @@ verdict lines (``build/flow/reports/signoff/command.txt``)::
     PASS  sdc          21 of 21 items passed, 2208 s
     FAIL  routing      6 of 7 items passed, 2771 s
     FAIL  lvs          10 of 11 items passed, 3199 s
+
+The ``drc`` check (the kit's KLayout decks, split into parts that run side
+by side) and ``record`` had not ended an hour and a quarter after the run
+started, when this record was written. The two parts that had ended
+reported no error (``Number of DRC errors for maximum rule set: 0``), so the
+check has no verdict yet and stands open in the pending list.
 
 A FAIL line whose only failed item is ``pending/*`` marks a check that
 passed while the pending list still held a row for it: placement, grid,

@@ -20,9 +20,10 @@ channels between the banks.
 ## Status
 
 The design is **not signed off**. Every stage runs to GDS, and the first
-whole `signoff run` has run on the routed design of 81a9880. Of its 33
-checks, 19 passed or had nothing to judge, and the others are listed in
-signoff/pending with their figures. Since that pass the RTL was changed for
+whole `signoff run` has run on the routed design of 81a9880. Its checks
+of function, logic equivalence, placement, macros, grid, routing, power,
+IR drop, LVS, corners, parasitics and constraints passed, and the others
+are listed in signoff/pending with their figures. Since that pass the RTL was changed for
 timing (the generators, lanes, divider, multiplier, tree and register
 bridge), and every clock now meets timing at placement (run `2026-12-24
 fifth place`, 89cf04a). That RTL has not yet been routed.
@@ -93,6 +94,8 @@ with an empty HOME in 32 minutes.
   ran its parts stage by stage.
 - The scan chains hold up to 1,456 flops against the plan's 600, since 16
   chains must hold about 20,000 flops.
+- The DRC check of the first whole run had not ended when these figures
+  were written; the parts that had ended found no error.
 - Every open item of sign-off is listed in signoff/pending.
 - RTL freeze has not been declared, since routed timing on the current RTL
   is still to come.
