@@ -87,8 +87,8 @@ The whole run read the final database and GDS. Its verdict lines
     FAIL  lvs          10 of 11 items passed, 3199 s
 
 The ``drc`` check (the kit's KLayout decks, split into parts that run side
-by side) and ``record`` had not ended an hour and a quarter after the run
-started, when this record was written. The two parts that had ended
+by side) and ``record`` had not ended an hour and fifty minutes after the run
+started, when this record was written. The three parts that had ended
 reported no error (``Number of DRC errors for maximum rule set: 0``), so the
 check has no verdict yet and stands open in the pending list.
 
