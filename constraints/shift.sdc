@@ -57,21 +57,35 @@ source /opt/signoff/sdc.tcl
 set at_clk_bf  [at_mean_arrival clk_bf]
 set at_clk_cfg [at_mean_arrival clk_cfg]
 
-# Scan
-set_input_delay  {*}$at_clk_bf -max 10.0 [get_ports {scan_in_i scan_en_i}]
-set_input_delay  {*}$at_clk_bf -min  0.0 [get_ports {scan_in_i scan_en_i}]
-set_output_delay {*}$at_clk_bf -max 10.0 [get_ports scan_out_o]
-set_output_delay {*}$at_clk_bf -min  0.0 [get_ports scan_out_o]
+# Scan. The stitch lists the clk_cfg group last and gives it one chain,
+# so chain 15 holds the clk_cfg registers and its ports time on clk_cfg,
+# which has a tree of its own; the other chains shift on clk_bf.
+set bf_scan_in   {}
+set bf_scan_out  {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend bf_scan_in  "scan_in_i\[$chain\]"
+    lappend bf_scan_out "scan_out_o\[$chain\]"
+}
+set_input_delay  {*}$at_clk_bf  -max 10.0 [get_ports [concat $bf_scan_in scan_en_i]]
+set_input_delay  {*}$at_clk_bf  -min  0.0 [get_ports [concat $bf_scan_in scan_en_i]]
+set_output_delay {*}$at_clk_bf  -max 10.0 [get_ports $bf_scan_out]
+set_output_delay {*}$at_clk_bf  -min  0.0 [get_ports $bf_scan_out]
+set_input_delay  {*}$at_clk_cfg -max 10.0 [get_ports {scan_in_i[15]}]
+set_input_delay  {*}$at_clk_cfg -min  0.0 [get_ports {scan_in_i[15]}]
+set_output_delay {*}$at_clk_cfg -max 10.0 [get_ports {scan_out_o[15]}]
+set_output_delay {*}$at_clk_cfg -min  0.0 [get_ports {scan_out_o[15]}]
 
 # North resets
 set_input_delay {*}$at_clk_bf -max 4.0 [get_ports rst_bf_n]
 set_input_delay {*}$at_clk_bf -min 0.0 [get_ports rst_bf_n]
 
 # In test mode the tester drives each domain reset straight through the
-# bypass of its synchroniser. The port has no clock, so bound it to the
-# functional figure and drop the hold check.
+# bypass of its synchroniser, onto the whole reset tree of its domain.
+# The port has no clock: the tester changes it at the start of a 50 ns
+# shift cycle and clocks at mid-cycle, so 25 ns are there; the bound
+# keeps 5 ns of that, and the hold check is dropped.
 set async_resets [get_ports {rst_h_n rst_s_n rst_cfg_n}]
-set_max_delay 8.0 -ignore_clock_latency -from $async_resets
+set_max_delay 20.0 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 
 # North register port, on its own clock as in functional mode

@@ -146,6 +146,10 @@ enough for every geometry the host can describe).
 3. If after two steps the condition of step 2 still holds, the slope flag of
    channel ``c`` is set and the state is left as it is.
 
+The generators run ahead of the formation of outputs, so the steps for up to
+five outputs after the last one that a receive forms are also made before it
+closes, and their slope flags are set like any other.
+
 The host computes the initial state so that ``E = A0 - T^2``, where ``A0`` is
 ``256`` times the squared receive path of output 0 in units of ``c/(2 f_s)``,
 ``A`` is its first difference and ``T = 2(q - q_off) + 16 rho + 1`` with the
@@ -162,7 +166,7 @@ The read position of line ``l`` of channel ``c`` for output ``k`` is
 Each channel has a window of ``W`` samples. For output ``k`` let
 ``b(k) = min n`` and ``t(k) = max n + 1`` over the four lines. The window for
 output ``k`` holds samples ``b(k)`` to ``b(k)+W-1``. Both ``b`` and ``t`` never
-decrease from one output to the next, and ``t`` grows by at most two.
+decrease from one output to the next, and each grows by at most two.
 
 Samples are fetched from the banks in increasing index order. For output 0 the
 fetches are indices ``b(0)`` to ``t(0)``, made in the ``FILL`` ``clk_s`` cycles
@@ -179,7 +183,9 @@ Condition                  Sample used    Status
 ``w - i > 511``            0              ``STALE``
 =========================  =============  =========================
 
-Any other sample in the window that has not been fetched reads as zero. If
+Any other sample in the window that has not been fetched reads as zero. An
+index that lay above ``b(k)+W-1`` when it was due is never fetched later, so
+it reads as zero while it is inside the window. If
 ``t(k) - b(k) + 1 > W`` the ``SPAN`` flag is set, and a line whose ``n+1`` lies
 above ``b(k)+W-1`` contributes zero to both sums for that output. Flags are set
 only for channels enabled in ``APERTURE``.
@@ -243,6 +249,11 @@ With ``Dq = floor(q/16)`` ranging from ``Dq_min`` to ``Dq_max`` over a receive,
 this holds when ``Dq_max + 4 + FILL <= L + p`` and ``L + p - Dq_min <= 513``.
 ``L`` must also be at least ``FILL + 3``, so that the generators run two
 samples ahead of the reads.
+
+Stepping starts ``L + p - 4`` samples after the copy, so that the delay of
+output 1 holds from ``S_(L+p-2)``. With ``L + p`` below 5, which the limit on
+``L`` excludes, stepping starts as for ``L + p = 5`` and output ``k`` takes the
+delay of output ``max(0, k - 5 + L + p)``.
 
 4.8 Idle
 --------

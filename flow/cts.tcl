@@ -489,7 +489,7 @@ proc split_clock_fanout {limit} {
             set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
             set name  [$inst getName]_split_$group
             set copy  [odb::dbInst_create $block [$inst getMaster] $name]
-            set split [odb::dbNet_create $block $name]
+            set split [odb::dbNet_create $block ${name}_net]
             $split setSigType CLOCK
             $copy setSourceType TIMING
             [$copy findITerm A] connect $input
@@ -592,7 +592,7 @@ proc delay_ahead {input cell name} {
     set block  [ord::get_db_block]
     set parent [$input getNet]
     set delay  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     $input disconnect
     $input connect $net
