@@ -32,17 +32,21 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
-# Extracted parasitics are read for each corner when they are given
-# (SPEF_SLOW, SPEF_FAST), else the global routes stand in for them.
-if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)]} {
-    read_spef -corner slow $::env(SPEF_SLOW)
-    read_spef -corner fast $::env(SPEF_FAST)
-    set parasitics "extracted"
-} else {
-    estimate_parasitics -global_routing
-    set parasitics "global routes"
+# The routed wires are extracted with the platform's rules, as the views
+# stage does, and the one set of parasitics serves both corners. Global
+# route estimates are not used here: after an earlier ECO they read clk_h
+# 0.8 ns worse than before it on nets that detailed routing had already
+# fixed, so they cannot judge a repair on a routed database.
+define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+proc extract_and_read {name} {
+    global platform_dir reports_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $reports_dir/$name.spef
+    read_spef $reports_dir/$name.spef
+    file delete $reports_dir/$name.spef
 }
-utl::info FLW 80 "parasitics from $parasitics"
+extract_and_read eco_before
+utl::info FLW 80 "parasitics extracted from the routed wires"
 
 report_slack_by_clock $reports_dir/eco_before.rpt
 
@@ -87,7 +91,7 @@ set nets_before  [net_pins]
 
 set_dont_touch [get_nets clk_bf_trunk]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations $eco_setup_iterations
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations -verbose
 repair_timing -hold -hold_margin $route_hold_margin
 
 # Cells that the repair neither added nor resized are locked, so that
@@ -183,9 +187,7 @@ if {![design_is_routed]} {
 # Reports
 # ------------------------------------------------------------------
 
-if {$parasitics eq "global routes"} {
-    estimate_parasitics -global_routing
-}
+extract_and_read eco_after
 report_slack_by_clock $reports_dir/eco_summary.rpt
 
 set report [open $reports_dir/eco_route.rpt w]
