@@ -25,8 +25,13 @@ of function, logic equivalence, placement, macros, grid, routing, power,
 IR drop, LVS, corners, parasitics and constraints passed, and the others
 are listed in signoff/pending with their figures. Since that pass the RTL was changed for
 timing (the generators, lanes, divider, multiplier, tree and register
-bridge), and every clock now meets timing at placement (run `2026-12-24
-fifth place`, 89cf04a). That RTL has not yet been routed.
+bridge), and every clock meets timing at placement (run `2026-12-24
+fifth place`, 89cf04a). That RTL has been through the reworked tree and
+global-route stages of d59a70a (run `2026-12-24 second full pass`): no
+overflow, hold met at both corners, and clk_bf 9 ps short at one endpoint
+at the slow corner, every other clock met, on global-route parasitics.
+Its detailed routing, ECO, final database and sign-off run are still to
+come.
 
 Targets against measured results, with the run that gave each:
 
@@ -40,9 +45,13 @@ Targets against measured results, with the run that gave each:
 | Utilization at floorplan | 52% | 52.05% | fifth place, 89cf04a |
 | Aspect | 1.6:1, long side east-west | 1.600, 3072.5 x 1920.2 um core | fifth place, 89cf04a |
 | Placed WNS, slow, every clock | within 5% (clk_bf -0.42 ns) | 0.00 ns on every clock | fifth place, 89cf04a |
+| Setup at global route, slow | met | clk_bf -0.009 ns (1 endpoint), others met | flow report, second full pass, d59a70a (miss) |
+| Hold at global route, slow and fast | met | met | flow report, second full pass, d59a70a |
 | Routed setup, slow | met | clk_bf -3.31 ns (982 endpoints) | whole sign-off, first full pass, 81a9880 (miss) |
 | Routed hold, every corner | met | -0.26 ns (up to 18 endpoints) | whole sign-off, first full pass, 81a9880 (miss) |
 | Insertion delay, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 3.23, 3.07, 2.71 ns | `scripts/clock_tree_report.tcl`, first full pass, 81a9880 (miss) |
+| Insertion delay, slow, flow estimate | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.85, 3.06, 2.90 ns | flow latency report at global route, second full pass, d59a70a (miss) |
+| Skew within a domain, slow, flow estimate | 0.6 ns | clk_bf 0.81, clk_h 0.65, clk_s 0.51 ns | flow latency report at global route, second full pass, d59a70a (miss) |
 | Skew within a domain, slow | 0.6 ns | clk_bf 1.62, clk_h 0.43, clk_s 0.72 ns | `scripts/clock_tree_report.tcl`, first full pass, 81a9880 (miss) |
 | Skew clk_bf to divided leaves, slow | 0.8 ns | 1.00 ns (clk_bf to clk_h) | `scripts/clock_tree_report.tcl`, first full pass, 81a9880 (miss) |
 | Detailed routing | no violation | 0 router violations, 1 antenna net | first full pass, 81a9880 |
@@ -69,32 +78,43 @@ with an empty HOME in 32 minutes.
 - Constraints for the func and shift modes; early sign-off passes on the
   placed database.
 - Flow to GDS: floorplan, scan, power grid, placement, clock hub and trunk
-  with a tree per root and gate, global and detailed routing with antenna
-  repair, fill, final database, GDS and timing views.
+  with a tree per root and gate (regional datapath taps, copies of large
+  local gates, a buffer per bank clock pin, balancing against the
+  insertion limits), global routing with design-rule, setup and hold
+  repair, detailed routing with antenna repair, an ECO stage on the routed
+  database, fill, final database, GDS and timing views.
 - A whole sign-off run on the routed design, and the project's own scripts
   on the same database: scan shift, four-state reset simulation, idle power,
   West and East paths and utilization pass.
 
 ### Open
-- The RTL of the fifth placement has not been routed; routed timing is
-  known only for the older RTL of the first full pass, which misses setup
-  by 3.31 ns on the crossing from the chain's East register into the
-  divider, and hold by 0.26 ns into scan data pins.
-- The flow has no repair after global routing and no ECO stage on the
-  routed database, so slew, capacitance and hold misses that routing brings
-  stay (216 slew and 93 capacitance pins at slow).
-- The clock tree misses the insertion and skew targets; the gate balancing
-  added to the tree stage (87ae678) has not run in a full pass.
-- One antenna violation remains on a clock net into bank 6.
-- The shift SDC budgets every scan output on `clk_bf`, so the `clk_cfg`
-  chain's tail misses output hold by 0.95 ns.
+- The RTL of the fifth placement is routed only to global routing (second
+  full pass): clk_bf misses setup by 9 ps at one endpoint there, on the
+  divider's first stage. Its detailed routing, the ECO stage, the final
+  database and a whole sign-off run are still to come, so routed timing,
+  the clock targets on extracted parasitics, antennas, DRC and LVS are
+  known only for the older RTL of the first full pass.
+- 35 design-rule misses stay after the global-route repair (two bank
+  control pins of banks 0 and 1 at 0.85 ns slew against 0.60, and 31 nets
+  over the fanout limit of 8); the ECO stage repairs design rules again on
+  the routed wires.
+- The clock tree misses the insertion targets on clk_bf (2.85 ns against
+  2.7) and clk_h (3.06 against 3.0) and the skew target on clk_bf and
+  clk_h (0.81 and 0.65 ns against 0.6), by the flow's estimate at global
+  routing.
+- The ECO stage (flow/eco.tcl, extraction in its own session by
+  flow/extract.tcl) has run only on the first full pass's routed database,
+  as a trial; it has not run in a pass of the current RTL.
+- The shift-mode constraint changes (the clk_cfg chain's scan ports on
+  clk_cfg, 20 ns for the test-mode resets) have not been through a
+  sign-off run.
 - The crossing schemes are listed but were checked only on the first full
   pass's netlist.
 - `make signoff` has not run from a clean checkout; the first full pass
   ran its parts stage by stage.
 - The scan chains hold up to 1,456 flops against the plan's 600, since 16
   chains must hold about 20,000 flops.
-- The DRC check of the first whole run had not ended when these figures
+- The DRC check of the first whole run had not ended when its figures
   were written; the parts that had ended found no error.
 - Every open item of sign-off is listed in signoff/pending.
 - RTL freeze has not been declared, since routed timing on the current RTL
@@ -130,7 +150,7 @@ described in scripts/README.rst), `SIGNOFF_JOBS` at a time (4). It fails if
 any of them fails. It takes about four hours and is not part of CI.
 
 Other targets: `make synth`, `make cell-count`, `make floorplan scan pdn place`,
-`make cts grt drt final views` and `make check`. Flow stages run on 8
+`make cts grt drt eco final views` and `make check`. Flow stages run on 8
 threads, and `THREADS=N` names another count for a trial beside other work
 (results repeat exactly only at one count). Build output goes to `build/`,
 which may be a link to a folder outside the checkout.
