@@ -117,7 +117,7 @@ $(eval $(call stage,place,$(STAGES)/pdn.odb flow/stitch.tcl $(SDC)))
 $(eval $(call stage,cts,$(STAGES)/place.odb $(SDC)))
 $(eval $(call stage,grt,$(STAGES)/cts.odb $(SDC)))
 $(eval $(call stage,drt,$(STAGES)/grt.odb))
-$(eval $(call stage,eco,$(STAGES)/drt.odb $(SDC)))
+$(eval $(call stage,eco,$(STAGES)/drt.odb flow/extract.tcl $(SDC)))
 $(eval $(call stage,final,$(STAGES)/eco.odb $(SDC) constraints/shift.sdc))
 
 # ------------------------------------------------------------------

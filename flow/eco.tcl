@@ -36,16 +36,24 @@ global_route -start_incremental
 # stage does, and the one set of parasitics serves both corners. Global
 # route estimates are not used here: after an earlier ECO they read clk_h
 # 0.8 ns worse than before it on nets that detailed routing had already
-# fixed, so they cannot judge a repair on a routed database.
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-proc extract_and_read {name} {
-    global platform_dir reports_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $reports_dir/$name.spef
-    read_spef $reports_dir/$name.spef
-    file delete $reports_dir/$name.spef
+# fixed, so they cannot judge a repair on a routed database. Extraction
+# runs in a session of its own (extract.tcl), since it reorders the wires
+# that the router must read again.
+proc extract_to {odb name} {
+    global reports_dir
+    set spef $reports_dir/$name.spef
+    exec env EXTRACT_IN=$odb EXTRACT_OUT=$spef \
+        openroad -threads $::env(FLOW_THREADS) -no_init -exit $::env(FLOW_DIR)/extract.tcl \
+        > $reports_dir/$name.log 2>@1
+    return $spef
 }
-extract_and_read eco_before
+# The global routes are estimated first, so that the nets that repair
+# changes are estimated again from their routes; without it the repair
+# fell back to wire-load models (EST-0027) and ended at -0.78 ns where the
+# extraction after the ECO read clk_bf -1.20 and clk_h -2.37 ns. The
+# extracted values then replace the estimate on every net.
+estimate_parasitics -global_routing
+read_spef [extract_to $::env(STAGE_IN) eco_before]
 utl::info FLW 80 "parasitics extracted from the routed wires"
 
 report_slack_by_clock $reports_dir/eco_before.rpt
@@ -62,6 +70,14 @@ proc cell_masters {} {
         lappend masters [$inst getName] [[$inst getMaster] getName]
     }
     return $masters
+}
+
+proc cell_locations {} {
+    set locations {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lappend locations [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $locations
 }
 
 proc net_pins {} {
@@ -83,6 +99,7 @@ proc net_pins {} {
 }
 
 set cells_before [cell_masters]
+set where_before [cell_locations]
 set nets_before  [net_pins]
 
 # ------------------------------------------------------------------
@@ -122,6 +139,14 @@ set nets_after [net_pins]
 dict for {name pins} $nets_after {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
         dict set touched $name 1
+    }
+}
+# Cells that legalisation moved count too, resized or not
+set where_after [cell_locations]
+dict for {name where} $where_after {
+    if {[dict exists $where_before $name] && [dict get $where_before $name] ne $where &&
+        $name ni $changed} {
+        lappend changed $name
     }
 }
 foreach name $changed {
@@ -187,15 +212,19 @@ if {![design_is_routed]} {
 # Reports
 # ------------------------------------------------------------------
 
-extract_and_read eco_after
-report_slack_by_clock $reports_dir/eco_summary.rpt
 
 set report [open $reports_dir/eco_route.rpt w]
-puts $report [format "%-28s %10d" "cells added or resized" [llength $changed]]
+puts $report [format "%-28s %10d" "cells added, resized or moved" [llength $changed]]
 puts $report [format "%-28s %10d" "nets routed again" [dict size $touched]]
 puts $report [format "%-28s %10d" "router violations" $violations]
 puts $report [format "%-28s %10d" "antenna repair rounds" $round]
 close $report
 utl::info FLW 84 "ECO ends with $violations router violations"
 
-write_db $::env(STAGE_OUT)
+# Slack on the wires as the ECO left them, extracted in a session of
+# their own from the database written here. The stage's database takes
+# its name only once that report stands.
+write_db $::env(STAGE_OUT).new
+read_spef [extract_to $::env(STAGE_OUT).new eco_after]
+report_slack_by_clock $reports_dir/eco_summary.rpt
+file rename -force $::env(STAGE_OUT).new $::env(STAGE_OUT)
