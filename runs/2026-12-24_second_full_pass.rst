@@ -43,7 +43,7 @@ grt        2,568     no overflow, 10.18 m of wire; before repair clk_bf -1.10 ns
                      hold buffers) clk_bf -0.009 ns at one endpoint, every other
                      clock met, hold met at slow and fast; antenna repair from 426
                      nets to none
-drt        running   see section 3
+drt        running   see section 4
 =========  ========  ===============================================================
 
 The worst path at global routing before repair, and its one endpoint left
@@ -79,7 +79,41 @@ target by 0.06 ns. These figures are the flow's estimate; the targets are
 judged by scripts/clock_tree_report.tcl on the extracted final database,
 which this pass has not yet reached.
 
-3 Open
+3 ECO Trial
+===========
+
+The ECO stage (flow/eco.tcl) ran as a trial, 6 threads, on the first full
+pass's routed database (RTL of 81a9880), beside this pass. Slack is on
+parasitics extracted from the routed wires before and after it, at the
+slow corner for setup and both corners for hold:
+
+==========  ===============  ===============
+Clock       Before (ns)      After (ns)
+==========  ===============  ===============
+clk_bf      -2.57 / -0.30    -1.20 / met
+clk_h       -0.43 / met      -2.37 / met
+clk_s       -0.29 / -0.28    -0.54 / met
+==========  ===============  ===============
+
+(setup / hold). It resized 276 cells, added 73 buffers for design rules and
+117 hold buffers, routed 1,539 nets again with no router violation, and
+left no antenna violation. Two findings went into the stage before this
+pass reaches it:
+
+- The first try stopped in detailed routing with DRT-1010 (non-orthogonal
+  wires at the bank pins): extraction in the same session reorders the
+  wires that the router reads. Extraction now runs in a session of its own
+  (flow/extract.tcl), and the ECO session only reads its SPEF.
+- clk_h got worse on the old RTL's read path from the clk_cfg address
+  register into ``u_cfg_port.read_hold`` (an 8 ns bound): two ``buf_1``
+  fanout buffers that the repair added drive 0.27 and 0.19 pF at 1.69 and
+  1.21 ns of slew. The repair had judged the new nets on wire-load models
+  (EST-0027), since only the SPEF was loaded; the stage now estimates the
+  global routes first, so that new and changed nets are estimated from
+  their routes. The current RTL reads that word from clk_h copies of the
+  transfer fields, so this path is not in it.
+
+4 Open
 ======
 
 - Detailed routing started at 15:24 on the global-route database; the

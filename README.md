@@ -103,8 +103,10 @@ with an empty HOME in 32 minutes.
   clk_h (0.81 and 0.65 ns against 0.6), by the flow's estimate at global
   routing.
 - The ECO stage (flow/eco.tcl, extraction in its own session by
-  flow/extract.tcl) has run only on the first full pass's routed database,
-  as a trial; it has not run in a pass of the current RTL.
+  flow/extract.tcl) has run only as a trial on the first full pass's
+  routed database (clk_bf -2.57 to -1.20 ns, hold met, but clk_h -0.43 to
+  -2.37 ns from fanout buffers judged on wire-load models, since
+  corrected in the stage); it has not run in a pass of the current RTL.
 - The shift-mode constraint changes (the clk_cfg chain's scan ports on
   clk_cfg, 20 ns for the test-mode resets) have not been through a
   sign-off run.
