@@ -11,7 +11,8 @@ through the flow of d59a70a: the tree stage with regional datapath taps,
 copies of local clock gates over 64 registers, a buffer for each bank clock
 pin, split buffers over eight loads and balancing against the insertion
 limits, and a global-route stage that repairs design rules, setup and hold
-on the global routes before the antenna repair. It ran in a checkout of that
+on the global routes before the antenna repair. The gate balancing script
+of 87ae678 is replaced by the tree stage's own balancing. It ran in a checkout of that
 commit, 8 threads throughout, into an empty build folder, with
 ``make grt`` and then ``make drt``. The picture shows the cells of the
 global-route database by unit (scripts/dump_boxes.py and
