@@ -121,9 +121,12 @@ pass reaches it:
   ECO stage, final database, GDS, views and the whole sign-off follow it.
 - 35 design-rule misses stay after the global-route repair: the bank
   pins ``A_WEN`` and ``A_MEN`` of banks 0 and 1 at 0.85 ns against their
-  0.60 ns limit, and 31 nets over the fanout limit of 8 (worst 20, on
-  placement buffers). The repair after global routing did not take them;
-  the ECO stage runs ``repair_design`` again on the routed wires.
+  0.60 ns limit, and 31 nets over the fanout limit of 8 in the flow's count (worst 20, on
+  placement buffers). On the five worst, antenna diodes make up the excess
+  (the worst drives 8 gates and 12 diodes), so these are the antenna
+  repair's doing; whether sign-off counts a diode as a load is to be seen
+  in its run. The repair after global routing runs ahead of the antenna
+  repair; the ECO stage runs ``repair_design`` again on the routed wires.
 - The shift-mode changes of d59a70a (the ``clk_cfg`` chain's scan ports
   timed on ``clk_cfg``, a 20 ns bound on the test-mode resets) have not
   been through a sign-off run.

@@ -96,7 +96,8 @@ with an empty HOME in 32 minutes.
   known only for the older RTL of the first full pass.
 - 35 design-rule misses stay after the global-route repair (two bank
   control pins of banks 0 and 1 at 0.85 ns slew against 0.60, and 31 nets
-  over the fanout limit of 8); the ECO stage repairs design rules again on
+  over the fanout limit of 8 in the flow's count, where antenna diodes
+  make up the excess on the five worst); the ECO stage repairs design rules again on
   the routed wires.
 - The clock tree misses the insertion targets on clk_bf (2.85 ns against
   2.7) and clk_h (3.06 against 3.0) and the skew target on clk_bf and
