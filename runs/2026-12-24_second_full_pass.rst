@@ -44,7 +44,9 @@ grt        2,568     no overflow, 10.18 m of wire; before repair clk_bf -1.10 ns
                      hold buffers) clk_bf -0.009 ns at one endpoint, every other
                      clock met, hold met at slow and fast; antenna repair from 426
                      nets to none
-drt        running   see section 4
+drt        6,179     no router violation after the last iteration, two antenna
+                     rounds, no antenna violation left (check_antennas report
+                     empty); slack is not reported at this stage
 =========  ========  ===============================================================
 
 The worst path at global routing before repair, and its one endpoint left
@@ -117,8 +119,10 @@ pass reaches it:
 4 Open
 ======
 
-- Detailed routing started at 15:24 on the global-route database; the
-  ECO stage, final database, GDS, views and the whole sign-off follow it.
+- Detailed routing ended clean; the ECO stage (with its two fixes, not
+  yet run since the trial), final database, GDS, views and the whole
+  sign-off follow it, so routed slack on extracted parasitics is not yet
+  known for this pass.
 - 35 design-rule misses stay after the global-route repair: the bank
   pins ``A_WEN`` and ``A_MEN`` of banks 0 and 1 at 0.85 ns against their
   0.60 ns limit, and 31 nets over the fanout limit of 8 in the flow's count (worst 20, on

@@ -40,11 +40,10 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
                                                     clk_h 0.00
                                                     clk_s 0.00
                                                     clk_cfg 0.00
-2026-12-24 second full pass   global      d59a70a   clk_bf -0.009     -0.009        0.00   0         --           2.29
-                              route                 clk_h 0.00
-                              (detailed             clk_s 0.00
+2026-12-24 second full pass   global      d59a70a   clk_bf -0.009     -0.009        0.00   0         0            2.29
+                              route,                clk_h 0.00
+                              detailed              clk_s 0.00
                               route                 clk_cfg 0.00
-                              running)
 ============================  ==========  ========  ================  ============  =====  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
@@ -52,4 +51,5 @@ the clock tree. DRC markers are the router's own after its last iteration.
 The first full pass's slack is sign-off's on the extracted database, for all
 endpoints of the func mode; its area is the standard cells without the
 banks, tie cells or fill, as is the second full pass's, whose slack is the
-flow's own on global-route parasitics (RTL of the fifth placement).
+flow's own on global-route parasitics (RTL of the fifth placement) and
+whose DRC markers are those of its detailed routing.

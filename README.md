@@ -30,8 +30,8 @@ fifth place`, 89cf04a). That RTL has been through the reworked tree and
 global-route stages of d59a70a (run `2026-12-24 second full pass`): no
 overflow, hold met at both corners, and clk_bf 9 ps short at one endpoint
 at the slow corner, every other clock met, on global-route parasitics.
-Its detailed routing, ECO, final database and sign-off run are still to
-come.
+Its detailed routing ended with no router or antenna violation; the ECO,
+final database and sign-off run are still to come.
 
 Targets against measured results, with the run that gave each:
 
@@ -62,8 +62,10 @@ Targets against measured results, with the run that gave each:
 | Scan shift through every chain | 16 chains | 16 of 16 (18,991 flops) on the routed netlist | `scripts/scan_shift.py`, first full pass, 81a9880 |
 
 The runs are recorded in runs/. The fifth placement is the flow of CI on a
-clean clone of 89cf04a, and `.ci/run` passed on a clean clone of 635d674
-with an empty HOME in 32 minutes.
+clean clone of 89cf04a. `.ci/run` passed on a clean clone of 73e5540 with
+an empty HOME in 31 minutes (`THREADS=6`, beside the second full pass);
+the later commits change only run records, this README and the pending
+list.
 
 ### Closed
 - Interface specification, specification, review table and integration
@@ -88,9 +90,9 @@ with an empty HOME in 32 minutes.
   West and East paths and utilization pass.
 
 ### Open
-- The RTL of the fifth placement is routed only to global routing (second
-  full pass): clk_bf misses setup by 9 ps at one endpoint there, on the
-  divider's first stage. Its detailed routing, the ECO stage, the final
+- The RTL of the fifth placement is routed (second full pass): clk_bf
+  misses setup by 9 ps at one endpoint at global routing, on the divider's
+  first stage, and detailed routing ended clean. The ECO stage, the final
   database and a whole sign-off run are still to come, so routed timing,
   the clock targets on extracted parasitics, antennas, DRC and LVS are
   known only for the older RTL of the first full pass.
