@@ -59,7 +59,10 @@ $(HASHES)/synth_inputs.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.SECONDARY:
+# Not .SECONDARY: an intermediate hash file makes make compare its source's
+# date with the stage's, so one stage rerun with the same content would
+# redo every later stage.
+.NOTINTERMEDIATE:
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------
