@@ -228,6 +228,7 @@ ci-early: $(STAGES)/place.odb
 SIGNOFF_REPORTS = $(REPORTS)/signoff
 SIGNOFF_PARTS   = command scan_shift reset_x clock_tree port_paths utilization idle_power
 SIGNOFF_JOBS   ?= 4
+SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_PARTS))
 signoff: final views
@@ -238,7 +239,7 @@ signoff: final views
 	 exit $$status
 
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mures_rbf > $(SIGNOFF_REPORTS)/command.txt 2>&1
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/mures_rbf > $(SIGNOFF_REPORTS)/command.txt 2>&1
 
 signoff-scan_shift:
 	python3 scripts/scan_shift.py $(BUILD)/final.v > $(SIGNOFF_REPORTS)/scan_shift.txt 2>&1

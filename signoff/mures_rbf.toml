@@ -89,6 +89,16 @@ input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
 # ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# The kit's extra rules are left out, as a release does for a design of
+# over 10,000 cells: with them the first whole run's DRC had not ended in
+# two hours.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------
 
