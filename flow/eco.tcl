@@ -32,8 +32,8 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
-# The routed wires are extracted with the platform's rules, as the views
-# stage does, and the one set of parasitics serves both corners. Global
+# The routed wires are extracted with the platform's rules, with the
+# slow and fast corners' capacitance spread as sign-off takes it. Global
 # route estimates are not used here: after an earlier ECO they read clk_h
 # 0.8 ns worse than before it on nets that detailed routing had already
 # fixed, so they cannot judge a repair on a routed database. Extraction
@@ -41,11 +41,12 @@ global_route -start_incremental
 # that the router must read again.
 proc extract_to {odb name} {
     global reports_dir
-    set spef $reports_dir/$name.spef
-    exec env EXTRACT_IN=$odb EXTRACT_OUT=$spef \
+    exec env EXTRACT_IN=$odb EXTRACT_OUT=$reports_dir/$name \
         openroad -threads $::env(FLOW_THREADS) -no_init -exit $::env(FLOW_DIR)/extract.tcl \
         > $reports_dir/$name.log 2>@1
-    return $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $reports_dir/${name}_$corner.spef
+    }
 }
 # The global routes are estimated first, so that the nets that repair
 # changes are estimated again from their routes; without it the repair
@@ -53,7 +54,7 @@ proc extract_to {odb name} {
 # extraction after the ECO read clk_bf -1.20 and clk_h -2.37 ns. The
 # extracted values then replace the estimate on every net.
 estimate_parasitics -global_routing
-read_spef [extract_to $::env(STAGE_IN) eco_before]
+extract_to $::env(STAGE_IN) eco_before
 utl::info FLW 80 "parasitics extracted from the routed wires"
 
 report_slack_by_clock $reports_dir/eco_before.rpt
@@ -106,10 +107,65 @@ set nets_before  [net_pins]
 # Repair
 # ------------------------------------------------------------------
 
+# A little setup margin, since rerouting moves the repaired paths
+set eco_setup_margin 0.05
+
 set_dont_touch [get_nets clk_bf_trunk]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $eco_setup_iterations -verbose
 repair_timing -hold -hold_margin $route_hold_margin
+
+# Hold mending
+# The hold repair can leave single endpoints (RSZ-0064), as it did at a
+# bank address pin that shares its register with other loads. Each one
+# left within hold_margin gets a delay cell in front of that pin alone,
+# the smallest whose slow delay is twice the shortfall (fast delays are
+# about half), and only where setup can spare the delay.
+proc hold_misses {margin} {
+    set misses {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+            set name  [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+                dict set misses $name $slack
+            }
+        }
+    }
+    return $misses
+}
+
+proc setup_slack {pin} {
+    set slack 1e9
+    foreach path [find_timing_paths -path_delay max -scenes slow -to $pin] {
+        set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    return $slack
+}
+
+set mended 0
+dict for {name slack} [hold_misses $hold_margin] {
+    set pin   [get_pins $name]
+    set need  [expr {2.0 * ($hold_margin - $slack)}]
+    set setup [setup_slack $pin]
+    set cell  ""
+    foreach entry [lsort -real -index 1 $delay_cells] {
+        lassign $entry master delay
+        if {$delay >= $need && $setup > $delay + 0.2} {
+            set cell $master
+            break
+        }
+    }
+    if {$cell eq ""} {
+        utl::warn FLW 86 "no delay cell fits the hold miss at $name (hold [format %.3f $slack], setup [format %.3f $setup] ns)"
+        continue
+    }
+    insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name hold_mend -net_name hold_mend_net
+    utl::info FLW 87 "$cell at $name (hold [format %.3f $slack], setup [format %.3f $setup] ns)"
+    incr mended
+}
+utl::info FLW 88 "$mended hold misses mended by delay cells"
 
 # Cells that the repair neither added nor resized are locked, so that
 # legalisation moves only the new and resized ones.
@@ -225,6 +281,6 @@ utl::info FLW 84 "ECO ends with $violations router violations"
 # their own from the database written here. The stage's database takes
 # its name only once that report stands.
 write_db $::env(STAGE_OUT).new
-read_spef [extract_to $::env(STAGE_OUT).new eco_after]
+extract_to $::env(STAGE_OUT).new eco_after
 report_slack_by_clock $reports_dir/eco_summary.rpt
 file rename -force $::env(STAGE_OUT).new $::env(STAGE_OUT)

@@ -6,10 +6,14 @@ include = "signoff/mures_rbf.limits.toml"
 design  = "design.json"
 patience = 4
 
+# A copy of the final views elsewhere is judged with -D final=FOLDER
+[vars]
+final = "build/flow"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/mures_rbf/base/1_2_yosys.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+odb   = "$final/final.odb"
+gds   = "$final/final.gds"
 
 # ------------------------------------------------------------------
 # Modes
