@@ -44,6 +44,8 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
                               route,                clk_h 0.00
                               detailed              clk_s 0.00
                               route                 clk_cfg 0.00
+2026-12-24 second full pass   ECO,        c84e625   -0.032 (worst,    -0.056 (all)  -0.13  0         0            2.45
+                              sign-off              at clk_bf)
 ============================  ==========  ========  ================  ============  =====  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
@@ -52,4 +54,7 @@ The first full pass's slack is sign-off's on the extracted database, for all
 endpoints of the func mode; its area is the standard cells without the
 banks, tie cells or fill, as is the second full pass's, whose slack is the
 flow's own on global-route parasitics (RTL of the fifth placement) and
-whose DRC markers are those of its detailed routing.
+whose DRC markers are those of its detailed routing; its ECO row is
+sign-off's on the extracted final database, as the first full pass's,
+and its area is the final design area less the banks, antenna diodes and
+tie cells included.
