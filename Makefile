@@ -36,7 +36,7 @@ STAGE_ENV = FLOW_THREADS=$(THREADS) \
             PROJECT_DIR=$(CURDIR) \
             FINAL_DIR=$(CURDIR)/$(BUILD)
 
-.PHONY: all synth cell-count floorplan scan pdn place cts grt drt eco final views check pin-table clean
+.PHONY: all synth cell-count floorplan scan pdn place cts grt drt eco mend final views check pin-table clean
 all: check
 
 # ------------------------------------------------------------------
@@ -121,7 +121,8 @@ $(eval $(call stage,cts,$(STAGES)/place.odb $(SDC)))
 $(eval $(call stage,grt,$(STAGES)/cts.odb $(SDC)))
 $(eval $(call stage,drt,$(STAGES)/grt.odb))
 $(eval $(call stage,eco,$(STAGES)/drt.odb flow/extract.tcl $(SDC)))
-$(eval $(call stage,final,$(STAGES)/eco.odb $(SDC) constraints/shift.sdc))
+$(eval $(call stage,mend,$(STAGES)/eco.odb flow/extract.tcl $(SDC)))
+$(eval $(call stage,final,$(STAGES)/mend.odb $(SDC) constraints/shift.sdc))
 
 # ------------------------------------------------------------------
 # Final database and GDS
