@@ -10,65 +10,65 @@ factor. The block runs on `clk_bf` (118 MHz) with `clk_h` (59 MHz) and `clk_s`
 (29.5 MHz) divided on the block, and a register port on an asynchronous
 `clk_cfg` (25 MHz).
 
-![Routed layout of the second full pass, metal layers in the kit's colours](runs/2026-12-24_second_full_pass_routed.png)
+![Routed layout after the mend stage, metal layers in the kit's colours](runs/2026-12-25_mend_stage_routed.png)
 
-The picture is the final GDS of the run `2026-12-24 second full pass`
-(RTL of 89cf04a, flow of c84e625). The banks sit in two columns of four at
-the east and west edges, and the logic fills the centre and the lane
-channels between the banks.
+The picture is the final GDS of the run `2026-12-25 mend stage` (RTL of
+89cf04a, flow of 9ad38b3). The banks sit in two columns of four at the
+east and west edges, and the logic fills the centre and the lane channels
+between the banks.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at 89cf04a (see
-below). Its second full pass (run `2026-12-24 second full pass`) went
-through every stage to GDS with the flow of c84e625 and through a whole
-`signoff run` with `--record` (runs/signoff.csv). That run
-ended `SIGNOFF FAIL`, and only because the pending list still held the
-row for the record check, which the `--record` run itself made pass; the
-row is now removed, and the run was not repeated. Function, logic
+below). The latest run, `2026-12-25 mend stage`, took the second full
+pass's ECO database through a new stage of named repairs on the extracted
+routed database (`make mend`, flow/mend.tcl), then the final database,
+GDS, timing views and a whole `signoff run` with `--record`
+(runs/signoff.csv). That run ended `SIGNOFF OPEN`, with every failing
+item on the pending list. Function, logic
 equivalence, crossings, antennas, routing, LVS, DRC of the kit's main
-rules, the power grid, IR drop and power pass; slack, clocks and
-electrical rules are open and listed in signoff/pending.
+rules, the power grid, IR drop, power and now slack (setup and hold at
+every corner, both modes) pass; clocks and electrical rules are open and
+listed in signoff/pending.
 
 Targets against measured results, with the run that gave each:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, whole sign-off, second full pass |
-| Bench runs | all pass | 16 of 16 items | whole sign-off, second full pass, c84e625 |
-| Coverage, lines and branches | 90% | passes | whole sign-off, second full pass, c84e625 |
-| Mutants, all / control | 85% / 70% | pass | whole sign-off, second full pass, c84e625 |
+| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, whole sign-off, mend stage, 9ad38b3 |
+| Bench runs | all pass | 16 of 16 items | whole sign-off, mend stage, 9ad38b3 |
+| Coverage, lines and branches | 90% | passes | whole sign-off, mend stage, 9ad38b3 |
+| Mutants, all / control | 85% / 70% | pass | whole sign-off, mend stage, 9ad38b3 |
 | Cells (synthesised, logic) | at most 96,000 (1.5 x 64,000) | 94,868 (20,182 registers) | `signoff --only size`, fifth place, 89cf04a |
-| Utilization at floorplan | 52% | 52.05% (62.02% with the ECO's cells and the banks, final) | fifth place, 89cf04a; `scripts/utilization.py`, second full pass |
+| Utilization at floorplan | 52% | 52.05% (62.20% with the repair cells and the banks, final) | fifth place, 89cf04a; `scripts/utilization.py`, mend stage, 9ad38b3 |
 | Aspect | 1.6:1, long side east-west | 1.600, 3072.5 x 1920.2 um core | fifth place, 89cf04a |
 | Placed WNS, slow, every clock | within 5% (clk_bf -0.42 ns) | 0.00 ns on every clock | fifth place, 89cf04a |
-| Routed setup, slow | met | -0.032 ns at the divider's first stage (3 endpoints), every other clock met | whole sign-off, second full pass, c84e625 (miss) |
-| Routed hold, every corner | met | -0.126 ns slow, -0.092 typical, -0.076 fast, at one bank address pin | whole sign-off, second full pass, c84e625 (miss) |
-| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.457, 2.891, 2.500 ns | `scripts/clock_tree_report.tcl`, second full pass, c84e625 |
-| Skew within a domain, slow | 0.6 ns | clk_bf 0.700, clk_h 0.686, clk_s 0.307 ns | `scripts/clock_tree_report.tcl`, second full pass, c84e625 (miss) |
-| Skew clk_bf to divided leaves, slow | 0.8 ns | 0.929 ns (clk_h to clk_bf), others at most 0.451 | `scripts/clock_tree_report.tcl`, second full pass, c84e625 (miss) |
-| Insertion and skew, typical and fast | as at slow | met in every row | `scripts/clock_tree_report.tcl`, second full pass, c84e625 |
-| Detailed routing | no violation | no marker | whole sign-off, second full pass, c84e625 |
-| DRC (the kit's main rules) | no marker | no marker (extra rules and density not run) | whole sign-off, second full pass, c84e625 |
-| LVS | clean | clean (banks as the kit's black boxes) | whole sign-off, second full pass, c84e625 |
-| West and East internal paths | at most 6.55 ns | 7.213 ns at `w_valid_i`, every other bus at most 3.20 ns | `scripts/port_paths.tcl`, second full pass, c84e625 (miss) |
-| Idle power | at most 15% of full load | 4.5% (6.24 of 137.6 mW) | `scripts/idle_power.py`, typical, SPEF, second full pass, c84e625 |
-| Static IR drop | 2% per rail | 0.058% VDD, 0.047% VSS | whole sign-off, second full pass, c84e625 |
-| No control output unknown after reset | none | none on the routed netlist | `scripts/reset_x.py`, second full pass, c84e625 |
-| Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, second full pass, c84e625 |
+| Routed setup, slow | met | met on every clock, both modes | whole sign-off, mend stage, 9ad38b3 |
+| Routed hold, every corner | met | met at slow, typical and fast, both modes | whole sign-off, mend stage, 9ad38b3 |
+| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.501, 2.990, 2.607 ns | `scripts/clock_tree_report.tcl`, mend stage, 9ad38b3 |
+| Skew within a domain, slow | 0.6 ns | clk_bf 0.530, clk_h 0.519, clk_s 0.409 ns | `scripts/clock_tree_report.tcl`, mend stage, 9ad38b3 |
+| Skew clk_bf to divided leaves, slow | 0.8 ns | 0.903 ns (clk_h to clk_bf), 0.851 (clk_bf to clk_h), clk_s pairs at most 0.397 | `scripts/clock_tree_report.tcl`, mend stage, 9ad38b3 (miss) |
+| Insertion and skew, typical and fast | as at slow | met in every row | `scripts/clock_tree_report.tcl`, mend stage, 9ad38b3 |
+| Detailed routing | no violation | no marker | whole sign-off, mend stage, 9ad38b3 |
+| DRC (the kit's main rules) | no marker | no marker (extra rules and density not run) | whole sign-off, mend stage, 9ad38b3 |
+| LVS | clean | clean (banks as the kit's black boxes) | whole sign-off, mend stage, 9ad38b3 |
+| West and East internal paths | at most 6.55 ns | at most 3.976 ns (`w_valid_i`) | `scripts/port_paths.tcl`, mend stage, 9ad38b3 |
+| Idle power | at most 15% of full load | 4.7% | `scripts/idle_power.py`, typical, SPEF, mend stage, 9ad38b3 |
+| Static IR drop | 2% per rail | 0.058% VDD, 0.047% VSS | whole sign-off, mend stage, 9ad38b3 |
+| No control output unknown after reset | none | none on the routed netlist | `scripts/reset_x.py`, mend stage, 9ad38b3 |
+| Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, mend stage, 9ad38b3 |
 
 The runs are recorded in runs/. `.ci/run` passed on a clean clone of
-c84e625 with an empty HOME in 32 minutes (`THREADS=6`, beside the second
-full pass's ECO); the later commits change only run records, this README,
-the pending list and runs/signoff.csv.
+9ad38b3 with an empty HOME in 32 minutes (`THREADS=6`, beside the mend
+run's final stage and sign-off); the later commits change only run
+records, this README, the pending list and runs/signoff.csv.
 
 ### RTL freeze
 The RTL is frozen at 89cf04a, the last commit that changed rtl/. Every
 later RTL change needs a reason from a report, a review or a failing test,
-written in its commit. Neither miss of the second full pass calls for one
-yet: the divider input is short by tens of picoseconds after an ECO that
-judged it on other parasitics, and the `w_valid_i` path is long because of
-where its gate was placed.
+written in its commit. No open item calls for one yet: the setup miss
+at the divider's first stage that the second full pass left is met after
+the mend stage.
 
 ### Closed
 - Interface specification, specification, review table and integration
@@ -85,37 +85,53 @@ where its gate was placed.
   with a tree per root and gate, global routing with design-rule, setup
   and hold repair, detailed routing with antenna repair, an ECO stage on
   the routed database on extracted parasitics with the sign-off corners'
-  spread, fill, final database, GDS and timing views.
+  spread, a mend stage of named repairs in rounds on the extracted routed
+  database, fill, final database, GDS and timing views.
 - Whole sign-off runs on the routed design of the current RTL, and the
   project's own scripts on the same database. Crossings, antennas, DRC of
   the kit's main rules and LVS pass.
-- The latest-leaf targets of every clock at every corner.
+- Routed setup and hold at every corner in both modes, and the slew and
+  fanout limits (whole sign-off, mend stage).
+- The latest-leaf targets of every clock at every corner, and skew within
+  each domain at every corner (own clock report, mend stage).
+- The internal West and East paths (at most 3.976 ns, `w_valid_i`).
 
 ### Open
-- Routed setup misses by 0.032 ns on three bits of the divider's first
-  stage, fed from the chain's East register on clk_h within one clk_bf
-  period; the ECO closed it with a 0.05 ns margin before rerouting.
-- Routed hold misses at bank 7 `B_ADDR[1]` at every corner (-0.126 ns at
-  slow). The ECO's hold repair gave up there (RSZ-0064) and read it met
-  afterwards, so its mending did not take it.
-- The enable of the clock hub's chain gate comes from a `nand4_1` placed
-  830 um east of the hub: 4.55 ns of slew against 2.51, and 7.213 ns on
-  the internal West path from `w_valid_i` against 6.55.
-- Design-rule misses on the extracted database: 22 slew and 12 capacitance
-  misses at slow besides that net, bank 1 `B_DOUT[19]` over its 64 fF
-  limit, and 19 fanout misses in the shift mode on nets that the func
-  constraints hold constant.
-- Clock skew at slow misses on clk_bf (0.700 ns) and clk_h (0.686 ns)
-  against 0.6, and between clk_h and clk_bf leaves (0.929 ns) against 0.8;
-  clock slew at typical is 238 ps against 150 on 11 pins, and the shift
-  port skew 1.89 ns against 1.5 at the divider flops.
+- Bank 1 `B_DOUT[19]` carries 77.9 fF at slow (71.1 typical, 64.4 fast)
+  against its 64 fF limit, although the mend stage put a `buf_8` on its
+  net; where that buffer went and how the net is routed are not yet read.
+- Clock slew at typical is 330 ps against 150 on 7 pins (worst
+  `u_regs.aperture[15]`): a `buf_2` that the mend stage put at the centre
+  of early leaves up to 500 um apart drives 0.139 pF of wire, there and to
+  the two `buf_8` that its second round added for the far leaves; no
+  later round checked it.
+- The shift mode's port skew is 1.91 ns against 1.5 at the two divider
+  flops, which sit at the trunk end so that the divided trees can start
+  early; every scan flop is a port register in shift through the scan
+  enable. A fix needs a faster divided tree (a tree-stage change), so that
+  the divider flops can be clocked later.
+- Skew between leaves that exchange data misses at slow: clk_h to clk_bf
+  0.903 ns and clk_bf to clk_h 0.851 ns against 0.8. The mend stage lifts
+  early leaves within each domain only, which took each domain's skew
+  under 0.6 ns but moved clk_bf leaves later against the clk_h leaves that
+  they feed.
+- The mend stage's run was one trial session for its first round and a
+  round session resumed from that round's database for the second (see
+  the run record); `make mend` has not run in one go from the ECO
+  database. Its second round lifted 541 more leaves after its own clock
+  slew buffers moved clk_h's skew back over the trigger, and its
+  `repair_design` stopped on RSZ-0074 (stale global
+  routes after the edits), which the stage now catches and goes on.
+- eco.tcl and mend.tcl share their snapshot, extraction and routing
+  procedures as copies; moving them to one file would change the ECO
+  stage's inputs and rerun it, which is left for the next full pass.
 - The kit's extra DRC rules are not run (`decks.extra_rules = false`, as a
   release does for a design of over 10,000 cells, because with them the
   first whole run's DRC had not ended in two hours), and the density rules
   are not run (the block has fill cells but no metal fill).
 - The scan chains hold up to 1,456 flops against the plan's 600, since 16
   chains must hold about 20,000 flops.
-- `make signoff` has not run from a clean checkout; this pass ran its
+- `make signoff` has not run from a clean checkout; the passes ran their
   stages one by one into one build folder.
 - Every open item of sign-off is listed in signoff/pending.
 
@@ -151,7 +167,7 @@ any of them fails. It takes about four hours and is not part of CI.
 then committed.
 
 Other targets: `make synth`, `make cell-count`, `make floorplan scan pdn place`,
-`make cts grt drt eco final views` and `make check`. Flow stages run on 8
+`make cts grt drt eco mend final views` and `make check`. Flow stages run on 8
 threads, and `THREADS=N` names another count for a trial beside other work
 (results repeat exactly only at one count). Build output goes to `build/`,
 which may be a link to a folder outside the checkout.
