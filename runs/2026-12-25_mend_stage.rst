@@ -190,9 +190,12 @@ colours).
 5 Open
 ======
 
-- Bank 1 ``B_DOUT[19]``: the stage's ``buf_8`` on the net did not take it
-  under 64 fF; where legalisation put that buffer, and how the pin's net
-  is routed to it, have not been read.
+- Bank 1 ``B_DOUT[19]``: the stage's ``buf_8`` sits 30 um from the pin,
+  but the antenna diode that the flow put beside the pin's old load
+  (``bank_antenna_408``, 307 um away) stayed on the pin's net, since the
+  stage leaves diodes out of a net's loads: 69 fF of wire (read in a
+  session on the final database with sign-off's slow SPEF). The stage
+  should move such a diode next to the new buffer.
 - Clock slew at ``u_regs.aperture[15]`` and six other pins: a lift
   ``buf_2`` placed at the centre of early leaves up to 500 um apart drives
   0.139 pF of wire (read in a session on the final database with

@@ -98,8 +98,10 @@ the mend stage.
 
 ### Open
 - Bank 1 `B_DOUT[19]` carries 77.9 fF at slow (71.1 typical, 64.4 fast)
-  against its 64 fF limit, although the mend stage put a `buf_8` on its
-  net; where that buffer went and how the net is routed are not yet read.
+  against its 64 fF limit, although the mend stage put a `buf_8` next to
+  the pin: the antenna diode placed beside the bank output's old load
+  stayed on the pin's net, 307 um away (69 fF of wire). The stage should
+  move such a diode next to the new buffer.
 - Clock slew at typical is 330 ps against 150 on 7 pins (worst
   `u_regs.aperture[15]`): a `buf_2` that the mend stage put at the centre
   of early leaves up to 500 um apart drives 0.139 pF of wire, there and to
