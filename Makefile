@@ -36,7 +36,7 @@ STAGE_ENV = FLOW_THREADS=$(THREADS) \
             PROJECT_DIR=$(CURDIR) \
             FINAL_DIR=$(CURDIR)/$(BUILD)
 
-.PHONY: all synth cell-count floorplan scan pdn place cts grt drt eco mend final views check pin-table clean
+.PHONY: all synth cell-count floorplan scan pdn place cts grt drt eco mend trim final views check pin-table clean
 all: check
 
 # ------------------------------------------------------------------
@@ -122,7 +122,8 @@ $(eval $(call stage,grt,$(STAGES)/cts.odb $(SDC)))
 $(eval $(call stage,drt,$(STAGES)/grt.odb))
 $(eval $(call stage,eco,$(STAGES)/drt.odb flow/extract.tcl $(SDC)))
 $(eval $(call stage,mend,$(STAGES)/eco.odb flow/extract.tcl $(SDC)))
-$(eval $(call stage,final,$(STAGES)/mend.odb $(SDC) constraints/shift.sdc))
+$(eval $(call stage,trim,$(STAGES)/mend.odb flow/edit.tcl flow/extract.tcl $(SDC)))
+$(eval $(call stage,final,$(STAGES)/trim.odb $(SDC) constraints/shift.sdc))
 
 # ------------------------------------------------------------------
 # Final database and GDS
@@ -164,18 +165,20 @@ $(BUILD)/final.gds: $(STAGES)/final.odb $(BUILD)/klayout.lyt
 # ------------------------------------------------------------------
 
 # Each corner's model is written in a session of its own. The slow
-# session also extracts the parasitics and writes the abstract.
+# session also extracts the parasitics (nominal for typical, and with
+# sign-off's spread of wire capacitance for slow and fast) and writes the
+# abstract.
 VIEW_CORNERS = slow typ fast
 
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/mures_rbf_$(corner).lib)
 
-$(BUILD)/final.spef $(BUILD)/mures_rbf.lef: $(BUILD)/mures_rbf_slow.lib
+$(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/mures_rbf.lef: $(BUILD)/mures_rbf_slow.lib
 
 $(BUILD)/mures_rbf_typ.lib $(BUILD)/mures_rbf_fast.lib: $(BUILD)/mures_rbf_slow.lib
 
 $(BUILD)/mures_rbf_%.lib: $(BUILD)/final.odb flow/views.tcl
 	@echo "views ($*): log in $(LOGS)/views_$*.log"
-	@if [ "$*" = slow ]; then rm -f $(BUILD)/final.spef; fi
+	@if [ "$*" = slow ]; then rm -f $(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef; fi
 	@$(STAGE_ENV) VIEW_CORNER=$* openroad -threads $(THREADS) -no_init -exit flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
@@ -249,11 +252,12 @@ signoff-reset_x:
 	python3 scripts/reset_x.py $(BUILD)/final.v > $(SIGNOFF_REPORTS)/reset_x.txt 2>&1
 
 signoff-clock_tree:
-	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef WORK=build/clock_tree \
+	ODB=$(BUILD)/final.odb SPEF_SLOW=$(BUILD)/final_slow.spef SPEF_TYPICAL=$(BUILD)/final.spef \
+	    SPEF_FAST=$(BUILD)/final_fast.spef WORK=build/clock_tree \
 	    openroad -no_init -exit scripts/clock_tree_report.tcl > $(SIGNOFF_REPORTS)/clock_tree.txt 2>&1
 
 signoff-port_paths:
-	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef \
+	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final_slow.spef \
 	    openroad -no_init -exit scripts/port_paths.tcl > $(SIGNOFF_REPORTS)/port_paths.txt 2>&1
 
 signoff-utilization:

@@ -93,6 +93,20 @@ input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
 # ------------------------------------------------------------------
+# Registers clocked apart
+# ------------------------------------------------------------------
+
+# The two divider flops of the clock hub take clk_bf from the trunk end,
+# about 1.9 ns (slow) ahead of the leaves, so that the divided leaves are
+# only a flop, a multiplexer and a gate behind the clk_bf leaves
+# (Mures-RBF Specification, section 3.1). No port reaches them in the functional mode;
+# in shift mode scan_en_i reaches their scan enables, which makes them
+# port registers there, and shift runs at 50 ns.
+[[timing.offset]]
+name   = ["u_clock_hub.div_q*"]
+reason = "divider flops of the clock hub, clocked at the clk_bf trunk end ahead of the leaves by the plan; port registers only in shift mode, through scan_en_i"
+
+# ------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------
 
