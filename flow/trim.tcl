@@ -671,7 +671,8 @@ set_routing_layers -signal $route_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-check_supplies
+# The supplies are checked after legalisation: a diode that the clock
+# phase moved sits off the rows until then.
 
 set changed {}
 foreach name [read_lines $::env(TRIM_IN).insts] {
