@@ -4,9 +4,10 @@
 
 # The mend stage judges clock leaves with the slow and the fast corner
 # loaded in one session. There the early arrival of a divided clock at
-# slow takes the fast corner's latency up to the divider (0.39 ns at the
-# clk_h multiplexer's output, against 0.97 ns late), so the mean arrival
-# of its leaves reads about 0.28 ns early against the clk_bf leaves, and
+# slow takes the fast corner's latency up to the divider (0.39 ns early
+# at the clk_h multiplexer's output, where the slow corner alone gives
+# 0.88), so the mean arrival of its leaves reads about 0.25 ns early
+# against the clk_bf leaves, and
 # the crossing skew between clk_h and clk_bf leaves that sign-off and
 # the own clock report see, with one corner loaded, was never seen. Its lift buffers also drove whole groups
 # of spread leaves, and some of them broke the clock-pin slew limit.
@@ -689,11 +690,20 @@ foreach name [read_lines $::env(TRIM_IN).nets] {
 
 # Only new and resized cells move in legalisation: first the clock
 # phase's cells (which also sets up the placer's grid, without which
-# insert_buffer stops with SIGFPE), then the hold cells
+# insert_buffer stops with SIGFPE), then the hold cells. A resized cell
+# of the clock hub, which the tree stage placed by script as FIRM, may
+# move too, out of the hub cells that it now overlaps, and is FIRM again
+# after.
 proc legalise_changed {changed} {
     set locked {}
+    set firm {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $changed [$inst getName]]} {
+            if {[$inst getPlacementStatus] eq "FIRM"} {
+                $inst setPlacementStatus PLACED
+                lappend firm $inst
+            }
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -701,6 +711,10 @@ proc legalise_changed {changed} {
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $firm {
+        $inst setPlacementStatus FIRM
+        utl::info FLW 132 "[$inst getName] ([[$inst getMaster] getName]) legalised at [lmap v [$inst getLocation] {um $v}] um and kept FIRM"
     }
 }
 
