@@ -48,6 +48,8 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
                               sign-off              at clk_bf)
 2026-12-25 mend stage         mend,       9ad38b3   +0.094 (worst)    0             +0.05  0         0            2.46
                               sign-off
+2026-12-25 trim stage         trim,       8ad9319   +0.134 (worst)    0             +0.05  0         0            2.47
+                              sign-off
 ============================  ==========  ========  ================  ============  =====  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
@@ -59,4 +61,5 @@ flow's own on global-route parasitics (RTL of the fifth placement) and
 whose DRC markers are those of its detailed routing; its ECO row is
 sign-off's on the extracted final database, as the first full pass's,
 and its area is the final design area less the banks, antenna diodes and
-tie cells included. The mend stage's row is sign-off's in the same way.
+tie cells included. The mend and trim stages' rows are sign-off's in the
+same way.

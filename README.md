@@ -10,58 +10,64 @@ factor. The block runs on `clk_bf` (118 MHz) with `clk_h` (59 MHz) and `clk_s`
 (29.5 MHz) divided on the block, and a register port on an asynchronous
 `clk_cfg` (25 MHz).
 
-![Routed layout after the mend stage, metal layers in the kit's colours](runs/2026-12-25_mend_stage_routed.png)
+![Routed layout after the trim stage, metal layers in the kit's colours](runs/2026-12-25_trim_stage_routed.png)
 
-The picture is the final GDS of the run `2026-12-25 mend stage` (RTL of
-89cf04a, flow of 9ad38b3). The banks sit in two columns of four at the
+The picture is the final GDS of the run `2026-12-25 trim stage` (RTL of
+89cf04a, flow of 8ad9319). The banks sit in two columns of four at the
 east and west edges, and the logic fills the centre and the lane channels
 between the banks.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at 89cf04a (see
-below). The latest run, `2026-12-25 mend stage`, took the second full
-pass's ECO database through a new stage of named repairs on the extracted
-routed database (`make mend`, flow/mend.tcl), then the final database,
-GDS, timing views and a whole `signoff run` with `--record`
-(runs/signoff.csv). That run ended `SIGNOFF OPEN`, with every failing
-item on the pending list. Function, logic
-equivalence, crossings, antennas, routing, LVS, DRC of the kit's main
-rules, the power grid, IR drop, power and now slack (setup and hold at
-every corner, both modes) pass; clocks and electrical rules are open and
-listed in signoff/pending.
+below). The latest run, `2026-12-25 trim stage`, reran `make mend` in one
+go from the second full pass's ECO database (its database came out byte
+for byte the one of the mend stage's run), then took it through a new
+stage on the extracted routed database (`make trim`, flow/trim.tcl) that
+judges clock leaves with one corner loaded, as sign-off does, and then
+through the final database, GDS, timing views and a whole `signoff run`
+with `--record` (runs/signoff.csv). That run ended `SIGNOFF FAIL`, on
+one bookkeeping item: every clocks item passed (clock slew at typical on
+every pin, port skew in both modes), but the pending row for clocks that
+the run started with was still listed, and sign-off fails a row under
+which nothing fails; the row is now removed, and no whole run has been
+made with the list as it stands. Function, logic equivalence, crossings,
+antennas, routing, LVS, DRC of the kit's main rules, the power grid, IR
+drop, power, slack and clocks pass; electrical is open on one pin
+(300.3 fF against 300 in shift mode) and listed in signoff/pending, as
+is the own clock report's crossing skew (0.834 ns against 0.8).
 
 Targets against measured results, with the run that gave each:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, whole sign-off, mend stage, 9ad38b3 |
-| Bench runs | all pass | 16 of 16 items | whole sign-off, mend stage, 9ad38b3 |
-| Coverage, lines and branches | 90% | passes | whole sign-off, mend stage, 9ad38b3 |
-| Mutants, all / control | 85% / 70% | pass | whole sign-off, mend stage, 9ad38b3 |
+| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, whole sign-off, trim stage, 8ad9319 |
+| Bench runs | all pass | 16 of 16 items | whole sign-off, trim stage, 8ad9319 |
+| Coverage, lines and branches | 90% | passes | whole sign-off, trim stage, 8ad9319 |
+| Mutants, all / control | 85% / 70% | pass | whole sign-off, trim stage, 8ad9319 |
 | Cells (synthesised, logic) | at most 96,000 (1.5 x 64,000) | 94,868 (20,182 registers) | `signoff --only size`, fifth place, 89cf04a |
-| Utilization at floorplan | 52% | 52.05% (62.20% with the repair cells and the banks, final) | fifth place, 89cf04a; `scripts/utilization.py`, mend stage, 9ad38b3 |
+| Utilization at floorplan | 52% | 52.05% (62.22% with the repair cells and the banks, final) | fifth place, 89cf04a; `scripts/utilization.py`, trim stage, 8ad9319 |
 | Aspect | 1.6:1, long side east-west | 1.600, 3072.5 x 1920.2 um core | fifth place, 89cf04a |
 | Placed WNS, slow, every clock | within 5% (clk_bf -0.42 ns) | 0.00 ns on every clock | fifth place, 89cf04a |
-| Routed setup, slow | met | met on every clock, both modes | whole sign-off, mend stage, 9ad38b3 |
-| Routed hold, every corner | met | met at slow, typical and fast, both modes | whole sign-off, mend stage, 9ad38b3 |
-| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.501, 2.990, 2.607 ns | `scripts/clock_tree_report.tcl`, mend stage, 9ad38b3 |
-| Skew within a domain, slow | 0.6 ns | clk_bf 0.530, clk_h 0.519, clk_s 0.409 ns | `scripts/clock_tree_report.tcl`, mend stage, 9ad38b3 |
-| Skew clk_bf to divided leaves, slow | 0.8 ns | 0.903 ns (clk_h to clk_bf), 0.851 (clk_bf to clk_h), clk_s pairs at most 0.397 | `scripts/clock_tree_report.tcl`, mend stage, 9ad38b3 (miss) |
-| Insertion and skew, typical and fast | as at slow | met in every row | `scripts/clock_tree_report.tcl`, mend stage, 9ad38b3 |
-| Detailed routing | no violation | no marker | whole sign-off, mend stage, 9ad38b3 |
-| DRC (the kit's main rules) | no marker | no marker (extra rules and density not run) | whole sign-off, mend stage, 9ad38b3 |
-| LVS | clean | clean (banks as the kit's black boxes) | whole sign-off, mend stage, 9ad38b3 |
-| West and East internal paths | at most 6.55 ns | at most 3.976 ns (`w_valid_i`) | `scripts/port_paths.tcl`, mend stage, 9ad38b3 |
-| Idle power | at most 15% of full load | 4.7% | `scripts/idle_power.py`, typical, SPEF, mend stage, 9ad38b3 |
-| Static IR drop | 2% per rail | 0.058% VDD, 0.047% VSS | whole sign-off, mend stage, 9ad38b3 |
-| No control output unknown after reset | none | none on the routed netlist | `scripts/reset_x.py`, mend stage, 9ad38b3 |
-| Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, mend stage, 9ad38b3 |
+| Routed setup, slow | met | met on every clock, both modes | whole sign-off, trim stage, 8ad9319 |
+| Routed hold, every corner | met | met at slow, typical and fast, both modes | whole sign-off, trim stage, 8ad9319 |
+| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.595, 2.986, 2.767 ns (slow wire spread) | `scripts/clock_tree_report.tcl`, trim stage, 8ad9319 |
+| Skew within a domain, slow | 0.6 ns | clk_bf 0.549, clk_h 0.545, clk_s 0.427 ns | `scripts/clock_tree_report.tcl`, trim stage, 8ad9319 |
+| Skew clk_bf to divided leaves, slow | 0.8 ns | 0.834 ns (clk_h to clk_bf), 0.584 (clk_bf to clk_h), clk_s pairs at most 0.377 | `scripts/clock_tree_report.tcl`, trim stage, 8ad9319 (miss) |
+| Insertion and skew, typical and fast | as at slow | met in every row | `scripts/clock_tree_report.tcl`, trim stage, 8ad9319 |
+| Detailed routing | no violation | no marker | whole sign-off, trim stage, 8ad9319 |
+| DRC (the kit's main rules) | no marker | no marker (extra rules and density not run) | whole sign-off, trim stage, 8ad9319 |
+| LVS | clean | clean (banks as the kit's black boxes) | whole sign-off, trim stage, 8ad9319 |
+| West and East internal paths | at most 6.55 ns | at most 4.106 ns (`w_valid_i`, slow wire spread) | `scripts/port_paths.tcl`, trim stage, 8ad9319 |
+| Idle power | at most 15% of full load | 4.8% | `scripts/idle_power.py`, typical, SPEF, trim stage, 8ad9319 |
+| Static IR drop | 2% per rail | 0.056% VDD, 0.040% VSS | whole sign-off, trim stage, 8ad9319 |
+| No control output unknown after reset | none | none on the routed netlist | `scripts/reset_x.py`, trim stage, 8ad9319 |
+| Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, trim stage, 8ad9319 |
 
 The runs are recorded in runs/. `.ci/run` passed on a clean clone of
-9ad38b3 with an empty HOME in 32 minutes (`THREADS=6`, beside the mend
-run's final stage and sign-off); the later commits change only run
-records, this README, the pending list and runs/signoff.csv.
+c0571ea with an empty HOME in 26 minutes (`THREADS=6`, beside the trim
+stage's runs); the later commits change flow/trim.tcl, which CI does not
+run, the run records, this README, the pending list and runs/signoff.csv.
 
 ### RTL freeze
 The RTL is frozen at 89cf04a, the last commit that changed rtl/. Every
@@ -85,48 +91,54 @@ the mend stage.
   with a tree per root and gate, global routing with design-rule, setup
   and hold repair, detailed routing with antenna repair, an ECO stage on
   the routed database on extracted parasitics with the sign-off corners'
-  spread, a mend stage of named repairs in rounds on the extracted routed
-  database, fill, final database, GDS and timing views.
+  spread, a mend stage of named repairs in rounds, a trim stage that
+  judges clock leaves with one corner loaded, fill, final database, GDS
+  and timing views (each corner's view from its own parasitics).
+- `make mend` runs in one go from the ECO database and gives the mend
+  stage's database byte for byte (trim stage run).
 - Whole sign-off runs on the routed design of the current RTL, and the
   project's own scripts on the same database. Crossings, antennas, DRC of
   the kit's main rules and LVS pass.
-- Routed setup and hold at every corner in both modes, and the slew and
-  fanout limits (whole sign-off, mend stage).
-- The latest-leaf targets of every clock at every corner, and skew within
-  each domain at every corner (own clock report, mend stage).
-- The internal West and East paths (at most 3.976 ns, `w_valid_i`).
+- Routed setup and hold at every corner in both modes, every slew and
+  fanout limit, and bank 1 `B_DOUT[19]`'s capacitance (whole sign-off,
+  trim stage).
+- Sign-off's clock checks: clock-pin slew at typical on every pin, and
+  port skew in both modes at every corner, with the two divider flops
+  listed as clocked apart (`[[timing.offset]]` in
+  signoff/mures_rbf.toml, as the specification's section 3.1 sets them);
+  22 of 23 items passed in the whole run, the 23rd being the pending row
+  that the run was started with (trim stage).
+- The latest-leaf targets of every clock at every corner, skew within
+  each domain at every corner, and every crossing at typical and fast and
+  three of four at slow (own clock report, trim stage, read with
+  sign-off's spread of wire capacitance).
+- The internal West and East paths (at most 4.106 ns, `w_valid_i`).
 
 ### Open
-- Bank 1 `B_DOUT[19]` carries 77.9 fF at slow (71.1 typical, 64.4 fast)
-  against its 64 fF limit, although the mend stage put a `buf_8` next to
-  the pin: the antenna diode placed beside the bank output's old load
-  stayed on the pin's net, 307 um away (69 fF of wire). The stage should
-  move such a diode next to the new buffer.
-- Clock slew at typical is 330 ps against 150 on 7 pins (worst
-  `u_regs.aperture[15]`): a `buf_2` that the mend stage put at the centre
-  of early leaves up to 500 um apart drives 0.139 pF of wire, there and to
-  the two `buf_8` that its second round added for the far leaves; no
-  later round checked it.
-- The shift mode's port skew is 1.91 ns against 1.5 at the two divider
-  flops, which sit at the trunk end so that the divided trees can start
-  early; every scan flop is a port register in shift through the scan
-  enable. A fix needs a faster divided tree (a tree-stage change), so that
-  the divider flops can be clocked later.
-- Skew between leaves that exchange data misses at slow: clk_h to clk_bf
-  0.903 ns and clk_bf to clk_h 0.851 ns against 0.8. The mend stage lifts
-  early leaves within each domain only, which took each domain's skew
-  under 0.6 ns but moved clk_bf leaves later against the clk_h leaves that
-  they feed.
-- The mend stage's run was one trial session for its first round and a
-  round session resumed from that round's database for the second (see
-  the run record); `make mend` has not run in one go from the ECO
-  database. Its second round lifted 541 more leaves after its own clock
-  slew buffers moved clk_h's skew back over the trigger, and its
-  `repair_design` stopped on RSZ-0074 (stale global
-  routes after the edits), which the stage now catches and goes on.
-- eco.tcl and mend.tcl share their snapshot, extraction and routing
-  procedures as copies; moving them to one file would change the ECO
-  stage's inputs and rerun it, which is left for the next full pass.
+- Skew between clk_h and clk_bf leaves that exchange data is 0.834 ns at
+  slow against 0.8 (own clock report on the trim stage's database, now
+  read with sign-off's slow spread of wire capacitance; 0.950 read so on
+  the mend stage's database, whose figure with nominal wires was 0.903).
+  The trim stage estimated 0.770 before routing, on estimated wires for
+  the three hub buffers that it sized up and that legalisation then
+  moved, and it has no round on its own extracted result. A second round
+  of its lift rule is the next step (on the mend database without the hub
+  buffers sized up, the rule took the estimate from 0.851 to 0.773 with
+  174 lifts).
+- clk_h's latest leaf is 2.986 ns at slow against 3.0, 14 ps inside.
+- In shift mode at slow, `fanout43939/X` (a `buf_1` of the placement's
+  fanout repair, driving 0.29 pF of wire across about 1,100 um) carries
+  300.3 fF against its 300 fF limit; the func mode passes the same pin.
+  The flow's repairs read the func constraints only.
+- The mend stage still judges clock leaves with two corners loaded, the
+  cause of the crossing miss that the trim stage now corrects; changing
+  mend.tcl reruns that stage (1 h 45 min).
+- eco.tcl and mend.tcl carry copies of the snapshot, extraction, routing
+  and hold procedures that the trim stage takes from flow/edit.tcl; they
+  move there when those stages next run, since a change of their files
+  reruns them.
+- Eight antenna diodes on output nets without a load sit 70 to 260 um
+  from their net's pins; the trim stage leaves them, with a warning.
 - The kit's extra DRC rules are not run (`decks.extra_rules = false`, as a
   release does for a design of over 10,000 cells, because with them the
   first whole run's DRC had not ended in two hours), and the density rules
@@ -134,7 +146,8 @@ the mend stage.
 - The scan chains hold up to 1,456 flops against the plan's 600, since 16
   chains must hold about 20,000 flops.
 - `make signoff` has not run from a clean checkout; the passes ran their
-  stages one by one into one build folder.
+  stages one by one into one build folder. From a clean checkout it would
+  take about eight hours (mend 1 h 45 min, trim 1 h, sign-off 1 h).
 - Every open item of sign-off is listed in signoff/pending.
 
 ### Window depth
@@ -169,7 +182,7 @@ any of them fails. It takes about four hours and is not part of CI.
 then committed.
 
 Other targets: `make synth`, `make cell-count`, `make floorplan scan pdn place`,
-`make cts grt drt eco mend final views` and `make check`. Flow stages run on 8
+`make cts grt drt eco mend trim final views` and `make check`. Flow stages run on 8
 threads, and `THREADS=N` names another count for a trial beside other work
 (results repeat exactly only at one count). Build output goes to `build/`,
 which may be a link to a folder outside the checkout.
