@@ -11,15 +11,18 @@
 # the crossing skew between clk_h and clk_bf leaves that sign-off and
 # the own clock report see, with one corner loaded, was never seen. Its lift buffers also drove whole groups
 # of spread leaves, and some of them broke the clock-pin slew limit.
-# This stage reads the mend stage's database once more:
+# This stage reads the mend stage's database once more, in rounds of
+# three sessions each:
 #
 #   clock   a session with the slow corner alone, as sign-off reads it:
 #           antenna diodes that no longer sit by any pin of their net
-#           move next to its nearest load; each clock driver whose pins
-#           are over the slew goal is made stronger; then each clock
-#           leaf earlier than its domain's latest less skew_goal, or
-#           earlier than the leaves it exchanges data with less
-#           crossing_goal, gets a lift: a delay cell in front of its
+#           move next to its nearest load; each signal buffer whose load
+#           reaches cap_goal of its limit, with the scan enable free as
+#           in the shift mode, is made one size stronger; each clock
+#           driver whose pins are over the slew goal is made stronger;
+#           then each clock leaf earlier than its domain's latest less
+#           skew_goal, or earlier than the leaves it exchanges data with
+#           less crossing_goal, gets a lift: a delay cell in front of its
 #           leaf driver, or a strong buffer by its group of leaves with a
 #           delay cell in front.
 #   route   a session with both corners: a delay cell at each pin within
@@ -27,8 +30,15 @@
 #           every changed net, antenna repair and fill; the database is
 #           then extracted with sign-off's corner spread.
 #   report  a session with the slow corner alone on the extracted
-#           result: domain skew, latest leaves, crossing skew and clock
-#           slew, written to trim.rpt beside the state before.
+#           result: domain skew, latest leaves, crossing skew, clock slew
+#           and drivers near their capacitance limit, written to
+#           trim.rpt, and the own clock report's targets that are missed.
+#
+# The first round reads the mend stage's extracted database. A later
+# round (up to trim_rounds) runs only while the round before missed a
+# target, and reads that round's extracted result, so that its lifts are
+# judged on routed wires: the first round's estimate of the crossing
+# skew was 0.770 ns before routing, and 0.834 after.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/edit.tcl
@@ -40,8 +50,11 @@ source $::env(FLOW_DIR)/edit.tcl
 # The own clock report's limits are 0.6 ns within a domain and 0.8 ns
 # between leaves that exchange data; sign-off's clock-pin slew limit is
 # 150 ps at typical, and the slow slew is about 10% above the typical.
+# Lifts under lift_min are not made, so a crossing may stay up to
+# crossing_goal + lift_min (0.75 ns) before routing, which then adds or
+# takes some tens of picoseconds.
 set skew_goal          0.54
-set crossing_goal      0.74
+set crossing_goal      0.72
 set clock_slew_goal    0.13
 set lift_min           0.03
 set lift_setup_margin  0.10
@@ -61,6 +74,20 @@ set lift_menu          {{sg13g2_buf_1 0.12} {sg13g2_dlygate4sd1_1 0.30}
 set diode_reach        60.0
 
 set trim_setup_margin  0.0
+
+# The own clock report's targets, which end the rounds once met
+set skew_limit         0.6
+set crossing_limit     0.8
+set latest_limit       {clk_bf 2.7 clk_h 3.0 clk_s 3.0}
+
+# A driver whose load reaches this share of its capacitance limit at the
+# slow corner is made one size stronger (a rerouted net may gain wire).
+set cap_goal           0.97
+
+# Rounds: each reads the previous round's extracted result; a round
+# after the first runs only while a target above is missed, and routes
+# only if its clock session made an edit.
+set trim_rounds        2
 
 # ------------------------------------------------------------------
 # Clock leaves
@@ -162,10 +189,9 @@ proc crossing_partners {leaves} {
     return [list $partners $pairs]
 }
 
-# One line: latest leaf and skew by domain, worst crossing by pair, and
-# the clock pins over the slew goal
-proc clock_state {leaves partners times} {
-    global clock_slew_goal
+# Latest leaf and skew by domain and worst crossing by pair, as a dict:
+# latest {clock {late pin}}, skew {clock value}, crossing {pair {value pins}}
+proc clock_figures {leaves partners times} {
     set low {}
     set high {}
     set latest {}
@@ -183,10 +209,10 @@ proc clock_state {leaves partners times} {
             dict set latest_pin $clock $name
         }
     }
-    set text {}
+    set figures [dict create latest {} skew {} crossing {}]
     foreach clock [lsort [dict keys $low]] {
-        lappend text [format "%s latest %.3f (%s) skew %.3f" $clock [dict get $latest $clock] \
-            [dict get $latest_pin $clock] [expr {[dict get $high $clock] - [dict get $low $clock]}]]
+        dict set figures latest $clock [list [dict get $latest $clock] [dict get $latest_pin $clock]]
+        dict set figures skew $clock [expr {[dict get $high $clock] - [dict get $low $clock]}]
     }
     set worst {}
     dict for {name others} $partners {
@@ -200,7 +226,21 @@ proc clock_state {leaves partners times} {
             }
         }
     }
-    dict for {key entry} $worst {
+    dict set figures crossing $worst
+    return $figures
+}
+
+# One line: latest leaf and skew by domain, worst crossing by pair, and
+# the clock pins over the slew goal
+proc clock_state {leaves partners times} {
+    global clock_slew_goal
+    set figures [clock_figures $leaves $partners $times]
+    set text {}
+    dict for {clock entry} [dict get $figures latest] {
+        lappend text [format "%s latest %.3f (%s) skew %.3f" $clock {*}$entry \
+            [dict get $figures skew $clock]]
+    }
+    dict for {key entry} [dict get $figures crossing] {
         lappend text [format "%s/%s crossing %.3f (%s)" {*}$key {*}$entry]
     }
     set slow 0
@@ -211,6 +251,119 @@ proc clock_state {leaves partners times} {
     }
     lappend text "$slow clock pins over [format %.3f $clock_slew_goal] ns of slew"
     return [join $text ", "]
+}
+
+# The targets that end the rounds: every latest leaf, every domain's
+# skew and every crossing within the own clock report's limits
+proc targets_missed {leaves partners times} {
+    global skew_limit crossing_limit latest_limit
+    set figures [clock_figures $leaves $partners $times]
+    set missed {}
+    dict for {clock limit} $latest_limit {
+        if {![dict exists $figures latest $clock]} {
+            utl::error FLW 133 "no leaves of $clock to judge"
+        }
+        set late [lindex [dict get $figures latest $clock] 0]
+        if {$late > $limit} {
+            lappend missed [format "%s latest %.3f > %.1f" $clock $late $limit]
+        }
+    }
+    dict for {clock skew} [dict get $figures skew] {
+        if {$skew > $skew_limit} {
+            lappend missed [format "%s skew %.3f > %.1f" $clock $skew $skew_limit]
+        }
+    }
+    dict for {key entry} [dict get $figures crossing] {
+        if {[lindex $entry 0] > $crossing_limit} {
+            lappend missed [format "%s/%s crossing %.3f > %.1f" {*}$key [lindex $entry 0] $crossing_limit]
+        }
+    }
+    return $missed
+}
+
+# ------------------------------------------------------------------
+# Capacitance of signal drivers
+# ------------------------------------------------------------------
+
+# A buffer on the drive ladder is swapped for the next size; returns the
+# new master, or "" where there is none
+proc make_stronger {inst} {
+    global drive_ladder
+    set step [lsearch $drive_ladder [[$inst getMaster] getName]]
+    if {$step < 0 || $step == [llength $drive_ladder] - 1} {
+        return ""
+    }
+    set stronger [lindex $drive_ladder [expr {$step + 1}]]
+    replace_cell [$inst getName] $stronger
+    note_inst [$inst getName]
+    return $stronger
+}
+
+# Driver pins whose load reaches cap_goal of their limit, as a dict of
+# pin {cap limit}. The func constraints hold scan_en_i at 0, and a net
+# under a constant is not checked, so the scan enable's fanout tree went
+# unseen by the earlier stages' repairs; the shift mode leaves it free
+# (one of its buffers carried 300.3 fF against 300). The check here
+# frees it too, and sets it back.
+proc loaded_pins {} {
+    global cap_goal
+    unset_case_analysis [get_ports scan_en_i]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -max_count 2000 -digits 5
+    set text [sta::redirect_string_end]
+    set_case_analysis 0 [get_ports scan_en_i]
+    set pins {}
+    set header 0
+    set rows 0
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match -* $line] || [string match "max capacitance" $line]} {
+            continue
+        }
+        if {[string match "Pin *Limit *Cap *Slack" $line]} {
+            set header 1
+            continue
+        }
+        if {![regexp {^(\S+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+\((MET|VIOLATED)\)$} \
+                  $line -> pin limit cap slack status]} {
+            utl::error FLW 134 "capacitance report line not understood: $line"
+        }
+        incr rows
+        if {$cap >= $cap_goal * $limit} {
+            dict set pins $pin [list $cap $limit]
+        }
+    }
+    if {!$header || !$rows} {
+        utl::error FLW 135 "the capacitance report has no rows"
+    }
+    return $pins
+}
+
+# Each buffer among those drivers is made one size stronger; any other
+# driver is named in the log and left to sign-off's electrical check.
+proc strengthen_loaded_drivers {} {
+    set edits 0
+    dict for {name entry} [loaded_pins] {
+        lassign $entry cap limit
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            utl::warn FLW 136 "$name: [format %.4f $cap] pF against [format %.4f $limit] is on a port, left to sign-off"
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [[$inst getMaster] getName]
+        set stronger ""
+        if {![$inst isDoNotTouch]} {
+            set stronger [make_stronger $inst]
+        }
+        if {$stronger eq ""} {
+            utl::warn FLW 137 "$name ($master): [format %.4f $cap] pF against [format %.4f $limit], no stronger buffer to swap in"
+            continue
+        }
+        utl::info FLW 138 "$name: [format %.4f $cap] pF against [format %.4f $limit], [$inst getName] from $master to $stronger"
+        incr edits
+    }
+    return $edits
 }
 
 # ------------------------------------------------------------------
@@ -339,13 +492,11 @@ proc strengthen_clock_drivers {} {
             set master [[$inst getMaster] getName]
             set step [lsearch $drive_ladder $master]
             if {$step >= 0} {
-                if {$step == [llength $drive_ladder] - 1} {
+                set stronger [make_stronger $inst]
+                if {$stronger eq ""} {
                     utl::warn FLW 113 "$name: clock pins over the slew goal behind the strongest buffer"
                     continue
                 }
-                set stronger [lindex $drive_ladder [expr {$step + 1}]]
-                replace_cell [$inst getName] $stronger
-                note_inst [$inst getName]
                 utl::info FLW 114 "$name: [$inst getName] from $master to $stronger"
             } else {
                 set loads [net_loads $net]
@@ -569,19 +720,39 @@ proc adjust_lifts {leaves lifts before} {
 
 set report $reports_dir/trim.rpt
 
+proc run_phase {phase round in out spef} {
+    global reports_dir
+    exec env TRIM_PHASE=$phase TRIM_ROUND=$round TRIM_IN=$in TRIM_OUT=$out \
+        TRIM_SPEF=$reports_dir/$spef TRIM_AFTER=trim_after_$round \
+        openroad -threads $::env(FLOW_THREADS) -no_init -exit [file normalize [info script]] \
+        > $reports_dir/trim_${phase}_$round.log 2>@1
+}
+
 if {![info exists ::env(TRIM_PHASE)]} {
     file delete -force $report
     set out $::env(STAGE_OUT)
-    extract_to $::env(STAGE_IN) trim_before
-    foreach {phase in spef} [list clock $::env(STAGE_IN) trim_before \
-                                  route $out.clock trim_before \
-                                  report $out.route trim_after] {
-        exec env TRIM_PHASE=$phase TRIM_IN=$in TRIM_OUT=$out.$phase TRIM_SPEF=$reports_dir/$spef \
-            openroad -threads $::env(FLOW_THREADS) -no_init -exit [file normalize [info script]] \
-            > $reports_dir/trim_$phase.log 2>@1
+    set in  $::env(STAGE_IN)
+    set spef trim_before
+    extract_to $in $spef
+    for {set round 1} {$round <= $trim_rounds} {incr round} {
+        run_phase clock $round $in $out.clock $spef
+        if {$round > 1 && [read_lines $out.clock.insts] eq {} && [read_lines $out.clock.nets] eq {}} {
+            set summary [open $report a]
+            puts $summary "round $round: the clock session made no edit; the round's routing is left out"
+            close $summary
+            break
+        }
+        run_phase route  $round $out.clock $out.route $spef
+        run_phase report $round $out.route $out.report trim_after_$round
+        file rename -force $out.route $out.round
+        set in   $out.round
+        set spef trim_after_$round
+        if {[read_lines $out.report.missed] eq {}} {
+            break
+        }
     }
-    file rename -force $out.route $::env(STAGE_OUT)
-    foreach file [glob -nocomplain $out.clock $out.clock.* $out.route.* $out.report*] {
+    file rename -force $in $::env(STAGE_OUT)
+    foreach file [glob -nocomplain $out.clock $out.clock.* $out.route.* $out.report* $out.round*] {
         file delete $file
     }
     set channel [open $report]
@@ -591,6 +762,9 @@ if {![info exists ::env(TRIM_PHASE)]} {
 }
 
 set phase $::env(TRIM_PHASE)
+set round $::env(TRIM_ROUND)
+# New cells and nets of each round get names of their own
+set ::inserted [expr {($round - 1) * 100000}]
 read_db $::env(TRIM_IN)
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -614,24 +788,37 @@ if {$phase eq "clock" || $phase eq "report"} {
     set times [leaf_times $leaves]
     set state [clock_state $leaves $partners $times]
     set summary [open $report a]
-    puts $summary "$phase: [dict size $leaves] leaves, crossing pairs $pair_counts"
-    puts $summary "$phase, clocks: $state"
-    puts $summary [format "$phase, setup at slow %.3f ns" [worst_setup]]
-    utl::info FLW 125 "$phase, clocks: $state"
+    puts $summary "round $round, $phase: [dict size $leaves] leaves, crossing pairs $pair_counts"
+    puts $summary "round $round, $phase, clocks: $state"
+    puts $summary [format "round $round, $phase, setup at slow %.3f ns" [worst_setup]]
+    utl::info FLW 125 "round $round, $phase, clocks: $state"
     if {$phase eq "report"} {
+        set missed [targets_missed $leaves $partners $times]
+        set loaded [loaded_pins]
+        set over 0
+        dict for {name entry} $loaded {
+            lassign $entry cap limit
+            if {$cap > $limit} {
+                lappend missed "$name [format %.4f $cap] pF > [format %.4f $limit]"
+            }
+        }
+        puts $summary "round $round, report: [dict size $loaded] driver pins at or over [expr {round($cap_goal * 100)}]% of their capacitance limit (scan enable free)"
+        puts $summary "round $round, report, targets missed: [expr {[llength $missed] ? [join $missed {; }] : {none}}]"
         close $summary
+        write_lines $::env(TRIM_OUT).missed $missed
         exit 0
     }
 
     # The placer's grid is set up by the placement check; without it
     # insert_buffer stops with SIGFPE (Opendp::pointOffMacro). Fill
     # comes out here and goes back in the route phase.
-    check_legal trim_clock_in
+    check_legal trim_${round}_clock_in
     remove_fillers
     set moved [move_stray_diodes]
+    set loaded [strengthen_loaded_drivers]
     set strengthened [strengthen_clock_drivers]
     set times [leaf_times $leaves]
-    puts $summary "clock, after $strengthened driver edits: [clock_state $leaves $partners $times]"
+    puts $summary "round $round, clock, after $strengthened clock driver edits: [clock_state $leaves $partners $times]"
 
     set lifted 0
     set adjusted 0
@@ -644,14 +831,14 @@ if {$phase eq "clock" || $phase eq "report"} {
         incr adjusted [adjust_lifts $leaves $lifts $times]
         set times [leaf_times $leaves]
         set state [clock_state $leaves $partners $times]
-        puts $summary "clock, lift pass $pass ([llength $lifts] lifts): $state"
+        puts $summary "round $round, clock, lift pass $pass ([llength $lifts] lifts): $state"
         flush $summary
         utl::info FLW 126 "lift pass $pass, [llength $lifts] lifts: $state"
     }
     set strengthened_after [strengthen_clock_drivers]
-    puts $summary "clock, edits: $moved stray diodes moved, $strengthened drivers strengthened,\
+    puts $summary "round $round, clock, edits: $moved stray diodes moved, $loaded loaded drivers strengthened, $strengthened clock drivers strengthened,\
  $lifted lifts, $adjusted lift cells adjusted, $strengthened_after drivers strengthened after the lifts"
-    puts $summary [format "clock, setup at slow %.3f ns (new nets without wires)" [worst_setup]]
+    puts $summary [format "round $round, clock, setup at slow %.3f ns (new nets without wires)" [worst_setup]]
     close $summary
     write_db $::env(TRIM_OUT).new
     write_lines $::env(TRIM_OUT).insts [dict keys $::changed_insts]
@@ -728,7 +915,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(TRIM_SPEF)_$corner.spef
 }
 set summary [open $report a]
-puts $summary [format "route, before: setup %.3f, hold slow %.3f fast %.3f (both corners loaded)" \
+puts $summary [format "round $round, route, before: setup %.3f, hold slow %.3f fast %.3f (both corners loaded)" \
     [worst_slack max slow] [worst_slack min slow] [worst_slack min fast]]
 
 set names_before [dict create {*}[concat {*}[lmap inst [$block getInsts] {list [$inst getName] 1}]]]
@@ -746,7 +933,7 @@ foreach inst [$block getInsts] {
         dict set changed [$inst getName] 1
     }
 }
-puts $summary "route, edits: $mended hold cells, setup repair [expr {$fixed ? "run" : "not needed"}]"
+puts $summary "round $round, route, edits: $mended hold cells, setup repair [expr {$fixed ? "run" : "not needed"}]"
 
 legalise_changed $changed
 dict for {name where} [cell_locations] {
@@ -776,18 +963,18 @@ foreach name [dict keys $touched] {
     }
 }
 utl::info FLW 128 "[dict size $changed] cells added, resized or moved, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports_dir/congestion_trim.rpt
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_trim_$round.rpt
 
-set violations [route trim]
+set violations [route trim_$round]
 set antenna_rounds 0
 for {} {$antenna_rounds < 3 &&
-       [check_antennas -report_file $reports_dir/trim_antennas_$antenna_rounds.rpt]} {incr antenna_rounds} {
+       [check_antennas -report_file $reports_dir/trim_${round}_antennas_$antenna_rounds.rpt]} {incr antenna_rounds} {
     repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
-    set violations [route trim]
+    set violations [route trim_$round]
 }
 filler_placement $fill_cells
 global_connect
-check_legal trim
+check_legal trim_$round
 check_supplies
 if {![design_is_routed]} {
     utl::error FLW 129 "the design has unrouted nets after the trim"
@@ -795,10 +982,10 @@ if {![design_is_routed]} {
 if {$violations != 0} {
     utl::error FLW 130 "the router left $violations violations in the trim"
 }
-check_antennas -report_file $reports_dir/trim_antennas.rpt
-puts $summary "route: [dict size $changed] cells, [dict size $touched] nets, $violations router violations,\
+check_antennas -report_file $reports_dir/trim_${round}_antennas.rpt
+puts $summary "round $round, route: [dict size $changed] cells, [dict size $touched] nets, $violations router violations,\
  $antenna_rounds antenna rounds"
 close $summary
 write_db $::env(TRIM_OUT).new
-extract_to $::env(TRIM_OUT).new trim_after
+extract_to $::env(TRIM_OUT).new $::env(TRIM_AFTER)
 file rename -force $::env(TRIM_OUT).new $::env(TRIM_OUT)
