@@ -10,71 +10,68 @@ factor. The block runs on `clk_bf` (118 MHz) with `clk_h` (59 MHz) and `clk_s`
 (29.5 MHz) divided on the block, and a register port on an asynchronous
 `clk_cfg` (25 MHz).
 
-![Routed layout after the trim stage, metal layers in the kit's colours](runs/2026-12-25_trim_stage_routed.png)
+![Routed layout after the trim stage's two rounds, metal layers in the kit's colours](runs/2026-12-25_trim_rounds_routed.png)
 
-The picture is the final GDS of the run `2026-12-25 trim stage` (RTL of
-89cf04a, flow of 8ad9319). The banks sit in two columns of four at the
+The picture is the final GDS of the run `2026-12-25 trim rounds` (RTL of
+89cf04a, flow of a2cd208). The banks sit in two columns of four at the
 east and west edges, and the logic fills the centre and the lane channels
 between the banks.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at 89cf04a (see
-below). The latest run, `2026-12-25 trim stage`, reran `make mend` in one
-go from the second full pass's ECO database (its database came out byte
-for byte the one of the mend stage's run), then took it through a new
-stage on the extracted routed database (`make trim`, flow/trim.tcl) that
-judges clock leaves with one corner loaded, as sign-off does, and then
-through the final database, GDS, timing views and a whole `signoff run`
-with `--record` (runs/signoff.csv). That run ended `SIGNOFF FAIL`, on
-one bookkeeping item: every clocks item passed (clock slew at typical on
-every pin, port skew in both modes), but the pending row for clocks that
-the run started with was still listed, and sign-off fails a row under
-which nothing fails; the row is now removed, and no whole run has been
-made with the list as it stands. Function, logic equivalence, crossings,
-antennas, routing, LVS, DRC of the kit's main rules, the power grid, IR
-drop, power, slack and clocks pass; electrical is open on one pin
-(300.3 fF against 300 in shift mode) and listed in signoff/pending, as
-is the own clock report's crossing skew (0.834 ns against 0.8).
+The whole `signoff run` ends **SIGNOFF PASS** on the routed design of the
+frozen RTL (89cf04a), flow of a2cd208, with nothing pending: run
+`2026-12-25 trim rounds`, made with `make signoff
+SIGNOFF_FLAGS=--record` (runs/signoff.csv); `signoff run --release` on
+the same database, with that record, passes too. The project's own scripts
+pass on the same database: scan shift through all 16 chains, no control
+output unknown after reset, clock insertion and skew at every corner,
+the West and East paths, idle power, and the utilization report. The
+trim stage now runs in rounds on its own extracted result: its second
+round took the crossing skew between clk_h and clk_bf leaves from 0.813
+to 0.747 ns at slow (target 0.8), and its first round sized up the one
+scan-enable buffer that was over its capacitance limit in shift mode.
+The extra DRC rules and the density rules are not run (see Open), and
+the database was built stage by stage in one build folder: `make
+signoff` has not rebuilt it from a clean checkout.
 
 Targets against measured results, with the run that gave each:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, whole sign-off, trim stage, 8ad9319 |
-| Bench runs | all pass | 16 of 16 items | whole sign-off, trim stage, 8ad9319 |
-| Coverage, lines and branches | 90% | passes | whole sign-off, trim stage, 8ad9319 |
-| Mutants, all / control | 85% / 70% | pass | whole sign-off, trim stage, 8ad9319 |
+| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, whole sign-off, trim rounds, a2cd208 |
+| Bench runs | all pass | 16 of 16 items | whole sign-off, trim rounds, a2cd208 |
+| Coverage, lines and branches | 90% | passes | whole sign-off, trim rounds, a2cd208 |
+| Mutants, all / control | 85% / 70% | pass | whole sign-off, trim rounds, a2cd208 |
 | Cells (synthesised, logic) | at most 96,000 (1.5 x 64,000) | 94,868 (20,182 registers) | `signoff --only size`, fifth place, 89cf04a |
-| Utilization at floorplan | 52% | 52.05% (62.22% with the repair cells and the banks, final) | fifth place, 89cf04a; `scripts/utilization.py`, trim stage, 8ad9319 |
+| Utilization at floorplan | 52% | 52.05% (62.29% with the repair cells and the banks, final) | fifth place, 89cf04a; `scripts/utilization.py`, trim rounds, a2cd208 |
 | Aspect | 1.6:1, long side east-west | 1.600, 3072.5 x 1920.2 um core | fifth place, 89cf04a |
 | Placed WNS, slow, every clock | within 5% (clk_bf -0.42 ns) | 0.00 ns on every clock | fifth place, 89cf04a |
-| Routed setup, slow | met | met on every clock, both modes | whole sign-off, trim stage, 8ad9319 |
-| Routed hold, every corner | met | met at slow, typical and fast, both modes | whole sign-off, trim stage, 8ad9319 |
-| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.595, 2.986, 2.767 ns (slow wire spread) | `scripts/clock_tree_report.tcl`, trim stage, 8ad9319 |
-| Skew within a domain, slow | 0.6 ns | clk_bf 0.549, clk_h 0.545, clk_s 0.427 ns | `scripts/clock_tree_report.tcl`, trim stage, 8ad9319 |
-| Skew clk_bf to divided leaves, slow | 0.8 ns | 0.834 ns (clk_h to clk_bf), 0.584 (clk_bf to clk_h), clk_s pairs at most 0.377 | `scripts/clock_tree_report.tcl`, trim stage, 8ad9319 (miss) |
-| Insertion and skew, typical and fast | as at slow | met in every row | `scripts/clock_tree_report.tcl`, trim stage, 8ad9319 |
-| Detailed routing | no violation | no marker | whole sign-off, trim stage, 8ad9319 |
-| DRC (the kit's main rules) | no marker | no marker (extra rules and density not run) | whole sign-off, trim stage, 8ad9319 |
-| LVS | clean | clean (banks as the kit's black boxes) | whole sign-off, trim stage, 8ad9319 |
-| West and East internal paths | at most 6.55 ns | at most 4.106 ns (`w_valid_i`, slow wire spread) | `scripts/port_paths.tcl`, trim stage, 8ad9319 |
-| Idle power | at most 15% of full load | 4.8% | `scripts/idle_power.py`, typical, SPEF, trim stage, 8ad9319 |
-| Static IR drop | 2% per rail | 0.056% VDD, 0.040% VSS | whole sign-off, trim stage, 8ad9319 |
-| No control output unknown after reset | none | none on the routed netlist | `scripts/reset_x.py`, trim stage, 8ad9319 |
-| Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, trim stage, 8ad9319 |
+| Routed setup, slow | met | +0.105 ns, every clock, both modes | whole sign-off, trim rounds, a2cd208 |
+| Routed hold, every corner | met | +0.051 ns (fast), slow, typical and fast, both modes | whole sign-off, trim rounds, a2cd208 |
+| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.594, 2.983, 2.764 ns (slow wire spread) | `scripts/clock_tree_report.tcl`, trim rounds, a2cd208 |
+| Skew within a domain, slow | 0.6 ns | clk_bf 0.550, clk_h 0.545, clk_s 0.426 ns | `scripts/clock_tree_report.tcl`, trim rounds, a2cd208 |
+| Skew clk_bf to divided leaves, slow | 0.8 ns | 0.747 ns (clk_h to clk_bf), 0.583 (clk_bf to clk_h), clk_s pairs at most 0.377 | `scripts/clock_tree_report.tcl`, trim rounds, a2cd208 |
+| Insertion and skew, typical and fast | as at slow | met in every row | `scripts/clock_tree_report.tcl`, trim rounds, a2cd208 |
+| Detailed routing | no violation | no marker | whole sign-off, trim rounds, a2cd208 |
+| DRC (the kit's main rules) | no marker | no marker (extra rules and density not run) | whole sign-off, trim rounds, a2cd208 |
+| LVS | clean | clean (banks as the kit's black boxes) | whole sign-off, trim rounds, a2cd208 |
+| West and East internal paths | at most 6.55 ns | at most 4.106 ns (`w_valid_i`, slow wire spread) | `scripts/port_paths.tcl`, trim rounds, a2cd208 |
+| Idle power | at most 15% of full load | 4.7% | `scripts/idle_power.py`, typical, SPEF, trim rounds, a2cd208 |
+| Static IR drop | 2% per rail | 0.056% VDD, 0.040% VSS | whole sign-off, trim rounds, a2cd208 |
+| No control output unknown after reset | none | none on the routed netlist | `scripts/reset_x.py`, trim rounds, a2cd208 |
+| Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, trim rounds, a2cd208 |
 
 The runs are recorded in runs/. `.ci/run` passed on a clean clone of
-c0571ea with an empty HOME in 26 minutes (`THREADS=6`, beside the trim
-stage's runs); the later commits change flow/trim.tcl, which CI does not
-run, the run records, this README, the pending list and runs/signoff.csv.
+a2cd208 with an empty HOME in 23 minutes (`THREADS=6`, beside the trim
+stage's run); the later commits change the run records, this README,
+the pending list and runs/signoff.csv.
 
 ### RTL freeze
 The RTL is frozen at 89cf04a, the last commit that changed rtl/. Every
 later RTL change needs a reason from a report, a review or a failing test,
-written in its commit. No open item calls for one yet: the setup miss
-at the divider's first stage that the second full pass left is met after
-the mend stage.
+written in its commit. No open item calls for one: the whole sign-off
+passes on the routed design of this RTL.
 
 ### Closed
 - Interface specification, specification, review table and integration
@@ -92,63 +89,60 @@ the mend stage.
   and hold repair, detailed routing with antenna repair, an ECO stage on
   the routed database on extracted parasitics with the sign-off corners'
   spread, a mend stage of named repairs in rounds, a trim stage that
-  judges clock leaves with one corner loaded, fill, final database, GDS
-  and timing views (each corner's view from its own parasitics).
+  judges clock leaves with one corner loaded, in up to two rounds on its
+  own extracted result, fill, final database, GDS and timing views (each
+  corner's view from its own parasitics, in a session of its own).
 - `make mend` runs in one go from the ECO database and gives the mend
   stage's database byte for byte (trim stage run).
 - Whole sign-off runs on the routed design of the current RTL, and the
   project's own scripts on the same database. Crossings, antennas, DRC of
   the kit's main rules and LVS pass.
-- Routed setup and hold at every corner in both modes, every slew and
-  fanout limit, and bank 1 `B_DOUT[19]`'s capacitance (whole sign-off,
-  trim stage).
-- Sign-off's clock checks: clock-pin slew at typical on every pin, and
-  port skew in both modes at every corner, with the two divider flops
-  listed as clocked apart (`[[timing.offset]]` in
-  signoff/mures_rbf.toml, as the specification's section 3.1 sets them);
-  22 of 23 items passed in the whole run, the 23rd being the pending row
-  that the run was started with (trim stage).
-- The latest-leaf targets of every clock at every corner, skew within
-  each domain at every corner, and every crossing at typical and fast and
-  three of four at slow (own clock report, trim stage, read with
-  sign-off's spread of wire capacitance).
+- Routed setup and hold at every corner in both modes (setup +0.105 ns,
+  hold +0.051 ns), every slew, capacitance and fanout limit in both
+  modes, including the scan enable's buffer tree in shift mode, which
+  the func constraints hold constant (whole sign-off, trim rounds).
+- Sign-off's clock checks: clock-pin slew at typical on every pin (at
+  most 127.3 ps against 150), and port skew in both modes at every
+  corner, with the two divider flops listed as clocked apart
+  (`[[timing.offset]]` in signoff/mures_rbf.toml, as the specification's
+  section 3.1 sets them); 22 of 22 items (trim rounds).
+- The own clock report at every corner: every latest leaf, skew within
+  each domain and every crossing between clk_bf and the divided clocks
+  (at slow 0.747 ns at most, against 0.8), read with sign-off's spread
+  of wire capacitance (trim rounds).
 - The internal West and East paths (at most 4.106 ns, `w_valid_i`).
+- `SIGNOFF PASS` of the whole `signoff run`, with nothing pending, and
+  of `signoff run --release` on the same database, and the project's own
+  scripts passing on it (trim rounds).
 
 ### Open
-- Skew between clk_h and clk_bf leaves that exchange data is 0.834 ns at
-  slow against 0.8 (own clock report on the trim stage's database, now
-  read with sign-off's slow spread of wire capacitance; 0.950 read so on
-  the mend stage's database, whose figure with nominal wires was 0.903).
-  The trim stage estimated 0.770 before routing, on estimated wires for
-  the three hub buffers that it sized up and that legalisation then
-  moved, and it has no round on its own extracted result. A second round
-  of its lift rule is the next step (on the mend database without the hub
-  buffers sized up, the rule took the estimate from 0.851 to 0.773 with
-  174 lifts).
-- clk_h's latest leaf is 2.986 ns at slow against 3.0, 14 ps inside.
-- In shift mode at slow, `fanout43939/X` (a `buf_1` of the placement's
-  fanout repair, driving 0.29 pF of wire across about 1,100 um) carries
-  300.3 fF against its 300 fF limit; the func mode passes the same pin.
-  The flow's repairs read the func constraints only.
+- `make signoff` has not run from a clean checkout; the signed-off
+  database was built stage by stage into one build folder across
+  sessions (its mend stage from a `make mend` whose database came out
+  byte for byte the one before). By the stage times in runs/ the whole
+  rebuild takes longer than eight hours (mend 1 h 45 min, trim 1 h 25 min
+  in two rounds, the sign-off run with the own scripts 40 min, on top of
+  the stages up to the ECO); `make` resumes it from the last finished
+  stage.
+- The kit's extra DRC rules are not run (`decks.extra_rules = false`, as
+  a release does for a design of over 10,000 cells, because with them the
+  first whole run's DRC had not ended in two hours), and the density
+  rules are not run (the block has fill cells but no metal fill).
+- clk_h's latest leaf is 2.983 ns at slow against 3.0, 17 ps inside.
 - The mend stage still judges clock leaves with two corners loaded, the
-  cause of the crossing miss that the trim stage now corrects; changing
+  cause of the crossing skew that the trim stage now corrects; changing
   mend.tcl reruns that stage (1 h 45 min).
 - eco.tcl and mend.tcl carry copies of the snapshot, extraction, routing
   and hold procedures that the trim stage takes from flow/edit.tcl; they
   move there when those stages next run, since a change of their files
   reruns them.
-- Eight antenna diodes on output nets without a load sit 70 to 260 um
+- Eight antenna diodes on output nets without a load sit 71 to 262 um
   from their net's pins; the trim stage leaves them, with a warning.
-- The kit's extra DRC rules are not run (`decks.extra_rules = false`, as a
-  release does for a design of over 10,000 cells, because with them the
-  first whole run's DRC had not ended in two hours), and the density rules
-  are not run (the block has fill cells but no metal fill).
+- The flow's repairs before the trim stage read the func constraints
+  only; the trim stage checks capacitance with the scan enable free, but
+  slew and fanout in shift mode rest on sign-off alone (both pass).
 - The scan chains hold up to 1,456 flops against the plan's 600, since 16
   chains must hold about 20,000 flops.
-- `make signoff` has not run from a clean checkout; the passes ran their
-  stages one by one into one build folder. From a clean checkout it would
-  take about eight hours (mend 1 h 45 min, trim 1 h, sign-off 1 h).
-- Every open item of sign-off is listed in signoff/pending.
 
 ### Window depth
 The window depth W is set at 4. The lanes were counted at W = 3 to 6
@@ -177,7 +171,8 @@ GDS and timing views, and runs the whole `signoff run signoff/mures_rbf.toml`
 beside the project's own scripts (scan shift, four-state reset simulation,
 clock insertion and skew, West and East paths, utilization and idle power,
 described in scripts/README.rst), `SIGNOFF_JOBS` at a time (4). It fails if
-any of them fails. It takes about four hours and is not part of CI.
+any of them fails. From a clean checkout it takes longer than eight
+hours (see Open) and is not part of CI.
 `SIGNOFF_FLAGS=--record` makes the command renew runs/signoff.csv, which is
 then committed.
 
