@@ -211,4 +211,15 @@ rules (over 10,000 cells) and did not check density.
 - Eight diodes on output nets without a load sit 71 to 262 um from their
   net's pins (warnings in trim_clock_1.log).
 - The kit's extra DRC rules and its density rules are not run (section
-  3).
+  3). A trial of the density rules alone, ``signoff run --only drc``
+  with ``[decks] density = true`` in a copy of the configuration outside
+  the repository (2,633 s), failed 12 rules on this database, since the
+  block has fill cells but no metal or Activ fill:
+
+  .. code-block:: text
+
+     FAIL  drc          3 of 15 items passed, 2626 s
+             fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+             fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+             fail rule/M2Fil.h: 28 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+             (and M2.j to M5.j, M3Fil.h 26, M4Fil.h 28, M5Fil.h 28, TM1.c, TM2.c)

@@ -63,9 +63,8 @@ Targets against measured results, with the run that gave each:
 | Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, trim rounds, a2cd208 |
 
 The runs are recorded in runs/. `.ci/run` passed on a clean clone of
-a2cd208 with an empty HOME in 23 minutes (`THREADS=6`, beside the trim
-stage's run); the later commits change the run records, this README,
-the pending list and runs/signoff.csv.
+339d1f3 with an empty HOME in 24 minutes (default thread count); the
+later commits change only this README and the run record.
 
 ### RTL freeze
 The RTL is frozen at 89cf04a, the last commit that changed rtl/. Every
@@ -127,7 +126,14 @@ passes on the routed design of this RTL.
 - The kit's extra DRC rules are not run (`decks.extra_rules = false`, as
   a release does for a design of over 10,000 cells, because with them the
   first whole run's DRC had not ended in two hours), and the density
-  rules are not run (the block has fill cells but no metal fill).
+  rules are not part of the sign-off configuration. The block has fill
+  cells but no metal or Activ fill: a trial `signoff run --only drc` with
+  `density = true` in a copy of the configuration failed 12 of the kit's
+  density rules on the trim rounds database (global Activ, Metal1 to
+  Metal5, TopMetal1 and TopMetal2 density under their minimum, and
+  Metal2 to Metal5 coverage under 25% in 26 to 28 windows of 800 um),
+  so metal and Activ fill are still to be added, by the block or at the
+  top.
 - clk_h's latest leaf is 2.983 ns at slow against 3.0, 17 ps inside.
 - The mend stage still judges clock leaves with two corners loaded, the
   cause of the crossing skew that the trim stage now corrects; changing
