@@ -97,15 +97,20 @@ cell-count:
 
 STAGE_COMMON = flow/common.tcl flow/settings.tcl
 
-# $(1) stage, $(2) its inputs besides the shared ones
+# $(1) stage, $(2) its inputs besides the shared ones. A stage writes its
+# database under stages/partial and it is moved into place only when the
+# stage has ended well, so a run that is stopped mid-write leaves no
+# database that a later make would take as done.
 define stage
 $(1): $(STAGES)/$(1).odb
 $(STAGES)/$(1).odb: $(call hashed,$(STAGE_COMMON) flow/$(1).tcl $(2))
-	@mkdir -p $(STAGES) $(LOGS) $(REPORTS)
+	@mkdir -p $(STAGES)/partial $(LOGS) $(REPORTS)
 	@echo "$(1): log in $(LOGS)/$(1).log"
+	@rm -f $(STAGES)/partial/$(1).odb
 	@start=$$$$(date +%s); \
-	 if $(STAGE_ENV) STAGE_IN=$(CURDIR)/$(filter %.odb,$(2)) STAGE_OUT=$(CURDIR)/$$@ \
-	    openroad -threads $(THREADS) -no_init -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1; then \
+	 if $(STAGE_ENV) STAGE_IN=$(CURDIR)/$(filter %.odb,$(2)) STAGE_OUT=$(CURDIR)/$(STAGES)/partial/$(1).odb \
+	    openroad -threads $(THREADS) -no_init -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	    && mv $(STAGES)/partial/$(1).odb $$@; then \
 	     echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"; \
 	 else \
 	     tail -25 $(LOGS)/$(1).log; \
@@ -136,7 +141,8 @@ SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 $(BUILD)/final.odb: $(STAGES)/final.odb
-	cp $< $@
+	cp $< $@.new
+	mv $@.new $@
 
 # The layer file names its LEFs relative to the DEF's folder, so the
 # DEF is streamed from where it was written.

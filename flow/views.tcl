@@ -60,7 +60,8 @@ if {![file exists $final_dir/final.spef]} {
     foreach spread {slow fast} {
         file rename -force $final_dir/final_$spread.spef.new $final_dir/final_$spread.spef
     }
-    write_abstract_lef -bloat_occupied_layers $final_dir/mures_rbf.lef
+    write_abstract_lef -bloat_occupied_layers $final_dir/mures_rbf.lef.new
+    file rename -force $final_dir/mures_rbf.lef.new $final_dir/mures_rbf.lef
     file rename -force $final_dir/final_typ.spef.new $final_dir/final.spef
 }
 
@@ -72,4 +73,5 @@ set spef(slow) $final_dir/final_slow.spef
 set spef(typ)  $final_dir/final.spef
 set spef(fast) $final_dir/final_fast.spef
 read_spef $spef($corner)
-write_timing_model -library_name mures_rbf_$corner -cell_name mures_rbf $final_dir/mures_rbf_$corner.lib
+write_timing_model -library_name mures_rbf_$corner -cell_name mures_rbf $final_dir/mures_rbf_$corner.lib.new
+file rename -force $final_dir/mures_rbf_$corner.lib.new $final_dir/mures_rbf_$corner.lib
