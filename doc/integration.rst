@@ -109,3 +109,17 @@ clocks and bypasses the reset synchronisers, so the tester controls every
 domain reset. ``scan_en_i`` is a ``clk_bf`` input. Shift and capture run at
 20 MHz on ``clk_bf`` and ``clk_cfg``. In functional use ``test_mode_i`` and
 ``scan_en_i`` are tied low.
+
+7 Abstract
+==========
+
+The abstract ``mures_rbf.lef`` gives each signal pin the antenna figures of
+its net inside the block, in the LEF form of the cell libraries. Each
+``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` covers the cells on the net (gate
+inputs, the driving output and any ``sg13g2_antennanp`` diode) that join the
+pin through the named layer or below, and ``ANTENNAPARTIALMETALAREA`` and
+``ANTENNAPARTIALCUTAREA`` give the routed metal and cuts that join the pin on
+their own layer. No cumulative ratio (``ANTENNAMAXAREACAR``) is given, so the
+block's metal counts at the chip level only on the layers where the chip's
+routing meets the pin. The inputs ``cfg_wdata_i[31:24]`` connect to nothing
+inside the block and carry no figures.

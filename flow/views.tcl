@@ -61,6 +61,8 @@ if {![file exists $final_dir/final.spef]} {
         file rename -force $final_dir/final_$spread.spef.new $final_dir/final_$spread.spef
     }
     write_abstract_lef -bloat_occupied_layers $final_dir/mures_rbf.lef.new
+    set abstract_lef $final_dir/mures_rbf.lef.new
+    source $::env(FLOW_DIR)/abstract_antenna.tcl
     file rename -force $final_dir/mures_rbf.lef.new $final_dir/mures_rbf.lef
     file rename -force $final_dir/final_typ.spef.new $final_dir/final.spef
 }
