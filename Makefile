@@ -182,7 +182,7 @@ $(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/m
 
 $(BUILD)/mures_rbf_typ.lib $(BUILD)/mures_rbf_fast.lib: $(BUILD)/mures_rbf_slow.lib
 
-$(BUILD)/mures_rbf_%.lib: $(BUILD)/final.odb flow/views.tcl
+$(BUILD)/mures_rbf_%.lib: $(BUILD)/final.odb flow/views.tcl flow/abstract_antenna.tcl
 	@echo "views ($*): log in $(LOGS)/views_$*.log"
 	@if [ "$*" = slow ]; then rm -f $(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef; fi
 	@$(STAGE_ENV) VIEW_CORNER=$* openroad -threads $(THREADS) -no_init -exit flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
