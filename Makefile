@@ -154,7 +154,7 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	    --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
 
 # The SRAM's GDS holds empty placeholder cells, which the merge may skip.
-$(BUILD)/final.gds: $(STAGES)/final.odb $(BUILD)/klayout.lyt
+$(BUILD)/final_unfilled.gds: $(STAGES)/final.odb $(BUILD)/klayout.lyt
 	@echo "gds: log in $(LOGS)/gds.log"
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	klayout -zz -rd design_name=mures_rbf \
@@ -165,6 +165,15 @@ $(BUILD)/final.gds: $(STAGES)/final.odb $(BUILD)/klayout.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
 	    || { tail -20 $(LOGS)/gds.log; rm -f $(BUILD)/final_new.gds; exit 1; }
 	@mv $(BUILD)/final_new.gds $@
+
+# Metal and Activ fill, added to the GDS alone. The thread count is fixed,
+# so that the file repeats exactly.
+$(BUILD)/final.gds: $(BUILD)/final_unfilled.gds scripts/fill.py
+	@echo "fill: log in $(LOGS)/fill.log"
+	@klayout -b -r scripts/fill.py -rd input=$< -rd output=$(BUILD)/final_filled_new.gds \
+	    -rd threads=4 > $(LOGS)/fill.log 2>&1 \
+	    || { tail -20 $(LOGS)/fill.log; rm -f $(BUILD)/final_filled_new.gds; exit 1; }
+	@mv $(BUILD)/final_filled_new.gds $@
 
 # ------------------------------------------------------------------
 # Hand-off views
