@@ -110,8 +110,8 @@ domain reset. ``scan_en_i`` is a ``clk_bf`` input. Shift and capture run at
 20 MHz on ``clk_bf`` and ``clk_cfg``. In functional use ``test_mode_i`` and
 ``scan_en_i`` are tied low.
 
-7 Abstract
-==========
+7 Abstract and GDS
+==================
 
 The abstract ``mures_rbf.lef`` gives each signal pin the antenna figures of
 its net inside the block, in the LEF form of the cell libraries. Each
@@ -123,3 +123,9 @@ their own layer. No cumulative ratio (``ANTENNAMAXAREACAR``) is given, so the
 block's metal counts at the chip level only on the layers where the chip's
 routing meets the pin. The inputs ``cfg_wdata_i[31:24]`` connect to nothing
 inside the block and carry no figures.
+
+The GDS carries Activ fill and metal fill on Metal1 to Metal5 and
+TopMetal1, on the kit's filler datatype, in the block's top cell. The
+block draws no TopMetal2 fill, so the chip's TopMetal2 straps and fill
+must meet the TopMetal2 density rules over the slices. The parasitics and
+timing views do not include the fill.

@@ -52,6 +52,8 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
                               sign-off
 2026-12-25 trim rounds        trim,       a2cd208   +0.105 (worst)    0             +0.05  0         0            2.47
                               sign-off
+2026-12-25 fill and rebuild   fill,       500486c   +0.105 (worst)    0             +0.05  0         0            2.47
+                              sign-off
 ============================  ==========  ========  ================  ============  =====  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
@@ -65,4 +67,5 @@ sign-off's on the extracted final database, as the first full pass's,
 and its area is the final design area less the banks, antenna diodes and
 tie cells included. The mend and trim stages' rows are sign-off's in the
 same way; the trim rounds run is the first whose whole sign-off ended
-``SIGNOFF PASS``.
+``SIGNOFF PASS``. The fill and rebuild run judges the same database with
+the filled GDS, so its slack and area are the trim rounds run's.

@@ -13,27 +13,26 @@ factor. The block runs on `clk_bf` (118 MHz) with `clk_h` (59 MHz) and `clk_s`
 ![Routed layout after the trim stage's two rounds, metal layers in the kit's colours](runs/2026-12-25_trim_rounds_routed.png)
 
 The picture is the final GDS of the run `2026-12-25 trim rounds` (RTL of
-89cf04a, flow of a2cd208). The banks sit in two columns of four at the
+89cf04a, flow of a2cd208), drawn before fill. The banks sit in two columns of four at the
 east and west edges, and the logic fills the centre and the lane channels
 between the banks.
 
 ## Status
 
 The whole `signoff run` ends **SIGNOFF PASS** on the routed design of the
-frozen RTL (89cf04a), flow of a2cd208, with nothing pending: run
-`2026-12-25 trim rounds`, made with `make signoff
-SIGNOFF_FLAGS=--record` (runs/signoff.csv); `signoff run --release` on
-the same database, with that record, passes too. The project's own scripts
-pass on the same database: scan shift through all 16 chains, no control
-output unknown after reset, clock insertion and skew at every corner,
-the West and East paths, idle power, and the utilization report. The
-trim stage now runs in rounds on its own extracted result: its second
-round took the crossing skew between clk_h and clk_bf leaves from 0.813
-to 0.747 ns at slow (target 0.8), and its first round sized up the one
-scan-enable buffer that was over its capacitance limit in shift mode.
-The extra DRC rules and the density rules are not run (see Open), and
-the database was built stage by stage in one build folder: `make
-signoff` has not rebuilt it from a clean checkout.
+frozen RTL (89cf04a) with nothing pending, now on the GDS with metal and
+Activ fill: run `2026-12-25 fill and rebuild`, made with `make signoff
+SIGNOFF_FLAGS=--record` on the database of the run `2026-12-25 trim
+rounds` (stages of flow a2cd208, GDS, fill and views of 500486c). The
+project's own scripts pass on the same database: scan shift through all
+16 chains, no control output unknown after reset, clock insertion and
+skew at every corner, the West and East paths, idle power, and the
+utilization report. The fill passes the kit's density rules except
+TM2.c, which the chip meets with its own TopMetal2, and the abstract's
+pins carry their antenna figures. Still open: the extra DRC rules are not
+run, no extraction reads the fill, and `make signoff` from a clean
+checkout has so far rebuilt the stages up to detailed routing (the same
+databases as the signed-off build) and not yet the rest (see Open).
 
 Targets against measured results, with the run that gave each:
 
@@ -54,8 +53,9 @@ Targets against measured results, with the run that gave each:
 | Skew clk_bf to divided leaves, slow | 0.8 ns | 0.747 ns (clk_h to clk_bf), 0.583 (clk_bf to clk_h), clk_s pairs at most 0.377 | `scripts/clock_tree_report.tcl`, trim rounds, a2cd208 |
 | Insertion and skew, typical and fast | as at slow | met in every row | `scripts/clock_tree_report.tcl`, trim rounds, a2cd208 |
 | Detailed routing | no violation | no marker | whole sign-off, trim rounds, a2cd208 |
-| DRC (the kit's main rules) | no marker | no marker (extra rules and density not run) | whole sign-off, trim rounds, a2cd208 |
-| LVS | clean | clean (banks as the kit's black boxes) | whole sign-off, trim rounds, a2cd208 |
+| DRC (the kit's main rules) | no marker | no marker on the filled GDS (extra rules not run) | whole sign-off, fill and rebuild, 500486c |
+| Density (the kit's rules, not in the configuration) | every rule | every rule but TM2.c (TopMetal2, the chip's) | `signoff run --only drc,lvs` with `density = true`, fill and rebuild, adf01ee |
+| LVS | clean | clean on the filled GDS (banks as the kit's black boxes) | whole sign-off, fill and rebuild, 500486c |
 | West and East internal paths | at most 6.55 ns | at most 4.106 ns (`w_valid_i`, slow wire spread) | `scripts/port_paths.tcl`, trim rounds, a2cd208 |
 | Idle power | at most 15% of full load | 4.7% | `scripts/idle_power.py`, typical, SPEF, trim rounds, a2cd208 |
 | Static IR drop | 2% per rail | 0.056% VDD, 0.040% VSS | whole sign-off, trim rounds, a2cd208 |
@@ -113,27 +113,43 @@ passes on the routed design of this RTL.
 - `SIGNOFF PASS` of the whole `signoff run`, with nothing pending, and
   of `signoff run --release` on the same database, and the project's own
   scripts passing on it (trim rounds).
+- Metal and Activ fill in the final GDS (`scripts/fill.py`, run by `make
+  final`): the kit's density rules pass on the block except TM2.c, which
+  the chip meets with its own TopMetal2 (fill and rebuild).
+- Antenna figures on every connected signal pin of the abstract
+  (`flow/abstract_antenna.tcl`, run by `make views`).
+- A stage's database is moved into place only when the stage ends well,
+  so `make` resumes a stopped rebuild from the last finished stage.
 
 ### Open
-- `make signoff` has not run from a clean checkout; the signed-off
-  database was built stage by stage into one build folder across
-  sessions (its mend stage from a `make mend` whose database came out
-  byte for byte the one before). By the stage times in runs/ the whole
-  rebuild takes longer than eight hours (mend 1 h 45 min, trim 1 h 25 min
-  in two rounds, the sign-off run with the own scripts 40 min, on top of
-  the stages up to the ECO); `make` resumes it from the last finished
-  stage.
+- `make signoff` has not yet run to its end from a clean checkout. The
+  signed-off database was built stage by stage into one build folder
+  across sessions. A fresh clone of 956a315 with an empty build folder
+  has run synthesis, floorplan, scan, power grid, placement, clock tree,
+  global and detailed routing and the ECO stage, with databases byte for byte
+  those of the signed-off build (global routing's alike in cells, nets,
+  guides and pin access, and 96 bytes shorter in storage; run `2026-12-25
+  fill and rebuild`). The mend, trim, final and views stages and the
+  sign-off run remain, about four and a half hours by their last times;
+  `make` resumes from the last finished stage.
 - The kit's extra DRC rules are not run (`decks.extra_rules = false`, as
   a release does for a design of over 10,000 cells, because with them the
-  first whole run's DRC had not ended in two hours), and the density
-  rules are not part of the sign-off configuration. The block has fill
-  cells but no metal or Activ fill: a trial `signoff run --only drc` with
-  `density = true` in a copy of the configuration failed 12 of the kit's
-  density rules on the trim rounds database (global Activ, Metal1 to
-  Metal5, TopMetal1 and TopMetal2 density under their minimum, and
-  Metal2 to Metal5 coverage under 25% in 26 to 28 windows of 800 um),
-  so metal and Activ fill are still to be added, by the block or at the
-  top.
+  first whole run's DRC had not ended in two hours).
+- The density rules are not part of the sign-off configuration, because
+  TM2.c (global TopMetal2 density of at least 25%) fails on the block
+  alone: TopMetal2 is the chip's, which runs its supply straps there, and
+  the block draws no TopMetal2 fill. With the fill that `make final` now
+  adds, a `signoff run --only drc,lvs` with `density = true` in a copy of
+  the configuration passes every other density rule (run
+  `2026-12-25 fill and rebuild`).
+- No extraction reads the fill. `scripts/cap_margin.tcl` shows setup and
+  hold met with 10% more capacitance on every wire beyond sign-off's
+  spread, and setup failing by 0.051 ns with 30% more, while fill at
+  0.6 um along both sides of a wire adds about a third to it. The timing
+  of the filled layout is therefore not proven.
+- The antenna figures on the abstract's pins have not been read by a
+  chip-level antenna check; the installed OpenROAD reads one gate and one
+  diffusion figure a pin, without their layers.
 - clk_h's latest leaf is 2.983 ns at slow against 3.0, 17 ps inside.
 - The mend stage still judges clock leaves with two corners loaded, the
   cause of the crossing skew that the trim stage now corrects; changing
@@ -181,6 +197,13 @@ any of them fails. From a clean checkout it takes longer than eight
 hours (see Open) and is not part of CI.
 `SIGNOFF_FLAGS=--record` makes the command renew runs/signoff.csv, which is
 then committed.
+
+`make final` writes the final database, the GDS as streamed
+(`final_unfilled.gds`) and the GDS with metal and Activ fill (`final.gds`),
+which sign-off reads and the chip receives. `make views` writes the
+abstract with its pins' antenna figures, the parasitics of each corner and
+a timing model for each corner. `scripts/cap_margin.tcl` reads the timing
+margin for capacitance that the extraction does not see (scripts/README.rst).
 
 Other targets: `make synth`, `make cell-count`, `make floorplan scan pdn place`,
 `make cts grt drt eco mend trim final views` and `make check`. Flow stages run on 8
