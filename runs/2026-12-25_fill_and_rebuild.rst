@@ -133,6 +133,16 @@ control output unknown after reset, the clock report at every corner
 0.426, crossings at most 0.747), the West and East paths, idle power
 (4.7%) and utilization.
 
+``signoff run --release``, with its own output folder, then passed on the
+same filled GDS in 2,685 s:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 2579 s
+   PASS  drc          3 of 3 items passed, 2665 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mures_rbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 5 Clean Rebuild
 ===============
 
@@ -157,11 +167,14 @@ grt         2,169     differs in storage (96 bytes shorter); the
                       times
 drt         4,807     the same, byte for byte
 eco         4,458     the same, byte for byte
+mend        5,325     the same, byte for byte
 ==========  ========  ===========================================
 
-The mend stage started next. The stages run one after another, and a
-stop ends them, so the rest of the rebuild (mend, trim, final, views and
-the sign-off run) is left to a later session, in which ``make`` resumes
+The mend stage's two rounds gave the same figures as before, line for
+line in mend_rounds.rpt. The trim stage started next. The stages run one
+after another, and a stop ends them, so the rest of the rebuild (trim,
+final, views and the sign-off run, about two and a half hours with
+fill) is left to a later session, in which ``make`` resumes
 from the last finished stage. The commits after 956a315 change no input
 of a stage up to trim (their content hashes stay the same), only the
 GDS, fill and views, which the rebuild has not reached.
@@ -169,8 +182,8 @@ GDS, fill and views, which the rebuild has not reached.
 6 Open
 ======
 
-- The clean rebuild has not reached the mend, trim, final and views
-  stages or the sign-off run, about four more hours by the earlier
+- The clean rebuild has not yet run the trim, final and views stages or
+  the sign-off run, about two and a half more hours by the earlier
   stage times.
 - The timing of the filled layout (section 3).
 - TM2.c fails on the block alone, so the density rules stay out of the

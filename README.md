@@ -23,15 +23,16 @@ The whole `signoff run` ends **SIGNOFF PASS** on the routed design of the
 frozen RTL (89cf04a) with nothing pending, now on the GDS with metal and
 Activ fill: run `2026-12-25 fill and rebuild`, made with `make signoff
 SIGNOFF_FLAGS=--record` on the database of the run `2026-12-25 trim
-rounds` (stages of flow a2cd208, GDS, fill and views of 500486c). The
-project's own scripts pass on the same database: scan shift through all
+rounds` (stages of flow a2cd208, GDS, fill and views of 500486c);
+`signoff run --release` on the same filled GDS passes too (30 checks,
+record 20 of 20). The project's own scripts pass on the same database: scan shift through all
 16 chains, no control output unknown after reset, clock insertion and
 skew at every corner, the West and East paths, idle power, and the
 utilization report. The fill passes the kit's density rules except
 TM2.c, which the chip meets with its own TopMetal2, and the abstract's
 pins carry their antenna figures. Still open: the extra DRC rules are not
 run, no extraction reads the fill, and `make signoff` from a clean
-checkout has so far rebuilt the stages up to detailed routing (the same
+checkout has so far rebuilt the stages up to the mend stage (the same
 databases as the signed-off build) and not yet the rest (see Open).
 
 Targets against measured results, with the run that gave each:
@@ -63,7 +64,7 @@ Targets against measured results, with the run that gave each:
 | Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, trim rounds, a2cd208 |
 
 The runs are recorded in runs/. `.ci/run` passed on a clean clone of
-339d1f3 with an empty HOME in 24 minutes (default thread count); the
+46354d9 with an empty HOME in 23 minutes (default thread count); the
 later commits change only this README and the run record.
 
 ### RTL freeze
@@ -115,7 +116,8 @@ passes on the routed design of this RTL.
   scripts passing on it (trim rounds).
 - Metal and Activ fill in the final GDS (`scripts/fill.py`, run by `make
   final`): the kit's density rules pass on the block except TM2.c, which
-  the chip meets with its own TopMetal2 (fill and rebuild).
+  the chip meets with its own TopMetal2, and the whole sign-off and
+  `signoff run --release` pass on the filled GDS (fill and rebuild).
 - Antenna figures on every connected signal pin of the abstract
   (`flow/abstract_antenna.tcl`, run by `make views`).
 - A stage's database is moved into place only when the stage ends well,
@@ -126,12 +128,12 @@ passes on the routed design of this RTL.
   signed-off database was built stage by stage into one build folder
   across sessions. A fresh clone of 956a315 with an empty build folder
   has run synthesis, floorplan, scan, power grid, placement, clock tree,
-  global and detailed routing and the ECO stage, with databases byte for byte
-  those of the signed-off build (global routing's alike in cells, nets,
-  guides and pin access, and 96 bytes shorter in storage; run `2026-12-25
-  fill and rebuild`). The mend, trim, final and views stages and the
-  sign-off run remain, about four and a half hours by their last times;
-  `make` resumes from the last finished stage.
+  global and detailed routing, the ECO and the mend stage, with databases
+  byte for byte those of the signed-off build (global routing's alike in
+  cells, nets, guides and pin access, and 96 bytes shorter in storage;
+  run `2026-12-25 fill and rebuild`). The trim, final and views stages
+  and the sign-off run remain, about two and a half hours by their last
+  times; `make` resumes from the last finished stage.
 - The kit's extra DRC rules are not run (`decks.extra_rules = false`, as
   a release does for a design of over 10,000 cells, because with them the
   first whole run's DRC had not ended in two hours).
