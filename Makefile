@@ -166,12 +166,32 @@ $(BUILD)/final_unfilled.gds: $(STAGES)/final.odb $(BUILD)/klayout.lyt
 	    || { tail -20 $(LOGS)/gds.log; rm -f $(BUILD)/final_new.gds; exit 1; }
 	@mv $(BUILD)/final_new.gds $@
 
-# Metal and Activ fill, added to the GDS alone. The thread count is fixed,
-# so that the file repeats exactly.
-$(BUILD)/final.gds: $(BUILD)/final_unfilled.gds scripts/fill.py
+# The nets that metal fill keeps clear of: every clock net, and every net
+# that fails setup, slew or capacitance at slow with 1.5 times the wire
+# capacitance, in either mode (scripts/fill_guard.tcl), one session a mode
+# side by side.
+$(BUILD)/fill_guard.txt: $(STAGES)/final.odb $(call hashed,scripts/fill_guard.tcl constraints/func.sdc constraints/shift.sdc)
+	@mkdir -p $(LOGS)
+	@echo "fill guard: logs in $(LOGS)/fill_guard_func.log and $(LOGS)/fill_guard_shift.log"
+	@rm -f $(BUILD)/fill_guard_func.txt $(BUILD)/fill_guard_shift.txt
+	@status=0; pids=; \
+	 for mode in func shift; do \
+	     ODB=$(STAGES)/final.odb OUT=$(BUILD)/fill_guard_$$mode.txt MODE=$$mode \
+	         openroad -threads 4 -no_init -exit scripts/fill_guard.tcl > $(LOGS)/fill_guard_$$mode.log 2>&1 & \
+	     pids="$$pids $$!"; \
+	 done; \
+	 for pid in $$pids; do wait $$pid || status=1; done; \
+	 for mode in func shift; do \
+	     grep '^fill guard:' $(LOGS)/fill_guard_$$mode.log || { tail -20 $(LOGS)/fill_guard_$$mode.log; status=1; }; \
+	 done; \
+	 [ $$status = 0 ] && cat $(BUILD)/fill_guard_func.txt $(BUILD)/fill_guard_shift.txt > $@.new && mv $@.new $@
+
+# Metal and Activ fill, added to the GDS alone. The script sorts the pieces
+# and the thread count is fixed, so that the file repeats exactly.
+$(BUILD)/final.gds: $(BUILD)/final_unfilled.gds $(BUILD)/fill_guard.txt $(call hashed,scripts/fill.py scripts/kit_layers.py)
 	@echo "fill: log in $(LOGS)/fill.log"
 	@klayout -b -r scripts/fill.py -rd input=$< -rd output=$(BUILD)/final_filled_new.gds \
-	    -rd threads=4 > $(LOGS)/fill.log 2>&1 \
+	    -rd guard=$(BUILD)/fill_guard.txt -rd threads=4 > $(LOGS)/fill.log 2>&1 \
 	    || { tail -20 $(LOGS)/fill.log; rm -f $(BUILD)/final_filled_new.gds; exit 1; }
 	@mv $(BUILD)/final_filled_new.gds $@
 
@@ -245,7 +265,7 @@ ci-early: $(STAGES)/place.odb
 # The command and the project's own scripts run side by side, and the
 # target fails if any of them fails, after the last one has ended.
 SIGNOFF_REPORTS = $(REPORTS)/signoff
-SIGNOFF_PARTS   = command scan_shift reset_x clock_tree port_paths utilization idle_power
+SIGNOFF_PARTS   = command scan_shift reset_x clock_tree port_paths utilization idle_power fill_timing
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 
@@ -277,6 +297,36 @@ signoff-port_paths:
 
 signoff-utilization:
 	openroad -python -exit scripts/utilization.py --odb $(BUILD)/final.odb > $(SIGNOFF_REPORTS)/utilization.txt 2>&1
+
+# Setup and hold of both modes at slow and fast, and the clock tree at
+# every corner, with the fill of the GDS in the extraction as grounded
+# metal (scripts/cap_margin.tcl, scripts/clock_tree_report.tcl). The
+# typical corner reads the nominal extraction that the slow run writes.
+FILL_TIMING = build/fill_timing
+signoff-fill_timing:
+	@mkdir -p $(FILL_TIMING)
+	@{ status=0; \
+	   if ! klayout -b -r scripts/fill_boxes.py -rd input=$(BUILD)/final.gds -rd output=$(FILL_TIMING)/fill.txt; then \
+	       echo "fill_timing: FAIL, no fill list from $(BUILD)/final.gds"; exit 1; \
+	   fi; \
+	   for run in "func slow" "func fast" "shift slow" "shift fast"; do \
+	       set -- $$run; \
+	       ODB=$(BUILD)/final.odb WORK=$(FILL_TIMING) MODE=$$1 CORNER=$$2 FACTORS=1.0 FILL=$(FILL_TIMING)/fill.txt \
+	           openroad -threads 2 -no_init -exit scripts/cap_margin.tcl > $(FILL_TIMING)/$$1_$$2.log 2>&1 || status=1; \
+	       grep -E '^(Fill:|Mode|func|shift|fill_timing:|cap margin:)' $(FILL_TIMING)/$$1_$$2.log; \
+	       grep -q '^fill_timing: ' $(FILL_TIMING)/$$1_$$2.log \
+	           || { echo "fill_timing: FAIL, no verdict from $$1 $$2, see $(FILL_TIMING)/$$1_$$2.log"; status=1; }; \
+	   done; \
+	   ODB=$(BUILD)/final.odb SPEF_SLOW=$(FILL_TIMING)/func_slow_1.0.spef \
+	       SPEF_TYPICAL=$(FILL_TIMING)/func_slow_nominal.spef SPEF_FAST=$(FILL_TIMING)/func_fast_1.0.spef \
+	       WORK=$(FILL_TIMING)/clock_tree openroad -no_init -exit scripts/clock_tree_report.tcl \
+	       > $(FILL_TIMING)/clock_tree.log 2>&1 || status=1; \
+	   echo "Clock tree with the fill in the extraction ($(FILL_TIMING)/clock_tree.log):"; \
+	   grep -E '^(corner|slow|typical|fast) +(leaves|clk_|clock)|^clock tree: ' $(FILL_TIMING)/clock_tree.log; \
+	   grep -q '^clock tree: PASS' $(FILL_TIMING)/clock_tree.log \
+	       && echo "fill_timing: PASS, clock tree with fill" \
+	       || { echo "fill_timing: FAIL, clock tree with fill"; status=1; }; \
+	   exit $$status; } > $(SIGNOFF_REPORTS)/fill_timing.txt 2>&1
 
 signoff-idle_power:
 	openroad -python -exit scripts/idle_power.py --odb $(BUILD)/final.odb --spef $(BUILD)/final.spef \

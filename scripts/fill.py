@@ -1,14 +1,21 @@
 # ------------------------------------------------------------------
 # fill.py   Metal and Activ fill in the block's top cell
 # ------------------------------------------------------------------
-# klayout -b -r scripts/fill.py -rd input=IN.gds -rd output=OUT.gds -rd threads=4
+# klayout -b -r scripts/fill.py -rd input=IN.gds -rd output=OUT.gds -rd threads=4 [-rd guard=GUARD.txt]
+#
+# GUARD.txt, from scripts/fill_guard.tcl, lists the wires of the nets that
+# fill must stay clear of ("CLASS LAYER XL YL XH YH" in nanometres): fill
+# keeps the class's distances in GUARDS from them, on their own layer and
+# on the metal layers just above and below.
 
 import os
 import sys
 import time
-import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import kit_layers  # noqa: E402
 
 
 def stop(message):
@@ -22,6 +29,7 @@ def stop(message):
 
 source_path = globals().get("input")
 target_path = globals().get("output")
+guard_path = globals().get("guard")
 top_name = globals().get("top", "mures_rbf")
 threads = int(globals().get("threads", 4))
 if not source_path or not target_path:
@@ -42,13 +50,25 @@ if os.path.abspath(source_path) == os.path.abspath(target_path):
 METALS = [
     # layer       signal  power  width  piece  space  edge  macros
     ("Metal1",    1.00,   0.60,  1.0,   4.8,   0.6,   1.0,  2.0),
-    ("Metal2",    0.70,   0.60,  1.0,   4.8,   0.6,   1.0,  2.0),
-    ("Metal3",    0.60,   0.60,  1.0,   4.8,   0.6,   1.0,  2.0),
-    ("Metal4",    1.00,   0.60,  1.0,   4.8,   0.6,   1.0,  2.0),
-    ("Metal5",    1.50,   0.60,  1.0,   4.8,   0.6,   1.5,  2.0),
+    ("Metal2",    0.42,   0.60,  1.0,   4.8,   0.42,  1.0,  2.0),
+    ("Metal3",    0.42,   0.60,  1.0,   4.8,   0.42,  1.0,  2.0),
+    ("Metal4",    0.60,   0.60,  1.0,   4.8,   0.42,  1.0,  2.0),
+    ("Metal5",    1.00,   0.60,  1.0,   4.8,   0.6,   1.5,  2.0),
     ("TopMetal1", 5.00,   5.00,  5.0,   10.0,  3.0,   5.0,  None),
 ]
 STRAP_WIDTH = 1.0
+
+# Keep-away from a guarded net's wires by its class: on their own layer,
+# and on the metal layers up to reach layers above and below. Clock nets
+# and nets that fail setup with more capacitance take the first; nets that
+# break a slew or capacitance limit with more capacitance the second, on
+# every metal layer.
+GUARDS = {
+    #         own   other  reach
+    "clock": (1.5,  0.5,   1),
+    "setup": (1.5,  0.5,   1),
+    "limit": (3.0,  1.5,   5),
+}
 
 # Activ fill keeps this far outside every cell outline. Cell wells reach
 # 0.39 um past the outline, and AFil.d asks 1.0 um beyond them.
@@ -61,16 +81,10 @@ TILE_PIECES = 40
 # Layer map
 # ------------------------------------------------------------------
 
-lyp_path = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp")
 try:
-    lyp_root = ElementTree.parse(lyp_path).getroot()
-except (OSError, ElementTree.ParseError) as error:
-    stop(f"cannot read the kit's layer map {lyp_path}: {error}")
-layer_map = {}
-for entry in lyp_root.iter("properties"):
-    name, source = entry.findtext("name"), entry.findtext("source")
-    if name and source and "/" in source:
-        layer_map[name] = tuple(int(part) for part in source.split("@")[0].split("/"))
+    layer_map = kit_layers.layer_map()
+except OSError as error:
+    stop(str(error))
 
 REPORTED = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 wanted = ["Activ.filler", "Activ.nofill", "TRANS.drawing", "NoMetFiller.drawing"]
@@ -79,21 +93,17 @@ for metal in [row[0] for row in METALS]:
     wanted += [f"{metal}.pin", f"{metal}.filler", f"{metal}.nofill"]
 missing = [name for name in wanted if name not in layer_map]
 if missing:
-    stop(f"the kit's layer map {lyp_path} has no entry for {', '.join(missing)}")
+    stop(f"the kit's layer map has no entry for {', '.join(missing)}")
 
 # ------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------
 
 started = time.time()
-layout = db.Layout()
 try:
-    layout.read(source_path)
-except RuntimeError as error:
-    stop(f"cannot read {source_path}: {error}")
-if not layout.has_cell(top_name):
-    stop(f"{source_path} has no cell {top_name}")
-top = layout.cell(top_name)
+    layout, top = kit_layers.read_top(source_path, top_name)
+except ValueError as error:
+    stop(str(error))
 if not top.is_top() or len(layout.top_cells()) != 1:
     stop(f"{top_name} is not the only top cell of {source_path}")
 dbu = layout.dbu
@@ -140,6 +150,52 @@ outlines.merge()
 logic.merge()
 print(f"fill.py: {macros.count()} macros, cell outlines cover {outlines.area() * dbu * dbu / die_area:.1%} of the die",
       flush=True)
+
+# ------------------------------------------------------------------
+# Guarded wires
+# ------------------------------------------------------------------
+
+METAL_NAMES = [row[0] for row in METALS]
+guard = {(kind, metal): db.Region() for kind in GUARDS for metal in METAL_NAMES}
+if guard_path:
+    if abs(dbu - 0.001) > 1e-12:
+        stop(f"{source_path} has a grid of {dbu} um, and the guard list is in nanometres")
+    try:
+        guard_file = open(guard_path)
+    except OSError as error:
+        stop(f"cannot read {guard_path}: {error}")
+    with guard_file:
+        for number, line in enumerate(guard_file, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 6 or fields[0] not in GUARDS or fields[1] not in METAL_NAMES:
+                stop(f"{guard_path} line {number} is not 'CLASS METAL XL YL XH YH'")
+            try:
+                xl, yl, xh, yh = (int(field) for field in fields[2:])
+            except ValueError:
+                stop(f"{guard_path} line {number} has a coordinate that is not an integer")
+            if xl >= xh or yl >= yh or not die.contains(db.Point(xl, yl)) or not die.contains(db.Point(xh, yh)):
+                stop(f"{guard_path} line {number} is empty or outside the die")
+            guard[(fields[0], fields[1])].insert(db.Box(xl, yl, xh, yh))
+    if sum(region.count() for region in guard.values()) == 0:
+        stop(f"{guard_path} lists no wire")
+    for region in guard.values():
+        region.merge()
+    for kind in GUARDS:
+        print(f"fill.py: guarded wires, {kind}: " + ", ".join(
+            f"{metal} {guard[(kind, metal)].area() * dbu * dbu:.0f} um2" for metal in METAL_NAMES), flush=True)
+
+
+def guard_zone(metal):
+    """Where fill of this metal would come too near a guarded wire."""
+    index = METAL_NAMES.index(metal)
+    zone = db.Region()
+    for kind, (own, other, reach) in GUARDS.items():
+        zone += guard[(kind, metal)].sized(nm(own))
+        for neighbour in METAL_NAMES[max(index - reach, 0):index] + METAL_NAMES[index + 1:index + 1 + reach]:
+            zone += guard[(kind, neighbour)].sized(nm(other))
+    return zone
 
 # ------------------------------------------------------------------
 # Density before fill
@@ -232,6 +288,17 @@ def pieces(script, inputs, width, piece, space, edge):
     return result
 
 
+def insert_sorted(name, region):
+    """Insert the pieces in the order of their place, since the tiles of a
+    multi-threaded run return them in an order that varies from run to run."""
+    shapes = top.shapes(layer(name))
+    pieces = [polygon.dup() for polygon in region.each()]
+    pieces.sort(key=lambda polygon: (polygon.bbox().bottom, polygon.bbox().left,
+                                     polygon.bbox().top, polygon.bbox().right, str(polygon)))
+    for polygon in pieces:
+        shapes.insert(polygon)
+
+
 def no_fill_zone(nofill):
     return flat(nofill) + flat("TRANS.drawing").sized(nm(1.0))
 
@@ -249,7 +316,7 @@ METAL_SCRIPT = """
 added = {}
 for metal, keep_signal, keep_power, width, piece, space, edge, macro_margin in METALS:
     started = time.time()
-    keepout = no_fill_zone(f"{metal}.nofill") + flat("NoMetFiller.drawing")
+    keepout = no_fill_zone(f"{metal}.nofill") + flat("NoMetFiller.drawing") + guard_zone(metal)
     if macro_margin is not None:
         keepout += macros.sized(nm(macro_margin))
 
@@ -267,7 +334,7 @@ for metal, keep_signal, keep_power, width, piece, space, edge, macro_margin in M
         "strap": nm(STRAP_WIDTH / 2),
     }
     fill = pieces(METAL_SCRIPT, inputs, width, piece, space, edge)
-    top.shapes(layer(f"{metal}.filler")).insert(fill)
+    insert_sorted(f"{metal}.filler", fill)
     added[metal] = fill
     print(f"fill.py: {metal:<9} {fill.count():>8} pieces in {time.time() - started:4.0f} s", flush=True)
 
@@ -279,7 +346,7 @@ started = time.time()
 width, piece, space, outline_margin, edge, macro_margin = ACTIV
 keepout = outlines.sized(nm(outline_margin)) + macros.sized(nm(macro_margin)) + no_fill_zone("Activ.nofill")
 fill = pieces("var blocked = keepout;", {"keepout": keepout.merged()}, width, piece, space, edge)
-top.shapes(layer("Activ.filler")).insert(fill)
+insert_sorted("Activ.filler", fill)
 added["Activ"] = fill
 print(f"fill.py: {'Activ':<9} {fill.count():>8} pieces in {time.time() - started:4.0f} s", flush=True)
 
