@@ -127,5 +127,10 @@ inside the block and carry no figures.
 The GDS carries Activ fill and metal fill on Metal1 to Metal5 and
 TopMetal1, on the kit's filler datatype, in the block's top cell. The
 block draws no TopMetal2 fill, so the chip's TopMetal2 straps and fill
-must meet the TopMetal2 density rules over the slices. The parasitics and
-timing views do not include the fill.
+must meet the TopMetal2 density rules over the slices. The fill keeps
+clear of the block's clock nets and of the nets whose timing hangs on
+their capacitance. The parasitics and timing views do not include the
+fill. Read with the fill in the extraction as grounded metal, the block
+meets setup and hold in both modes with no slew or capacitance
+violation, and its clock trees reach their latest leaves up to 26 ps
+later at slow than the views give (Mures-RBF Target Scripts, section 6).

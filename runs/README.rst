@@ -54,6 +54,9 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
                               sign-off
 2026-12-25 fill and rebuild   fill,       500486c   +0.105 (worst)    0             +0.05  0         0            2.47
                               sign-off
+2026-12-26 fill timing        fill,       c8f9899   +0.105 (worst)    0             +0.05  0         0            2.47
+                              sign-off              +0.108 (with
+                                                    fill)
 ============================  ==========  ========  ================  ============  =====  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
@@ -68,4 +71,7 @@ and its area is the final design area less the banks, antenna diodes and
 tie cells included. The mend and trim stages' rows are sign-off's in the
 same way; the trim rounds run is the first whose whole sign-off ended
 ``SIGNOFF PASS``. The fill and rebuild run judges the same database with
-the filled GDS, so its slack and area are the trim rounds run's.
+the filled GDS, so its slack and area are the trim rounds run's. So does
+the fill timing run, made from a clean checkout, with the guarded fill;
+its second slack figure is setup with the fill in the extraction as
+grounded metal.

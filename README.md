@@ -20,20 +20,24 @@ between the banks.
 ## Status
 
 The whole `signoff run` ends **SIGNOFF PASS** on the routed design of the
-frozen RTL (89cf04a) with nothing pending, now on the GDS with metal and
-Activ fill: run `2026-12-25 fill and rebuild`, made with `make signoff
-SIGNOFF_FLAGS=--record` on the database of the run `2026-12-25 trim
-rounds` (stages of flow a2cd208, GDS, fill and views of 500486c);
-`signoff run --release` on the same filled GDS passes too (30 checks,
-record 20 of 20). The project's own scripts pass on the same database: scan shift through all
-16 chains, no control output unknown after reset, clock insertion and
-skew at every corner, the West and East paths, idle power, and the
-utilization report. The fill passes the kit's density rules except
-TM2.c, which the chip meets with its own TopMetal2, and the abstract's
-pins carry their antenna figures. Still open: the extra DRC rules are not
-run, no extraction reads the fill, and `make signoff` from a clean
-checkout has so far rebuilt the stages up to the mend stage (the same
-databases as the signed-off build) and not yet the rest (see Open).
+frozen RTL (89cf04a) with nothing pending, on the GDS with metal and
+Activ fill: run `2026-12-26 fill timing`, made by `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone whose build folder began empty
+and was carried to the end across sessions (stages of flow a2cd208,
+fill of c8f9899; the command part was run again alone, after the kernel
+had stopped it for want of memory). Every stage database came out byte for byte that of
+the earlier, signed-off build, so the figures of the run `2026-12-25
+trim rounds` stand for this database. The project's own scripts pass on
+it, except the clock tree read with the fill in the extraction: with the
+fill taken as grounded metal, an upper bound, clk_h's latest leaf at
+slow reads 3.003 ns against 3.0 (2.983 without fill). Setup, hold, slew
+and capacitance limits are met in both modes with the fill in the
+extraction. The fill now keeps clear of the clock nets and of the nets
+whose timing hangs on their capacitance; the first fill had broken setup
+at slow by 0.283 ns. The kit's density rules pass except TM2.c, which
+the chip meets with its own TopMetal2. Still open: the extra DRC rules
+are not run, and the clock tree misses its clk_h target by 3 ps under
+the grounded-fill bound (see Open).
 
 Targets against measured results, with the run that gave each:
 
@@ -49,14 +53,15 @@ Targets against measured results, with the run that gave each:
 | Placed WNS, slow, every clock | within 5% (clk_bf -0.42 ns) | 0.00 ns on every clock | fifth place, 89cf04a |
 | Routed setup, slow | met | +0.105 ns, every clock, both modes | whole sign-off, trim rounds, a2cd208 |
 | Routed hold, every corner | met | +0.051 ns (fast), slow, typical and fast, both modes | whole sign-off, trim rounds, a2cd208 |
-| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.594, 2.983, 2.764 ns (slow wire spread) | `scripts/clock_tree_report.tcl`, trim rounds, a2cd208 |
+| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.594, 2.983, 2.764 ns (slow wire spread); with the fill in the extraction as grounded metal 2.615, **3.003 (missed by 3 ps)**, 2.790 | `scripts/clock_tree_report.tcl`, trim rounds, a2cd208; `fill_timing`, fill timing, c8f9899 |
 | Skew within a domain, slow | 0.6 ns | clk_bf 0.550, clk_h 0.545, clk_s 0.426 ns | `scripts/clock_tree_report.tcl`, trim rounds, a2cd208 |
 | Skew clk_bf to divided leaves, slow | 0.8 ns | 0.747 ns (clk_h to clk_bf), 0.583 (clk_bf to clk_h), clk_s pairs at most 0.377 | `scripts/clock_tree_report.tcl`, trim rounds, a2cd208 |
 | Insertion and skew, typical and fast | as at slow | met in every row | `scripts/clock_tree_report.tcl`, trim rounds, a2cd208 |
 | Detailed routing | no violation | no marker | whole sign-off, trim rounds, a2cd208 |
-| DRC (the kit's main rules) | no marker | no marker on the filled GDS (extra rules not run) | whole sign-off, fill and rebuild, 500486c |
-| Density (the kit's rules, not in the configuration) | every rule | every rule but TM2.c (TopMetal2, the chip's) | `signoff run --only drc,lvs` with `density = true`, fill and rebuild, adf01ee |
-| LVS | clean | clean on the filled GDS (banks as the kit's black boxes) | whole sign-off, fill and rebuild, 500486c |
+| Timing with the fill in the extraction (grounded) | met | setup +0.108 ns (slow), hold +0.050 ns (fast), both modes; no slew or capacitance violation; clock tree as above | `fill_timing` in `make signoff`, fill timing, c8f9899 |
+| DRC (the kit's main rules) | no marker | no marker on the filled GDS (extra rules not run) | whole sign-off, fill timing, c8f9899 |
+| Density (the kit's rules, not in the configuration) | every rule | every rule but TM2.c (TopMetal2, the chip's); least margin Metal3's central window, 25.95% against 25% | `signoff run --only drc` with `density = true`, fill timing, c8f9899 |
+| LVS | clean | clean on the filled GDS (banks as the kit's black boxes) | whole sign-off, fill timing, c8f9899 |
 | West and East internal paths | at most 6.55 ns | at most 4.106 ns (`w_valid_i`, slow wire spread) | `scripts/port_paths.tcl`, trim rounds, a2cd208 |
 | Idle power | at most 15% of full load | 4.7% | `scripts/idle_power.py`, typical, SPEF, trim rounds, a2cd208 |
 | Static IR drop | 2% per rail | 0.056% VDD, 0.040% VSS | whole sign-off, trim rounds, a2cd208 |
@@ -64,8 +69,9 @@ Targets against measured results, with the run that gave each:
 | Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, trim rounds, a2cd208 |
 
 The runs are recorded in runs/. `.ci/run` passed on a clean clone of
-46354d9 with an empty HOME in 23 minutes (default thread count); the
-later commits change only this README and the run record.
+c8f9899 with an empty HOME in 1,386 s (default thread count); the later
+commits change only the documents, the run record and its pictures, and
+the picture script.
 
 ### RTL freeze
 The RTL is frozen at 89cf04a, the last commit that changed rtl/. Every
@@ -115,44 +121,58 @@ passes on the routed design of this RTL.
   of `signoff run --release` on the same database, and the project's own
   scripts passing on it (trim rounds).
 - Metal and Activ fill in the final GDS (`scripts/fill.py`, run by `make
-  final`): the kit's density rules pass on the block except TM2.c, which
-  the chip meets with its own TopMetal2, and the whole sign-off and
-  `signoff run --release` pass on the filled GDS (fill and rebuild).
+  final`), clear of the clock nets and of the nets that fail setup, slew
+  or capacitance with 1.5 times their wire capacitance
+  (`scripts/fill_guard.tcl`): the kit's density rules pass on the block
+  except TM2.c, which the chip meets with its own TopMetal2, and the whole
+  sign-off passes on the filled GDS (fill timing).
+- The timing of the filled layout, read by `make signoff` with the fill
+  in the extraction as grounded metal: setup, hold, slew and capacitance
+  limits met in both modes at slow and fast (fill timing). The clock
+  tree's clk_h target is not met so (see Open).
+- `make signoff` from a clean checkout, run to its end in a clean clone
+  across sessions (fill timing): the stage databases, the netlist, the
+  DEF, the abstract and the unfilled GDS equal those of the signed-off
+  build (the GDS but for its date fields), and the filled GDS repeats
+  too now that the fill's pieces are sorted.
 - Antenna figures on every connected signal pin of the abstract
   (`flow/abstract_antenna.tcl`, run by `make views`).
 - A stage's database is moved into place only when the stage ends well,
   so `make` resumes a stopped rebuild from the last finished stage.
 
 ### Open
-- `make signoff` has not yet run to its end from a clean checkout. The
-  signed-off database was built stage by stage into one build folder
-  across sessions. A fresh clone of 956a315 with an empty build folder
-  has run synthesis, floorplan, scan, power grid, placement, clock tree,
-  global and detailed routing, the ECO and the mend stage, with databases
-  byte for byte those of the signed-off build (global routing's alike in
-  cells, nets, guides and pin access, and 96 bytes shorter in storage;
-  run `2026-12-25 fill and rebuild`). The trim, final and views stages
-  and the sign-off run remain, about two and a half hours by their last
-  times; `make` resumes from the last finished stage.
+- The clock tree with the fill in the extraction: with the fill taken as
+  grounded metal, clk_h's latest leaf at slow reads 3.003 ns against its
+  3.0 ns target (2.983 ns without fill), and `make signoff` fails on its
+  part `fill_timing` for that row alone. Grounded fill bounds the real,
+  floating fill from above, so the true figure lies between. Stronger
+  fill guards on the clock nets met the target (2.996 ns) but broke the
+  density rule MFil.h in the central window, which holds the clock hub
+  (run `2026-12-26 fill timing`). Closing it needs a faster clk_h tree
+  (a change of the routed database) or an extraction of floating fill,
+  which the installed tools do not have.
+- Sign-off's own timing reads the database, which holds no fill; the
+  project's `fill_timing` part stands in for the filled layout.
 - The kit's extra DRC rules are not run (`decks.extra_rules = false`, as
   a release does for a design of over 10,000 cells, because with them the
   first whole run's DRC had not ended in two hours).
 - The density rules are not part of the sign-off configuration, because
   TM2.c (global TopMetal2 density of at least 25%) fails on the block
   alone: TopMetal2 is the chip's, which runs its supply straps there, and
-  the block draws no TopMetal2 fill. With the fill that `make final` now
-  adds, a `signoff run --only drc,lvs` with `density = true` in a copy of
-  the configuration passes every other density rule (run
-  `2026-12-25 fill and rebuild`).
-- No extraction reads the fill. `scripts/cap_margin.tcl` shows setup and
-  hold met with 10% more capacitance on every wire beyond sign-off's
-  spread, and setup failing by 0.051 ns with 30% more, while fill at
-  0.6 um along both sides of a wire adds about a third to it. The timing
-  of the filled layout is therefore not proven.
+  the block draws no TopMetal2 fill. A `signoff run --only drc` with
+  `density = true` in a copy of the configuration passes every other
+  density rule on the guarded fill, with 0.95 points of margin in
+  Metal3's central window (run `2026-12-26 fill timing`).
+- `signoff run --release` passed on the first fill (run `2026-12-25 fill
+  and rebuild`) and has not been run on the guarded fill.
 - The antenna figures on the abstract's pins have not been read by a
   chip-level antenna check; the installed OpenROAD reads one gate and one
-  diffusion figure a pin, without their layers.
-- clk_h's latest leaf is 2.983 ns at slow against 3.0, 17 ps inside.
+  diffusion figure a pin, without their layers. The kit's antenna deck
+  with its diode test made strict, as sign-off's closing notes give it,
+  found no marker on the first fill's GDS (information, not a check of
+  the project's).
+- clk_h's latest leaf is 2.983 ns at slow against 3.0, 17 ps inside,
+  without fill.
 - The mend stage still judges clock leaves with two corners loaded, the
   cause of the crossing skew that the trim stage now corrects; changing
   mend.tcl reruns that stage (1 h 45 min).
@@ -167,6 +187,9 @@ passes on the routed design of this RTL.
   slew and fanout in shift mode rest on sign-off alone (both pass).
 - The scan chains hold up to 1,456 flops against the plan's 600, since 16
   chains must hold about 20,000 flops.
+- The timing models for slow and fast list the two timing groups of
+  `clk_s_o` in an order that can change from run to run; their content
+  repeats.
 
 ### Window depth
 The window depth W is set at 4. The lanes were counted at W = 3 to 6
@@ -194,18 +217,22 @@ the flow through placement with the floorplan check, and
 GDS and timing views, and runs the whole `signoff run signoff/mures_rbf.toml`
 beside the project's own scripts (scan shift, four-state reset simulation,
 clock insertion and skew, West and East paths, utilization and idle power,
-described in scripts/README.rst), `SIGNOFF_JOBS` at a time (4). It fails if
-any of them fails. From a clean checkout it takes longer than eight
-hours (see Open) and is not part of CI.
+and the timing of the filled layout, described in scripts/README.rst),
+`SIGNOFF_JOBS` at a time (4). It fails if any of them fails. From a clean
+checkout it takes about eight and a half hours at 8 threads, across
+sessions if need be, since `make` resumes from the last finished stage,
+and it is not part of CI.
 `SIGNOFF_FLAGS=--record` makes the command renew runs/signoff.csv, which is
 then committed.
 
 `make final` writes the final database, the GDS as streamed
-(`final_unfilled.gds`) and the GDS with metal and Activ fill (`final.gds`),
+(`final_unfilled.gds`), the list of nets that fill keeps clear of
+(`fill_guard.txt`) and the GDS with metal and Activ fill (`final.gds`),
 which sign-off reads and the chip receives. `make views` writes the
 abstract with its pins' antenna figures, the parasitics of each corner and
-a timing model for each corner. `scripts/cap_margin.tcl` reads the timing
-margin for capacitance that the extraction does not see (scripts/README.rst).
+a timing model for each corner. `scripts/cap_margin.tcl` reads setup and
+hold with scaled wire capacitance, or with the fill of a GDS in the
+extraction (scripts/README.rst).
 
 Other targets: `make synth`, `make cell-count`, `make floorplan scan pdn place`,
 `make cts grt drt eco mend trim final views` and `make check`. Flow stages run on 8
