@@ -28,7 +28,8 @@ fill of the GDS changed.
   scripts/fill.py keeps its fill clear of them (section 4). Its
   keep-away from the other signal wires came down to the kit's minimum
   on Metal2 and Metal3 (0.42 um), 0.6 um on Metal4 and 1.0 um on Metal5,
-  to hold the density rules. It inserts its pieces in sorted order.
+  and its pieces on Metal2 to Metal4 to 0.42 um apart, to hold the
+  density rules. It inserts its pieces in sorted order.
 - ``make final`` runs the guard in both modes before the fill, and
   ``make signoff`` has a part ``fill_timing``: setup and hold of both
   modes at slow and fast with the fill in the extraction, with no pin
@@ -331,6 +332,18 @@ working checkout's runs. runs/signoff.csv came out unchanged. With the
 part ``fill_timing`` failing on one row, ``make signoff`` as a whole
 fails in this run; every other part passes.
 
+``signoff run --release`` in the working checkout, with ``-D final=``
+naming the clone's build folder (its final database and filled GDS; the
+synthesis netlist of the working build differs from the clone's only in
+the source paths of its attributes), ran from 03:58 to 04:46:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 2964 s
+   PASS  drc          3 of 3 items passed, 2972 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mures_rbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 9 Strict Antenna Deck
 =====================
 
@@ -359,7 +372,6 @@ and it was not seen to fail on a bad input here.
 - Sign-off's own timing reads the database without fill; the project's
   part ``fill_timing`` stands in, with grounded fill as an upper bound.
   No installed tool extracts floating fill.
-- ``signoff run --release`` has not been run on the guarded fill.
 - The kit's extra DRC rules are not run. TM2.c fails on the block alone,
   so the density rules stay out of the sign-off configuration; Metal3's
   central window keeps 0.95 points over MFil.h.

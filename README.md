@@ -25,9 +25,11 @@ Activ fill: run `2026-12-26 fill timing`, made by `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone whose build folder began empty
 and was carried to the end across sessions (stages of flow a2cd208,
 fill of c8f9899; the command part was run again alone, after the kernel
-had stopped it for want of memory). Every stage database came out byte for byte that of
-the earlier, signed-off build, so the figures of the run `2026-12-25
-trim rounds` stand for this database. The project's own scripts pass on
+had stopped it for want of memory); `signoff run --release` on the same
+filled GDS passes too (30 checks, record 20 of 20). Every stage database
+came out byte for byte that of the earlier, signed-off build (global
+routing's with the same content in 96 fewer bytes), so the figures of
+the run `2026-12-25 trim rounds` stand for this database. The project's own scripts pass on
 it, except the clock tree read with the fill in the extraction: with the
 fill taken as grounded metal, an upper bound, clk_h's latest leaf at
 slow reads 3.003 ns against 3.0 (2.983 without fill). Setup, hold, slew
@@ -125,7 +127,8 @@ passes on the routed design of this RTL.
   or capacitance with 1.5 times their wire capacitance
   (`scripts/fill_guard.tcl`): the kit's density rules pass on the block
   except TM2.c, which the chip meets with its own TopMetal2, and the whole
-  sign-off passes on the filled GDS (fill timing).
+  sign-off and `signoff run --release` pass on the filled GDS (fill
+  timing).
 - The timing of the filled layout, read by `make signoff` with the fill
   in the extraction as grounded metal: setup, hold, slew and capacitance
   limits met in both modes at slow and fast (fill timing). The clock
@@ -163,8 +166,6 @@ passes on the routed design of this RTL.
   `density = true` in a copy of the configuration passes every other
   density rule on the guarded fill, with 0.95 points of margin in
   Metal3's central window (run `2026-12-26 fill timing`).
-- `signoff run --release` passed on the first fill (run `2026-12-25 fill
-  and rebuild`) and has not been run on the guarded fill.
 - The antenna figures on the abstract's pins have not been read by a
   chip-level antenna check; the installed OpenROAD reads one gate and one
   diffusion figure a pin, without their layers. The kit's antenna deck
