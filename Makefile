@@ -36,7 +36,7 @@ STAGE_ENV = FLOW_THREADS=$(THREADS) \
             PROJECT_DIR=$(CURDIR) \
             FINAL_DIR=$(CURDIR)/$(BUILD)
 
-.PHONY: all synth cell-count floorplan scan pdn place cts grt drt eco mend trim final views check pin-table clean
+.PHONY: all synth cell-count floorplan scan pdn place cts grt drt eco mend trim pull final views check pin-table clean
 all: check
 
 # ------------------------------------------------------------------
@@ -128,7 +128,8 @@ $(eval $(call stage,drt,$(STAGES)/grt.odb))
 $(eval $(call stage,eco,$(STAGES)/drt.odb flow/extract.tcl $(SDC)))
 $(eval $(call stage,mend,$(STAGES)/eco.odb flow/extract.tcl $(SDC)))
 $(eval $(call stage,trim,$(STAGES)/mend.odb flow/edit.tcl flow/extract.tcl $(SDC)))
-$(eval $(call stage,final,$(STAGES)/trim.odb $(SDC) constraints/shift.sdc))
+$(eval $(call stage,pull,$(STAGES)/trim.odb flow/trim.tcl flow/edit.tcl flow/extract.tcl $(SDC)))
+$(eval $(call stage,final,$(STAGES)/pull.odb $(SDC) constraints/shift.sdc))
 
 # ------------------------------------------------------------------
 # Final database and GDS

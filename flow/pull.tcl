@@ -1,0 +1,271 @@
+# ------------------------------------------------------------------
+# pull.tcl   Latest clock leaves pulled in after the trim stage
+# ------------------------------------------------------------------
+
+# The trim stage meets the own clock report's targets on the routed
+# wires, but clk_h's latest leaf at slow came out at 2.983 ns against
+# 3.0, and with the fill of the GDS in the extraction as grounded metal
+# at 3.003 (run "2026-12-26 fill timing"). Those leaves sit behind the
+# clock gates of u_held_states: a tree leaf buffer, sg13g2_buf_4, drives
+# eight gates over about 0.2 pF, and the gates' clock pins see 0.32 ns of
+# slew at slow, which slows the gates too. The trim stage's slew rule
+# reads register clock pins only, and the clock gates' pins are not
+# among them.
+#
+# This stage reads the trim stage's database in three sessions:
+#
+#   clock   slow corner alone, on the database extracted with sign-off's
+#           corner spread: every leaf later than its domain's target less
+#           pull_margin is late. On each late leaf's clock path, the
+#           buffer whose load pins see the most slew, over
+#           clock_slew_goal, is made one size stronger; then the clocks
+#           are timed again, up to pull_passes times while late leaves
+#           are left.
+#   route   the trim stage's own route phase, run as its third round with
+#           its reports in reports/pull: legalisation of the resized
+#           cells, a delay cell at each pin within the hold margin at
+#           slow and fast, setup repair if setup fails, routing of every
+#           changed net, antenna repair, fill, and the extraction.
+#   report  slow corner alone on that extraction: the latest leaf of
+#           each domain and the late leaves left, written to pull.rpt.
+#
+# pull_margin covers the fill: grounded fill put 0.020 ns on clk_h's
+# latest leaf, 0.021 on clk_bf's and 0.026 on clk_s's (fill timing run);
+# 0.06 ns is twice the largest, with a little more.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/edit.tcl
+
+set latest_limit    {clk_bf 2.7 clk_h 3.0 clk_s 3.0}
+set pull_margin     0.06
+set clock_slew_goal 0.13
+set pull_passes     3
+set drive_ladder    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+set pull_dir $reports_dir/pull
+set report   $reports_dir/pull.rpt
+
+# ------------------------------------------------------------------
+# Stage: the three sessions
+# ------------------------------------------------------------------
+
+proc run_session {script phase log args} {
+    exec env {*}$args openroad -threads $::env(FLOW_THREADS) -no_init -exit $script \
+        > $log 2>@1
+}
+
+if {![info exists ::env(PULL_PHASE)]} {
+    file mkdir $pull_dir
+    file delete -force $report
+    set in  $::env(STAGE_IN)
+    set out $::env(STAGE_OUT)
+    set script [file normalize [info script]]
+    extract_to $in pull_before
+    run_session $script clock $reports_dir/pull_clock.log \
+        PULL_PHASE=clock PULL_IN=$in PULL_OUT=$out.clock PULL_SPEF=$reports_dir/pull_before
+    if {[read_lines $out.clock.insts] eq {}} {
+        # No leaf was late: the trim stage's database goes on unchanged
+        file copy -force $in $out
+    } else {
+        # The trim stage's route phase reads the clock session's list of
+        # resized cells from $out.clock.insts and writes its extraction
+        # as pull_after in reports/pull.
+        run_session $::env(FLOW_DIR)/trim.tcl route $reports_dir/pull_route.log \
+            TRIM_PHASE=route TRIM_ROUND=3 TRIM_IN=$out.clock TRIM_OUT=$out.route \
+            TRIM_SPEF=$reports_dir/pull_before TRIM_AFTER=pull_after REPORTS_DIR=$pull_dir
+        set channel [open $pull_dir/trim.rpt]
+        set route_lines [read $channel]
+        close $channel
+        set summary [open $report a]
+        puts -nonewline $summary [string map {"round 3, route" "route"} $route_lines]
+        close $summary
+        run_session $script report $reports_dir/pull_report.log \
+            PULL_PHASE=report PULL_IN=$out.route PULL_OUT=$out.report PULL_SPEF=$pull_dir/pull_after
+        file rename -force $out.route $out
+    }
+    foreach file [glob -nocomplain $out.clock $out.clock.* $out.report*] {
+        file delete $file
+    }
+    set channel [open $report]
+    puts [read $channel]
+    close $channel
+    exit 0
+}
+
+# ------------------------------------------------------------------
+# Clock and report sessions: slow corner alone, as sign-off reads clocks
+# ------------------------------------------------------------------
+
+set phase $::env(PULL_PHASE)
+read_db $::env(PULL_IN)
+set block [ord::get_db_block]
+read_timing_views
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+read_spef $::env(PULL_SPEF)_slow.spef
+
+# Register clock pins with one clock, without the clock gates, by clock
+proc leaves {} {
+    set leaves {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1} {
+            dict lappend leaves [get_name $clocks] $pin
+        }
+    }
+    return $leaves
+}
+
+# Rising clock arrival less its edge (late, with derates)
+proc leaf_latency {pin} {
+    set clock [lindex [get_property $pin clocks] 0]
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    set edge [expr {$rise > $fall ? "fall" : "rise"}]
+    return [expr {$rise - [$clock time $edge] * 1e9}]
+}
+
+# Latest leaf of each domain, and the leaves over target less margin
+proc late_leaves {leaves} {
+    global latest_limit pull_margin
+    set late {}
+    set latest {}
+    dict for {clock pins} $leaves {
+        set worst -1e9
+        set worst_pin ""
+        foreach pin $pins {
+            set latency [leaf_latency $pin]
+            if {$latency > $worst} {
+                set worst $latency
+                set worst_pin [get_full_name $pin]
+            }
+            if {[dict exists $latest_limit $clock] &&
+                $latency > [dict get $latest_limit $clock] - $pull_margin} {
+                lappend late $pin
+            }
+        }
+        dict set latest $clock [list $worst $worst_pin]
+    }
+    return [list $late $latest]
+}
+
+proc latest_text {latest} {
+    set parts {}
+    dict for {clock entry} $latest {
+        lassign $entry worst pin
+        lappend parts [format "%s %.3f (%s)" $clock $worst $pin]
+    }
+    return [join $parts ", "]
+}
+
+# Worst slew at the load pins of a net, slow corner
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [net_loads $net] {
+        set pin [iterm_pin $iterm]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+# The buffers on a leaf's clock path, up through clock gates and delay
+# cells, to the first cell that is neither (the hub's multiplexer)
+proc clock_path_buffers {pin} {
+    set buffers {}
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            lappend buffers $inst
+            set iterm [$inst findITerm A]
+        } elseif {[string match sg13g2_slgcp* $master]} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            break
+        }
+    }
+    return $buffers
+}
+
+# A buffer on the drive ladder is swapped for the next size
+proc make_stronger {inst} {
+    global drive_ladder
+    set step [lsearch $drive_ladder [[$inst getMaster] getName]]
+    if {$step < 0 || $step == [llength $drive_ladder] - 1} {
+        return ""
+    }
+    set stronger [lindex $drive_ladder [expr {$step + 1}]]
+    replace_cell [$inst getName] $stronger
+    note_inst [$inst getName]
+    return $stronger
+}
+
+set summary [open $report a]
+set leaves [leaves]
+lassign [late_leaves $leaves] late latest
+puts $summary "$phase: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
+puts $summary [format "$phase: setup at slow %.3f ns" [worst_setup]]
+
+if {$phase eq "report"} {
+    close $summary
+    exit 0
+}
+
+set edits 0
+for {set pass 1} {$pass <= $pull_passes && [llength $late]} {incr pass} {
+    # One buffer per late path: the one whose loads see the most slew
+    set chosen {}
+    foreach pin $late {
+        set best ""
+        set best_slew $clock_slew_goal
+        foreach inst [clock_path_buffers $pin] {
+            if {[$inst isDoNotTouch] || [lsearch $drive_ladder [[$inst getMaster] getName]] < 0 ||
+                [[$inst getMaster] getName] eq [lindex $drive_ladder end]} {
+                continue
+            }
+            set net [[$inst findITerm X] getNet]
+            set slew [load_slew $net]
+            if {$slew > $best_slew} {
+                set best $inst
+                set best_slew $slew
+            }
+        }
+        if {$best ne ""} {
+            dict set chosen [$best getName] [list $best $best_slew]
+        }
+    }
+    if {![dict size $chosen]} {
+        puts $summary "clock, pass $pass: no buffer over the slew goal on the late leaves' paths"
+        break
+    }
+    foreach name [lsort [dict keys $chosen]] {
+        lassign [dict get $chosen $name] inst slew
+        set master [[$inst getMaster] getName]
+        set stronger [make_stronger $inst]
+        puts $summary [format "clock, pass %d: %s from %s to %s (load slew %.3f ns)" $pass $name $master $stronger $slew]
+        utl::info FLW 140 "$name from $master to $stronger"
+        incr edits
+    }
+    lassign [late_leaves $leaves] late latest
+    puts $summary "clock, pass $pass: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
+    flush $summary
+}
+puts $summary [format "clock: %d buffers made stronger, setup at slow %.3f ns (wires as before)" $edits [worst_setup]]
+close $summary
+write_db $::env(PULL_OUT).new
+write_lines $::env(PULL_OUT).insts [dict keys $::changed_insts]
+write_lines $::env(PULL_OUT).nets [dict keys $::changed_nets]
+file rename -force $::env(PULL_OUT).new $::env(PULL_OUT)
+exit 0
