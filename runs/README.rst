@@ -57,6 +57,9 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
 2026-12-26 fill timing        fill,       c8f9899   +0.105 (worst)    0             +0.05  0         0            2.47
                               sign-off              +0.108 (with
                                                     fill)
+2026-12-26 clock pull         pull,       5b17c55   +0.105 (worst)    0             +0.05  0         0            2.47
+                              sign-off              +0.108 (with
+                                                    fill)
 ============================  ==========  ========  ================  ============  =====  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
@@ -74,4 +77,6 @@ same way; the trim rounds run is the first whose whole sign-off ended
 the filled GDS, so its slack and area are the trim rounds run's. So does
 the fill timing run, made from a clean checkout, with the guarded fill;
 its second slack figure is setup with the fill in the extraction as
-grounded metal.
+grounded metal. The clock pull run adds a stage after the trim stage and
+rebuilds from there in the same clone; it is the first run in which
+``make signoff`` passes as a whole, the project's own scripts included.
