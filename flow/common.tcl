@@ -239,6 +239,17 @@ proc clock_root_net {net} {
     }
 }
 
+# Clock pins held to the register clock-pin slew limit. all_registers
+# leaves out the clock gates, whose clock pins are tree sinks as well.
+proc clock_sink_pins {} {
+    set pins  [all_registers -clock_pins]
+    set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*" *]
+    if {[llength $gates]} {
+        lappend pins {*}[get_pins -of_objects $gates -filter "direction == input && lib_pin_name == CLK"]
+    }
+    return $pins
+}
+
 # Register clock pins by the root of their tree. Banks are kept apart.
 proc leaves_by_root {} {
     set leaves {}
