@@ -483,9 +483,12 @@ every input, ``clk_bf`` and ``clk_cfg`` included       driven by ``sg13g2_buf_4`
 7 Timing Budgets
 ================
 
+7.1 Paths
+---------
+
 The budgets are at the slow corner (1.08 V, 125 C) with 5% derates, 0.25 ns
-setup uncertainty (1.0 ns on ``clk_cfg``) and 0.05 ns hold uncertainty. They
-are listed below.
+setup uncertainty (1.0 ns on ``clk_cfg``) and 0.05 ns hold uncertainty. The
+paths within one clock and at the ports are listed below.
 
 ============================================  ===========  =========================================================
 Path                                          Budget (ns)  Derivation and placement
@@ -495,38 +498,116 @@ bank read, ``B_CLK`` to read register         8.22         8.474 - 0.25. The slo
                                                            0.95 ns for wire and skew, so the read registers sit
                                                            against the pins.
 ``clk_bf`` register to register               8.22         8.474 - 0.25, pipelined to about 6.5 ns of logic
-``clk_h`` to ``clk_bf``, generator to lane    8.22         next ``clk_bf`` edge, register to register with no
-                                                           logic over up to 1.2 mm of route
-``clk_bf`` to ``clk_h``, tree to chain        8.22         the next ``clk_h`` edge can be one ``clk_bf`` period
-                                                           later, register to register beside the hub
-``clk_s`` write count to lane sequencers      8.22         one ``clk_bf`` period with no multicycle exception,
-                                                           because the lane registers capture the count at
-                                                           every ``clk_bf`` edge, over up to 1.9 mm of route
-other ``clk_s`` to ``clk_bf`` crossings       8.22         receive state into the lanes and the gate enables
-``clk_s`` to ``clk_h`` and back               16.70        16.948 - 0.25, since the nearest pair of edges is one
-                                                           ``clk_h`` period apart
 sample register to bank port A                33.65        33.896 - 0.25
 West input to chain register                  9.90         16.948 - 6.8 - 0.25, design limit 6.55 (section 6.2)
 chain register to East output                 9.90         16.948 - 6.8 - 0.25, design limit 6.55 (section 6.2)
 weighting to beam output                      8.20         16.948 - 8.5 - 0.25, registers near the east edge
 South input to sample register                18.65        33.896 - 15.0 - 0.25
 register port                                 19.0         40.0 - 20.0 - 1.0
-``rst_bf_n`` to its capture register          4.22         8.474 - 4.0 - 0.25
+``rst_bf_n`` to its capture registers         4.22         8.474 - 4.0 - 0.25
 ============================================  ===========  =========================================================
 
+7.2 Clock Crossings
+-------------------
+
 Every crossing among ``clk_bf``, ``clk_h`` and ``clk_s`` is timed from each
-launch edge to the next edge of the receiving clock, and none carries an
-exception. Hold on these crossings is met on the coincident edge at the slow
-and fast corners. The exceptions that remain are listed below, each with its
-reason.
+launch edge to the next edge of the receiving clock, with no exception. Into
+or out of ``clk_bf`` the nearest pair of edges is one ``clk_bf`` period apart,
+which leaves 8.474 - 0.25 = 8.22 ns, and between ``clk_h`` and ``clk_s`` it
+is one ``clk_h`` period, which leaves 16.948 - 0.25 = 16.70 ns. Hold is met on
+the coincident edge at the slow and fast corners, and the clock tree keeps the
+leaves on the two sides of each crossing within 0.8 ns of each other. Most
+crossings carry a held word, which the sending side changes only at edges
+where the receiving side does not sample it, or only through a register
+transfer. Static timing does not rely on this and checks every edge pair.
+
+The crossings of the ``func`` mode are listed below.
+
+===========  ===========  ===========================================  ================================================  ============
+From         To           What crosses                                 How                                               Budget (ns)
+===========  ===========  ===========================================  ================================================  ============
+``clk_h``    ``clk_bf``   held states, 5,376 bits (64 states of 84),   held word, changed only by a register transfer;   8.22
+                          into the engines at the copy                 the engines take it at the first ``clk_h`` edge
+                                                                       after ``S_0``
+``clk_s``    ``clk_bf``   receive start into the engines' copy flags   held level, high for the ``clk_s`` cycle after    8.22
+                          and the tree's drop of old outputs           ``S_0``, taken by the engines at the edge that
+                                                                       ends slot 0
+``clk_bf``   ``clk_h``    slope flags, 16 bits, into ``SLOPE_CH``      held word, changed only at the ``clk_bf`` edges   8.22
+                                                                       between ``clk_h`` edges
+``clk_bf``   ``clk_h``    tree handoff, 88 bits, into the chain        held word, loaded between ``clk_h`` edges         8.22
+``clk_h``    ``clk_bf``   East word into the weighting divider         the lower line is taken between ``clk_h`` edges,  8.22
+                                                                       the upper line at the next ``clk_h`` edge while
+                                                                       the East register still holds the word
+``clk_bf``   ``clk_h``    beam word, 48 bits, into the beam register   held word, loaded between ``clk_h`` edges         8.22
+``clk_h``    ``clk_bf``   East valid, ``LAST`` and the weighting       levels on ``clk_h``                               8.22
+                          valids into the divider's gate enables
+``clk_bf``   ``clk_h``    phase, into ``h_second``, ``e_phase_o`` and  held level, changed only between ``clk_h``        8.22
+                          ``b_phase_o``                                edges
+``clk_bf``   ``clk_h``    ``AHEAD``, ``STALE`` and ``SPAN`` flags      sticky levels, read through a register transfer   8.22
+                          into the ``STATUS`` read
+``clk_h``    ``clk_bf``   ``APERTURE`` into the lanes, ``LATENCY``     register levels, changed only by a transfer       8.22
+                          and ``POSITION`` into the generators,
+                          ``STATUS`` clears into the tree
+``clk_s``    ``clk_bf``   read schedule from the write count (fill,    held word, loaded at the ``clk_s`` edge and used  8.22
+                          step, fill part, compute index, lag base)    by the lanes one slot later, with no multicycle
+                          into the lanes                               exception
+``clk_s``    ``clk_bf``   receive open and forming into the            levels on ``clk_s``                               8.22
+                          generators and the tree, front activity
+                          into the enable of ``u_gate_bf``
+``clk_s``    ``clk_bf``   samples, through the bank array (port A on   no register path. A good fetch lies at least two  two samples
+                          ``clk_s_cap``, port B on ``clk_bf_dp``)      samples behind the write count (*Mures-RBF
+                                                                       Interface*, section 4.3), so port B never reads
+                                                                       the word that port A writes
+``clk_s``    ``clk_h``    formation valid and receive start into the   levels on ``clk_s``                               16.70
+                          chain valids, receive open into the enable
+                          of ``u_gate_chain``
+``clk_h``    ``clk_s``    ``LATENCY`` and ``POSITION`` into the        register levels, changed only by a transfer       16.70
+                          receive control
+``clk_cfg``  ``clk_h``    request                                      four-phase level handshake, two-flop              8.0 max,
+                                                                       synchroniser (``rbf_sync``)                       no hold
+``clk_cfg``  ``clk_h``    transfer fields, 41 bits (write, address,    held word on ``clk_cfg`` from the request to the  8.0 max,
+                          write data)                                  acknowledge, taken on ``clk_h`` only once it has  no hold
+                                                                       settled, at the edge at which the synchronised
+                                                                       request rises
+``clk_h``    ``clk_cfg``  acknowledge and blocked level                two-flop synchronisers, set by ``rst_cfg_n`` so   8.0 max,
+                                                                       that the port waits for the true level            no hold
+``clk_h``    ``clk_cfg``  read word, 32 bits                           held word on ``clk_h``, loaded into               8.0 max,
+                                                                       ``cfg_rdata_o`` by the synchronised acknowledge   no hold
+``clk_bf``   ``clk_h``,   ``rst_bf`` into the ``clk_h`` valids, the    synchronous clear. The divider runs four more     8.22
+             ``clk_s``    bridge's blocked level and the receive       ``clk_bf`` edges, so the clears act before the
+                          control                                      divided clocks stop
+``clk_h``    ``clk_bf``   ``clk_h`` domain reset into the generators,  synchronous clear, level on ``clk_h``             8.22
+                          the ``STATUS`` flags of the tree and the
+                          enable of ``u_gate_bf``
+port         ``clk_bf``   ``rst_bf_n`` into the capture register of    synchronous input, a ``clk_bf`` leaf register     4.22
+                          each region                                  in every region
+port         ``clk_h``,   ``rst_h_n``, ``rst_s_n`` into their request  request flop set at once, passed to the domain    8.0 max,
+             ``clk_s``    flops                                        through two flops on its own clock                no hold
+port         ``clk_cfg``  ``rst_cfg_n`` into ``u_rst_cfg_sync``        asynchronous assertion, released on the second    8.0 max,
+                                                                       ``clk_cfg`` edge                                  no hold
+===========  ===========  ===========================================  ================================================  ============
+
+In ``shift`` mode the test multiplexers put ``clk_bf`` on both divided roots,
+so the crossings among the three clocks become ``clk_bf`` paths at 50 ns. The
+register port still crosses between ``clk_cfg`` and ``clk_bf`` with the bound
+of 8.0 ns, and the domain resets reach their whole reset trees through the
+bypass of their synchronisers within 20.0 ns.
+
+7.3 Exceptions
+--------------
+
+The exceptions of both modes are listed below, each with its reason.
 
 =====================================================  ============================  ===============================================
 Paths                                                  Exception                     Reason
 =====================================================  ============================  ===============================================
 ``rst_h_n``, ``rst_s_n``, ``rst_cfg_n`` to their       max delay 8.0 ns, no hold     asynchronous ports that reach only their
-synchronisers                                                                        synchronisers
+synchronisers, ``func``                                                              synchronisers
+``rst_h_n``, ``rst_s_n``, ``rst_cfg_n``, ``shift``     max delay 20.0 ns, no hold    the tester changes the port at the start of a
+                                                                                     50 ns cycle and clocks at mid-cycle, and the
+                                                                                     bound keeps 5 ns of the 25 ns
 ``clk_cfg`` to and from ``clk_bf``, ``clk_h``,         max delay 8.0 ns, no hold     level handshake through two-flop synchronisers,
-``clk_s``                                                                            data held until acknowledged
+``clk_s``, clock gate enables included                                               data held until acknowledged
 ``scan_out_o`` in ``func``                             false path                    nothing samples the scan outputs outside test
 =====================================================  ============================  ===============================================
 
