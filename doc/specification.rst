@@ -305,6 +305,29 @@ exchange data. The clock-tree run balances the two, and it may lengthen the
 crossings from ``clk_bf`` to the divided clocks is then repaired on the
 coincident edge at the slow and fast corners.
 
+3.4 Generator Clock
+-------------------
+
+The requirements' clock list places the delay generators on ``clk_h``. They
+run instead on the datapath clock ``clk_bf_dp``, as 16 engines, one for each
+channel. Each engine keeps the four lines of its channel in a ring of four
+states and steps one line in each slot. This is a departure from the
+requirements, taken for size. At two states in each ``clk_h`` cycle the same
+update needs 32 engines, which would cost about 35,000 cells on a design that
+is already about three times the requirements' estimate (section 13). The
+first synthesis had the generators on ``clk_h`` and counted 71,730 logic cells
+in them alone (run 2026-12-23 first place).
+
+Every crossing between the divided clocks and ``clk_bf`` that the
+requirements name as a risk is still present, and every register path across
+it is timed with one ``clk_bf`` period for setup and hold on the coincident
+edge at both corners (section 7.2). The held states now cross from ``clk_h``
+into the engines at the start of a receive, in place of the fractions. The
+sums still return from the trees to ``clk_h``, and the banks are still written
+on ``clk_s`` and read on ``clk_bf``, with the read schedule crossing from
+``clk_s`` to the lanes. The generators keep the ``clk_h`` domain reset, which
+also opens the datapath gate (section 3.1).
+
 4 Resets
 ========
 
