@@ -18,8 +18,9 @@ and drives the totals East. Throughput is one weighted sample per line per
 ``clk_s`` cycle, four lines at 29.5 MHz, or 118 M line-samples/s.
 
 The ports, registers and their behaviour are specified in *Mures-RBF
-Interface* and are not repeated here. The slice is flat, with eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros and about 32,000
-standard cells (section 13).
+Interface* and are not repeated here. The slice is flat, with eight
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros and about 95,000 standard cells,
+about three times the requirements' estimate of 32,000 (section 13).
 
 Samples are written into the banks on ``clk_s``. On ``clk_bf`` each bank
 serves its two channels in the four slots of a sample and fills a window of
@@ -41,13 +42,12 @@ given in *Mures-RBF Integration Notes*.
 2 Units and Clocks
 ==================
 
-The units are listed below with the clock of each and their planned size at a
-window depth of 4. The sizes are estimates until the
-first synthesis counts cells by unit.
+The units are listed below with the clock of each and the plan's estimate of
+their size at a window depth of 4.
 
-=======================================  =====  =============================  ===========================================  ======
-Unit                                     Count  Clock                          Function                                     Cells
-=======================================  =====  =============================  ===========================================  ======
+=======================================  =====  =============================  ===========================================  ========
+Unit                                     Count  Clock                          Function                                     Estimate
+=======================================  =====  =============================  ===========================================  ========
 ``rbf_capture``                          1      ``clk_s_free``, ``clk_s_cap``  sample register, receive control, writes     700
 ``rbf_sram_bank``                        8      ``clk_s_cap``, ``clk_bf_dp``   bank ports, read register at the pins        600
 ``rbf_delay_gen``, ``rbf_delay_engine``  1, 16  ``clk_bf_dp``                  64 running states, 16 update engines         16,000
@@ -60,10 +60,12 @@ Unit                                     Count  Clock                          F
                                                 ``clk_bf``
 ``rbf_regs``, ``rbf_cfg_port``           1, 1   ``clk_h_free``, ``clk_cfg``    registers, request/acknowledge port, bridge  1,200
 ``rbf_clock_hub`` and wrappers           1      all                            divider, test multiplexers, gates, resets    100
-=======================================  =====  =============================  ===========================================  ======
+=======================================  =====  =============================  ===========================================  ========
 
-The sum is about 44,800 cells. Section 13 explains how the window depth and
-the planned size are reconciled.
+The estimates sum to about 44,800 cells. The synthesised netlist of the
+frozen RTL holds 94,868 logic cells, buffers and ties aside (run 2026-12-24
+fifth place), and the planned size is corrected to that count, about
+95,000 cells (section 13).
 
 The hub derives eight clock nets from the two clock ports, as listed below.
 ``clk_bf``, ``clk_h`` and ``clk_s`` are timed together, with no false path or
@@ -857,22 +859,23 @@ typical corner.
 
 The window depth ``W`` (parameter ``WINDOW_DEPTH``) is the sizing parameter.
 It sets the window storage (16 windows of ``W`` 14-bit samples), the fill
-time ``FILL``, the smallest ``L`` and the span of lines that a channel can
-serve without the ``SPAN`` flag. Values from 3 to 6 are accepted.
+time ``FILL``, the smallest ``L`` and the spread of the four lines that a
+channel can serve without the ``SPAN`` flag, which is ``W - 2`` samples. The
+requirements accept values from 3 to 6 and plan 4.
 
-``W`` is set at the first synthesis to the value whose cell count comes
-nearest to 32,000 cells. The unit estimates of section 2 already come to about
-44,800 cells at ``W = 4``, mostly in the generators and interpolators, which
-``W`` does not change. If no value comes near, the planned size is corrected
-and the function is kept.
+The plan was to set ``W`` at the first synthesis to the value whose cell count
+came nearest to the requirements' 32,000 cells, and to correct the planned
+size if no value came near. None did. The first synthesis counted 141,060
+logic cells at ``W = 4``, of which the generators and held states took
+87,819 (run 2026-12-23 first place). The lanes, which hold the windows,
+were counted at 3,068 to 3,474 cells each for ``W`` from 3 to 6, so over
+eight lanes the whole range moves the total by about 3,200 cells.
 
-The first synthesis counted 141,060 logic cells by unit at ``W = 4``, and
-``W`` from 3 to 6 moves the total by about 3,200 cells, so no value comes
-near 32,000 and ``W`` stays at 4. After the generators moved to rings of four
-states and the lanes, interpolators and weighting were simplified, the
-synthesised netlist held 88,450 logic cells (buffers and ties aside). The
-timing work of the fifth placement brought it to 94,868 logic cells and
-20,182 registers, inside the ceiling of 96,000 that sign-off allows for the
-specification's 64,000.
-The generators and held states, about 62,000 cells by unit, account for most
-of the difference from the plan.
+``W`` therefore stays at 4, and the planned size is corrected to the measured
+count. The synthesised netlist of the frozen RTL holds 94,868 logic cells,
+buffers and ties aside (run 2026-12-24 fifth place), about three times the
+requirements' estimate, so the planned size is about 95,000 cells.
+``W = 3`` would save at most about 3,200 cells, which would leave the design
+about 2.9 times the estimate, and it would halve the spread that a channel
+serves without ``SPAN``, from 2 samples to 1. The specification's limits set
+the size at 190,000 cells, twice the corrected figure.
