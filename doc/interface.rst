@@ -133,11 +133,10 @@ nothing.
 Each (channel ``c``, line ``l``) pair has a running state of four integers: the
 delay ``q`` in 1/16-sample quanta, the decision variable ``E``, the threshold
 ``T`` and the first difference ``A``. The host writes the held copy of every
-state through the register port (section 7). At the first ``clk_h`` edge after
-``S_0`` the held states are copied into the running states, which then give the
-delay of output 0. Each further output index applies one step, in the order
-below, with arithmetic on unbounded integers (the widths in section 7 are large
-enough for every geometry the host can describe).
+state through the register port (section 6.2). At the first ``clk_h`` edge
+after ``S_0`` the held states are copied into the running states, which then
+give the delay of output 0. Each further output index applies one step, in the
+order below.
 
 1. ``E = E + A - 32*T - 256``, ``A = A + 512``, ``T = T + 16``.
 2. Up to two times: if ``E > 0`` then ``q = q + 1``, ``E = E - 4*T - 4``,
@@ -150,12 +149,39 @@ The generators run ahead of the formation of outputs, so the steps for up to
 five outputs after the last one that a receive forms are also made before it
 closes, and their slope flags are set like any other.
 
-The host computes the initial state so that ``E = A0 - T^2``, where ``A0`` is
-``256`` times the squared receive path of output 0 in units of ``c/(2 f_s)``,
-``A`` is its first difference and ``T = 2(q - q_off) + 16 rho + 1`` with the
-depth ``rho`` of output 0 and a fixed offset ``q_off``. ``q`` then stays the
-quantum nearest to the geometric delay, exactly, as long as the slope is at
-most two quanta per sample. The reference model gives the host's computation.
+Every held state is accepted at load, whether or not the host computed it as
+below. The steps are exact integer arithmetic as long as every running field
+stays within its running width (section 6.2) after each step of the receive,
+the steps beyond its last output included. The outcome of a receive in which a
+running field leaves its width is not specified.
+
+The host computes each state from the geometry of output 0. Lengths are in
+units of ``c/(2 f_s)``. ``rho`` is the depth of output 0, a multiple of 1/16,
+``x`` is the position of the element less the origin of the line along the
+array, ``theta`` is the steering angle of the line and ``q_off`` is an offset
+in quanta that the host chooses. The receive path ``r`` of output 0 is given by
+``r^2 = rho^2 - 2 rho x sin(theta) + x^2``, and the fields are loaded as
+listed below. Rounding is to the nearest integer, with halves rounded up.
+
+=========  ========================================================
+Field      Value
+=========  ========================================================
+``q``      ``q_off + 8(r - rho)``, rounded
+``T``      ``2(q - q_off) + 16 rho + 1``
+``A``      ``256(2 rho + 1 - 2 x sin(theta))``, rounded
+``E``      ``A0 - T^2``, where ``A0`` is ``256 r^2``, rounded
+=========  ========================================================
+
+``A0_k = A0 + k A + 256 k(k - 1)`` is then ``256`` times the squared path of
+output ``k``, to within ``(1 + k)/2`` from the rounding. A state is settled
+when ``4 - 4*T <= E <= 0``. From a settled state, ``q`` stays the quantum
+nearest to ``q_off + 8(sqrt(A0_k)/16 - rho - k)``, exactly, as long as that
+delay moves by at most two quanta per sample. The rounding moves the delay of
+output ``k`` from the geometric delay by at most ``(1 + k)/(128 r_k)`` quanta,
+with ``r_k`` the receive path of output ``k``, which is below 1/128 quantum
+while ``r_k`` is longer than ``k + 1``. ``q`` is then within ``1/2 + 1/64``
+quantum of the geometric delay. The reference model gives the host's
+computation.
 
 The read position of line ``l`` of channel ``c`` for output ``k`` is
 ``n = k + floor(q/16)`` with the fraction ``f = q mod 16`` (0 to 15).
@@ -361,18 +387,21 @@ the OR of ``SLOPE_CH`` over enabled channels; ``SLOPE_CH`` itself records every
 channel.
 
 The held state of channel ``c``, line ``l`` is at
-``0x0100 + 16*c + 4*l + field``:
+``0x0100 + 16*c + 4*l + field``. Each field is listed below with its format
+and the width of the running field into which the copy loads it.
 
-=====  ========  =====================================
-Field  Name      Format
-=====  ========  =====================================
-0      ``q``     16-bit two's complement, bits 15:0
-1      ``T``     20-bit unsigned, bits 19:0
-2      ``E``     24-bit two's complement, bits 23:0
-3      ``A``     24-bit two's complement, bits 23:0
-=====  ========  =====================================
+=====  ========  ==================================  =================================
+Field  Name      Held format                         Running width
+=====  ========  ==================================  =================================
+0      ``q``     16-bit two's complement, bits 15:0  16 bits, two's complement
+1      ``T``     20-bit unsigned, bits 19:0          20 bits, unsigned
+2      ``E``     24-bit two's complement, bits 23:0  31 bits, two's complement
+3      ``A``     24-bit two's complement, bits 23:0  24 bits, two's complement
+=====  ========  ==================================  =================================
 
 Reads return the field sign-extended (``q``, ``E``, ``A``) or zero-extended
-(``T``) to 32 bits. Held states are not changed by any reset. The running
-states are 16, 20, 31 and 24 bits wide; ``E`` is wider inside so that a line
-that has raised the slope flag returns to the nearest quantum.
+(``T``) to 32 bits. Held states are not changed by any reset. The copy
+sign-extends the held ``E`` to 31 bits. A settled ``E`` lies above ``-2^22``,
+and the wider running field lets a line that drifts while its slope flag is
+raised return to the nearest quantum. Section 4.2 gives the rule for a running
+field that leaves its width.
