@@ -6,10 +6,15 @@
 Mures-RBF Design Review
 ==============================
 
-Each row is a fault of the plan, shown with a concrete failing case, with its
-fix and the test or run that covers it. Rows S1 to S6 come from a second
-review of the corrected plan, and a run marked planned has not been carried
-out yet.
+Each row is a fault of the design, shown with a concrete failing case, with
+its fix and the test or run that covers it. A run is named by its record in
+runs/, and a cover that has not been run is said to be so.
+
+1 Review of the Plan
+====================
+
+Rows R1 to R14 come from the review of the plan and rows S1 to S6 from a
+second review of the corrected plan. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +58,12 @@ out yet.
      - Both resets act only on their own clock's edges through a synchroniser
        (*Mures-RBF Specification*, section 4).
      - ``+test=reset_h``, ``+test=reset_s``, ``+test=reset_bf`` at the
-       minimum length, in each clk_bf phase of a clk_s cycle (passed
-       on RTL; netlists planned).
+       minimum length, in each clk_bf phase of a clk_s cycle, on RTL, and on
+       the synthesised and final netlists from three random starts and from
+       all ones in sign-off's gate simulation (passed, run 2026-12-26 clock
+       pull). ``scripts/reset_x.py`` finds no control output unknown after
+       reset on the routed netlist (same run). The gate simulation has no
+       delays, and no simulation with delays was run.
    * - R4
      - serious
      - A write completes, ``rst_bf_n`` holds ``clk_h`` and ``rst_cfg_n``
@@ -76,7 +85,9 @@ out yet.
        (*Mures-RBF Specification*, section 3.1).
      - ``+test=workload`` drains a receive at position 7 and checks the last
        output; ``+test=pos0`` at position 0; ``+test=idle`` with
-       register writes (passed). Idle-power script planned.
+       register writes (passed). ``scripts/idle_power.py`` at the typical
+       corner on the routed parasitics: idle 4.7% of full load against 15%
+       (run 2026-12-26 clock pull).
    * - R6
      - serious
      - With 9-bit read indices, a read three samples ahead of the writes shows
@@ -98,9 +109,11 @@ out yet.
        by a leaf register, and slot and phase come from leaf counters
        (*Mures-RBF Specification*, section 3.1).
      - Early sign-off of the SDC on rst_bf_n (passed on the placed database).
-       ``scripts/clock_tree_report.tcl`` lists the divider flops apart; on the
-       first clock tree (run 2026-12-24 first clock tree) it fails the
-       ``clk_bf`` skew at the slow corner (1.23 ns), which stays open.
+       ``scripts/clock_tree_report.tcl`` lists the divider flops apart:
+       ``clk_bf`` skew 0.550 ns at slow against 0.6, and every corner passes.
+       Sign-off's clock check, with the divider flops as registers clocked
+       apart, passes port skew in both modes at every corner, and its slack
+       check passes ``rst_bf_n`` (run 2026-12-26 clock pull).
    * - R8
      - minor
      - Slice 0 compares its tied ``w_phase_i`` with its own phase and sets
@@ -117,7 +130,9 @@ out yet.
      - The ``shift`` SDC leaves ``scan_en_i`` free, so that shift and capture
        are both timed (*Mures-RBF Specification*, section 10).
      - Shift SDC leaves ``scan_en_i`` free (early sign-off passed in both
-       modes). Sign-off timing in shift mode planned.
+       modes). Sign-off's slack check on the routed database, shift mode at
+       every corner, capture paths included (passed, run 2026-12-26 clock
+       pull).
    * - R10
      - minor
      - The read for a window was made before lines 2 and 3 of the sample had
@@ -142,22 +157,26 @@ out yet.
        set at the first synthesis, with the planned size corrected if it is
        still off (*Mures-RBF Specification*, section 13).
      - First synthesis with cells by unit, run 2026-12-23 first place:
-       147,696 cells, far above 32,000 at every W (see the README).
+       147,696 cells, far above 32,000 at every W. The planned size is
+       corrected to the frozen RTL's 94,868 logic cells (run 2026-12-24 fifth
+       place).
    * - R13
      - minor
      - Each slice may use 9.90 ns of its West or East budget, so two abutted
        slices could need about 17.0 ns in a 16.70 ns period.
      - Each side keeps its internal path within 6.55 ns (*Mures-RBF
        Specification*, section 6.2).
-     - ``scripts/port_paths.tcl`` at the slow corner: at most 3.99 ns on the
-       first clock tree with estimated parasitics (run 2026-12-24 first clock
-       tree). The routed block is still to come.
+     - ``scripts/port_paths.tcl`` at the slow corner on the routed block: at
+       most 4.096 ns (``w_valid_i``) against 6.55 (run 2026-12-26 clock
+       pull).
    * - R14
      - minor
      - The bank read margin was quoted as 1.1 ns before the scan flop's setup,
        which leaves about 0.95 ns.
      - Corrected (*Mures-RBF Specification*, section 7).
-     - Placed and routed timing of the bank read paths (planned).
+     - Sign-off's slack check on the routed, extracted database: every path
+       at slow, the bank read paths among them, has at least +0.105 ns of
+       setup slack (run 2026-12-26 clock pull).
    * - S1
      - serious
      - Outputs followed the count of valid samples while the chain moves in
@@ -212,5 +231,7 @@ out yet.
        registers allow, since they capture the count at every ``clk_bf`` edge.
      - One ``clk_bf`` period, 8.22 ns, with no exception (*Mures-RBF
        Specification*, section 7).
-     - No multicycle exception in either SDC (early sign-off passed). Placed
-       timing of the write-count paths; sign-off timing planned.
+     - No multicycle exception in either SDC (early sign-off passed).
+       Sign-off's slack check on the routed database meets setup on every
+       path, the read schedule into the lanes included, worst +0.105 ns at
+       slow (run 2026-12-26 clock pull).
