@@ -235,3 +235,83 @@ second review of the corrected plan. They are listed below.
        Sign-off's slack check on the routed database meets setup on every
        path, the read schedule into the lanes included, worst +0.105 ns at
        slow (run 2026-12-26 clock pull).
+
+2 Review of the Changed Architecture
+====================================
+
+After the first synthesis the generators moved to the datapath ``clk_bf`` as
+16 engines in rings of four states, the held states stayed on ``clk_h`` and
+are copied at the start of a receive, a shared block in each region carries
+the slot counter and the ``rst_bf`` capture, and the register bridge copies
+the transfer fields into ``clk_h`` registers. The changed design was reviewed
+against the requirements, the specification and the interface by a reviewer
+who had no part in it. Each case was confirmed in the RTL, and nothing was
+run. No failure was found in the new crossings between the divided clocks and
+``clk_bf``, or in the engine ring through a copy, a restart, ``rst_bf_n`` or
+idle. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - A1
+     - serious
+     - ``index_hold`` in the held states copies ``address_h`` at the ``clk_h``
+       edge where ``request_sync`` rises, so it holds the address that
+       ``address_h`` caught one edge earlier. The 8 ns bound on the
+       ``clk_cfg`` crossing lets the request reach its synchroniser before
+       the address bits settle, so a held-state write or read goes to the
+       previous transfer's word and is still acknowledged. A simulation
+       without delays hides it.
+     - Every ``clk_h`` copy of a transfer field is taken only under the
+       condition that makes it settled, ``index_hold`` from the ``clk_cfg``
+       field under the same condition as ``address_h`` (*Mures-RBF
+       Specification*, section 7.2).
+     - ``+test=regs`` with the transfer fields made late up to the 8 ns
+       bound at every ``clk_h`` phase, every word checked at its own address
+       (not yet run).
+   * - A2
+     - serious
+     - ``LATENCY`` and ``CONTROL.POSITION`` feed the capture live, while the
+       generators take them once at the copy. The host loads the next event
+       during the current receive, so a write of ``L`` shifts every later
+       output of the running receive, and in the drain the equality test
+       that closes it can be passed over, which leaves the receive open until
+       the next ``s_start_i``. ``rst_h_n`` alone in a drain does the same.
+     - Every per-event register is copied into receive registers at
+       ``s_start_i``, on the edge of the held-state copy.
+     - ``+test=events``: writes of ``LATENCY``, ``CONTROL`` and ``APERTURE``
+       during a receive and its drain, with the running receive keeping its
+       values and closing at its own ``L + p + 8`` (not yet run).
+   * - A3
+     - serious
+     - ``s_start_i`` while old outputs are still in the chain. Slice 0's word
+       leaves valid before its restart clear, a later slice hands off zero
+       but passes ``w_valid_i`` on, and the last slice weights a sum that
+       misses slices and raises ``b_valid_o``, where the interface drops such
+       outputs.
+     - Each handoff word whose local sums were dropped is marked, and its
+       valid is cleared at every position.
+     - ``+test=gaps``: back-to-back receives with ``s_start_i`` in each
+       ``clk_s`` cycle of the drain, at positions 0, 1 and 7, with the
+       model's chain words on West (not yet run).
+   * - A4
+     - minor
+     - ``rst_h_n`` asserted during a ``rst_bf_n`` stop with a transfer in
+       flight. The transfer is carried out and acknowledged at the restart,
+       then undone by the reset two edges later.
+     - The port stays blocked until a reset request held through the stop has
+       reached its domain.
+     - ``+test=reset_bf``: that order, with the outcome of the reset table
+       (*Mures-RBF Interface*, section 5) (not yet run).
+
+Two decisions were taken with this review. The generators stay on ``clk_bf``
+as a written departure from the requirements' clock list (*Mures-RBF
+Specification*, section 3.4), and the window depth stays at 4, with the
+planned size corrected to the measured count of about 95,000 cells
+(*Mures-RBF Specification*, section 13).
