@@ -579,10 +579,10 @@ From         To           What crosses                                 How      
 ``clk_s``    ``clk_bf``   receive open and forming into the            levels on ``clk_s``                               8.22
                           generators and the tree, front activity
                           into the enable of ``u_gate_bf``
-``clk_s``    ``clk_bf``   samples, through the bank array (port A on   no register path. A good fetch lies at least two  two samples
-                          ``clk_s_cap``, port B on ``clk_bf_dp``)      samples behind the write count (*Mures-RBF
-                                                                       Interface*, section 4.3), so port B never reads
-                                                                       the word that port A writes
+``clk_s``    ``clk_bf``   samples, through the bank array (port A on   a good fetch lies at least two samples behind     no path
+                          ``clk_s_cap``, port B on ``clk_bf_dp``)      the write count (*Mures-RBF Interface*,
+                                                                       section 4.3), so port B never reads the word
+                                                                       that port A writes
 ``clk_s``    ``clk_h``    formation valid and receive start into the   levels on ``clk_s``                               16.70
                           chain valids, receive open into the enable
                           of ``u_gate_chain``
