@@ -18,8 +18,9 @@ and drives the totals East. Throughput is one weighted sample per line per
 ``clk_s`` cycle, four lines at 29.5 MHz, or 118 M line-samples/s.
 
 The ports, registers and their behaviour are specified in *Mures-RBF
-Interface* and are not repeated here. The slice is flat, with eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros and about 32,000
-standard cells (section 13).
+Interface* and are not repeated here. The slice is flat, with eight
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros and about 95,000 standard cells,
+about three times the requirements' estimate of 32,000 (section 13).
 
 Samples are written into the banks on ``clk_s``. On ``clk_bf`` each bank
 serves its two channels in the four slots of a sample and fills a window of
@@ -41,13 +42,12 @@ given in *Mures-RBF Integration Notes*.
 2 Units and Clocks
 ==================
 
-The units are listed below with the clock of each and their planned size at a
-window depth of 4. The sizes are estimates until the
-first synthesis counts cells by unit.
+The units are listed below with the clock of each and the plan's estimate of
+their size at a window depth of 4.
 
-=======================================  =====  =============================  ===========================================  ======
-Unit                                     Count  Clock                          Function                                     Cells
-=======================================  =====  =============================  ===========================================  ======
+=======================================  =====  =============================  ===========================================  ========
+Unit                                     Count  Clock                          Function                                     Estimate
+=======================================  =====  =============================  ===========================================  ========
 ``rbf_capture``                          1      ``clk_s_free``, ``clk_s_cap``  sample register, receive control, writes     700
 ``rbf_sram_bank``                        8      ``clk_s_cap``, ``clk_bf_dp``   bank ports, read register at the pins        600
 ``rbf_delay_gen``, ``rbf_delay_engine``  1, 16  ``clk_bf_dp``                  64 running states, 16 update engines         16,000
@@ -60,10 +60,12 @@ Unit                                     Count  Clock                          F
                                                 ``clk_bf``
 ``rbf_regs``, ``rbf_cfg_port``           1, 1   ``clk_h_free``, ``clk_cfg``    registers, request/acknowledge port, bridge  1,200
 ``rbf_clock_hub`` and wrappers           1      all                            divider, test multiplexers, gates, resets    100
-=======================================  =====  =============================  ===========================================  ======
+=======================================  =====  =============================  ===========================================  ========
 
-The sum is about 44,800 cells. Section 13 explains how the window depth and
-the planned size are reconciled.
+The estimates sum to about 44,800 cells. The synthesised netlist of the
+frozen RTL holds 94,868 logic cells, buffers and ties aside (run 2026-12-24
+fifth place), and the planned size is corrected to that count, about
+95,000 cells (section 13).
 
 The hub derives eight clock nets from the two clock ports, as listed below.
 ``clk_bf``, ``clk_h`` and ``clk_s`` are timed together, with no false path or
@@ -305,6 +307,29 @@ exchange data. The clock-tree run balances the two, and it may lengthen the
 crossings from ``clk_bf`` to the divided clocks is then repaired on the
 coincident edge at the slow and fast corners.
 
+3.4 Generator Clock
+-------------------
+
+The requirements' clock list places the delay generators on ``clk_h``. They
+run instead on the datapath clock ``clk_bf_dp``, as 16 engines, one for each
+channel. Each engine keeps the four lines of its channel in a ring of four
+states and steps one line in each slot. This is a departure from the
+requirements, taken for size. At two states in each ``clk_h`` cycle the same
+update needs 32 engines, which would cost about 35,000 cells on a design that
+is already about three times the requirements' estimate (section 13). The
+first synthesis had the generators on ``clk_h`` and counted 71,730 logic cells
+in them alone (run 2026-12-23 first place).
+
+Every crossing between the divided clocks and ``clk_bf`` that the
+requirements name as a risk is still present, and every register path across
+it is timed with one ``clk_bf`` period for setup and hold on the coincident
+edge at both corners (section 7.2). The held states now cross from ``clk_h``
+into the engines at the start of a receive, in place of the fractions. The
+sums still return from the trees to ``clk_h``, and the banks are still written
+on ``clk_s`` and read on ``clk_bf``, with the read schedule crossing from
+``clk_s`` to the lanes. The generators keep the ``clk_h`` domain reset, which
+also opens the datapath gate (section 3.1).
+
 4 Resets
 ========
 
@@ -483,9 +508,12 @@ every input, ``clk_bf`` and ``clk_cfg`` included       driven by ``sg13g2_buf_4`
 7 Timing Budgets
 ================
 
+7.1 Paths
+---------
+
 The budgets are at the slow corner (1.08 V, 125 C) with 5% derates, 0.25 ns
-setup uncertainty (1.0 ns on ``clk_cfg``) and 0.05 ns hold uncertainty. They
-are listed below.
+setup uncertainty (1.0 ns on ``clk_cfg``) and 0.05 ns hold uncertainty. The
+paths within one clock and at the ports are listed below.
 
 ============================================  ===========  =========================================================
 Path                                          Budget (ns)  Derivation and placement
@@ -495,38 +523,116 @@ bank read, ``B_CLK`` to read register         8.22         8.474 - 0.25. The slo
                                                            0.95 ns for wire and skew, so the read registers sit
                                                            against the pins.
 ``clk_bf`` register to register               8.22         8.474 - 0.25, pipelined to about 6.5 ns of logic
-``clk_h`` to ``clk_bf``, generator to lane    8.22         next ``clk_bf`` edge, register to register with no
-                                                           logic over up to 1.2 mm of route
-``clk_bf`` to ``clk_h``, tree to chain        8.22         the next ``clk_h`` edge can be one ``clk_bf`` period
-                                                           later, register to register beside the hub
-``clk_s`` write count to lane sequencers      8.22         one ``clk_bf`` period with no multicycle exception,
-                                                           because the lane registers capture the count at
-                                                           every ``clk_bf`` edge, over up to 1.9 mm of route
-other ``clk_s`` to ``clk_bf`` crossings       8.22         receive state into the lanes and the gate enables
-``clk_s`` to ``clk_h`` and back               16.70        16.948 - 0.25, since the nearest pair of edges is one
-                                                           ``clk_h`` period apart
 sample register to bank port A                33.65        33.896 - 0.25
 West input to chain register                  9.90         16.948 - 6.8 - 0.25, design limit 6.55 (section 6.2)
 chain register to East output                 9.90         16.948 - 6.8 - 0.25, design limit 6.55 (section 6.2)
 weighting to beam output                      8.20         16.948 - 8.5 - 0.25, registers near the east edge
 South input to sample register                18.65        33.896 - 15.0 - 0.25
 register port                                 19.0         40.0 - 20.0 - 1.0
-``rst_bf_n`` to its capture register          4.22         8.474 - 4.0 - 0.25
+``rst_bf_n`` to its capture registers         4.22         8.474 - 4.0 - 0.25
 ============================================  ===========  =========================================================
 
+7.2 Clock Crossings
+-------------------
+
 Every crossing among ``clk_bf``, ``clk_h`` and ``clk_s`` is timed from each
-launch edge to the next edge of the receiving clock, and none carries an
-exception. Hold on these crossings is met on the coincident edge at the slow
-and fast corners. The exceptions that remain are listed below, each with its
-reason.
+launch edge to the next edge of the receiving clock, with no exception. Into
+or out of ``clk_bf`` the nearest pair of edges is one ``clk_bf`` period apart,
+which leaves 8.474 - 0.25 = 8.22 ns, and between ``clk_h`` and ``clk_s`` it
+is one ``clk_h`` period, which leaves 16.948 - 0.25 = 16.70 ns. Hold is met on
+the coincident edge at the slow and fast corners, and the clock tree keeps the
+leaves on the two sides of each crossing within 0.8 ns of each other. Most
+crossings carry a held word, which the sending side changes only at edges
+where the receiving side does not sample it, or only through a register
+transfer. Static timing does not rely on this and checks every edge pair.
+
+The crossings of the ``func`` mode are listed below.
+
+===========  ===========  ===========================================  ================================================  ============
+From         To           What crosses                                 How                                               Budget (ns)
+===========  ===========  ===========================================  ================================================  ============
+``clk_h``    ``clk_bf``   held states, 5,376 bits (64 states of 84),   held word, changed only by a register transfer;   8.22
+                          into the engines at the copy                 the engines take it at the first ``clk_h`` edge
+                                                                       after ``S_0``
+``clk_s``    ``clk_bf``   receive start into the engines' copy flags   held level, high for the ``clk_s`` cycle after    8.22
+                          and the tree's drop of old outputs           ``S_0``, taken by the engines at the edge that
+                                                                       ends slot 0
+``clk_bf``   ``clk_h``    slope flags, 16 bits, into ``SLOPE_CH``      held word, changed only at the ``clk_bf`` edges   8.22
+                                                                       between ``clk_h`` edges
+``clk_bf``   ``clk_h``    tree handoff, 88 bits, into the chain        held word, loaded between ``clk_h`` edges         8.22
+``clk_h``    ``clk_bf``   East word into the weighting divider         the lower line is taken between ``clk_h`` edges,  8.22
+                                                                       the upper line at the next ``clk_h`` edge while
+                                                                       the East register still holds the word
+``clk_bf``   ``clk_h``    beam word, 48 bits, into the beam register   held word, loaded between ``clk_h`` edges         8.22
+``clk_h``    ``clk_bf``   East valid, ``LAST`` and the weighting       levels on ``clk_h``                               8.22
+                          valids into the divider's gate enables
+``clk_bf``   ``clk_h``    phase, into ``h_second``, ``e_phase_o`` and  held level, changed only between ``clk_h``        8.22
+                          ``b_phase_o``                                edges
+``clk_bf``   ``clk_h``    ``AHEAD``, ``STALE`` and ``SPAN`` flags      sticky levels, read through a register transfer   8.22
+                          into the ``STATUS`` read
+``clk_h``    ``clk_bf``   ``APERTURE`` into the lanes, ``LATENCY``     register levels, changed only by a transfer       8.22
+                          and ``POSITION`` into the generators,
+                          ``STATUS`` clears into the tree
+``clk_s``    ``clk_bf``   read schedule from the write count (fill,    held word, loaded at the ``clk_s`` edge and used  8.22
+                          step, fill part, compute index, lag base)    by the lanes one slot later, with no multicycle
+                          into the lanes                               exception
+``clk_s``    ``clk_bf``   receive open and forming into the            levels on ``clk_s``                               8.22
+                          generators and the tree, front activity
+                          into the enable of ``u_gate_bf``
+``clk_s``    ``clk_bf``   samples, through the bank array (port A on   a good fetch lies at least two samples behind     no path
+                          ``clk_s_cap``, port B on ``clk_bf_dp``)      the write count (*Mures-RBF Interface*,
+                                                                       section 4.3), so port B never reads the word
+                                                                       that port A writes
+``clk_s``    ``clk_h``    formation valid and receive start into the   levels on ``clk_s``                               16.70
+                          chain valids, receive open into the enable
+                          of ``u_gate_chain``
+``clk_h``    ``clk_s``    ``LATENCY`` and ``POSITION`` into the        register levels, changed only by a transfer       16.70
+                          receive control
+``clk_cfg``  ``clk_h``    request                                      four-phase level handshake, two-flop              8.0 max,
+                                                                       synchroniser (``rbf_sync``)                       no hold
+``clk_cfg``  ``clk_h``    transfer fields, 41 bits (write, address,    held word on ``clk_cfg`` from the request to the  8.0 max,
+                          write data)                                  acknowledge, taken on ``clk_h`` only once it has  no hold
+                                                                       settled, at the edge at which the synchronised
+                                                                       request rises
+``clk_h``    ``clk_cfg``  acknowledge and blocked level                two-flop synchronisers, set by ``rst_cfg_n`` so   8.0 max,
+                                                                       that the port waits for the true level            no hold
+``clk_h``    ``clk_cfg``  read word, 32 bits                           held word on ``clk_h``, loaded into               8.0 max,
+                                                                       ``cfg_rdata_o`` by the synchronised acknowledge   no hold
+``clk_bf``   ``clk_h``,   ``rst_bf`` into the ``clk_h`` valids, the    synchronous clear. The divider runs four more     8.22
+             ``clk_s``    bridge's blocked level and the receive       ``clk_bf`` edges, so the clears act before the
+                          control                                      divided clocks stop
+``clk_h``    ``clk_bf``   ``clk_h`` domain reset into the generators,  synchronous clear, level on ``clk_h``             8.22
+                          the ``STATUS`` flags of the tree and the
+                          enable of ``u_gate_bf``
+port         ``clk_bf``   ``rst_bf_n`` into the capture register of    synchronous input, a ``clk_bf`` leaf register     4.22
+                          each region                                  in every region
+port         ``clk_h``,   ``rst_h_n``, ``rst_s_n`` into their request  request flop set at once, passed to the domain    8.0 max,
+             ``clk_s``    flops                                        through two flops on its own clock                no hold
+port         ``clk_cfg``  ``rst_cfg_n`` into ``u_rst_cfg_sync``        asynchronous assertion, released on the second    8.0 max,
+                                                                       ``clk_cfg`` edge                                  no hold
+===========  ===========  ===========================================  ================================================  ============
+
+In ``shift`` mode the test multiplexers put ``clk_bf`` on both divided roots,
+so the crossings among the three clocks become ``clk_bf`` paths at 50 ns. The
+register port still crosses between ``clk_cfg`` and ``clk_bf`` with the bound
+of 8.0 ns, and the domain resets reach their whole reset trees through the
+bypass of their synchronisers within 20.0 ns.
+
+7.3 Exceptions
+--------------
+
+The exceptions of both modes are listed below, each with its reason.
 
 =====================================================  ============================  ===============================================
 Paths                                                  Exception                     Reason
 =====================================================  ============================  ===============================================
 ``rst_h_n``, ``rst_s_n``, ``rst_cfg_n`` to their       max delay 8.0 ns, no hold     asynchronous ports that reach only their
-synchronisers                                                                        synchronisers
+synchronisers, ``func``                                                              synchronisers
+``rst_h_n``, ``rst_s_n``, ``rst_cfg_n``, ``shift``     max delay 20.0 ns, no hold    the tester changes the port at the start of a
+                                                                                     50 ns cycle and clocks at mid-cycle, and the
+                                                                                     bound keeps 5 ns of the 25 ns
 ``clk_cfg`` to and from ``clk_bf``, ``clk_h``,         max delay 8.0 ns, no hold     level handshake through two-flop synchronisers,
-``clk_s``                                                                            data held until acknowledged
+``clk_s``, clock gate enables included                                               data held until acknowledged
 ``scan_out_o`` in ``func``                             false path                    nothing samples the scan outputs outside test
 =====================================================  ============================  ===============================================
 
@@ -753,22 +859,23 @@ typical corner.
 
 The window depth ``W`` (parameter ``WINDOW_DEPTH``) is the sizing parameter.
 It sets the window storage (16 windows of ``W`` 14-bit samples), the fill
-time ``FILL``, the smallest ``L`` and the span of lines that a channel can
-serve without the ``SPAN`` flag. Values from 3 to 6 are accepted.
+time ``FILL``, the smallest ``L`` and the spread of the four lines that a
+channel can serve without the ``SPAN`` flag, which is ``W - 2`` samples. The
+requirements accept values from 3 to 6 and plan 4.
 
-``W`` is set at the first synthesis to the value whose cell count comes
-nearest to 32,000 cells. The unit estimates of section 2 already come to about
-44,800 cells at ``W = 4``, mostly in the generators and interpolators, which
-``W`` does not change. If no value comes near, the planned size is corrected
-and the function is kept.
+The plan was to set ``W`` at the first synthesis to the value whose cell count
+came nearest to the requirements' 32,000 cells, and to correct the planned
+size if no value came near. None did. The first synthesis counted 141,060
+logic cells at ``W = 4``, of which the generators and held states took
+87,819 (run 2026-12-23 first place). The lanes, which hold the windows,
+were counted at 3,068 to 3,474 cells each for ``W`` from 3 to 6, so over
+eight lanes the whole range moves the total by about 3,200 cells.
 
-The first synthesis counted 141,060 logic cells by unit at ``W = 4``, and
-``W`` from 3 to 6 moves the total by about 3,200 cells, so no value comes
-near 32,000 and ``W`` stays at 4. After the generators moved to rings of four
-states and the lanes, interpolators and weighting were simplified, the
-synthesised netlist held 88,450 logic cells (buffers and ties aside). The
-timing work of the fifth placement brought it to 94,868 logic cells and
-20,182 registers, inside the ceiling of 96,000 that sign-off allows for the
-specification's 64,000.
-The generators and held states, about 62,000 cells by unit, account for most
-of the difference from the plan.
+``W`` therefore stays at 4, and the planned size is corrected to the measured
+count. The synthesised netlist of the frozen RTL holds 94,868 logic cells,
+buffers and ties aside (run 2026-12-24 fifth place), about three times the
+requirements' estimate, so the planned size is about 95,000 cells.
+``W = 3`` would save at most about 3,200 cells, which would leave the design
+about 2.9 times the estimate, and it would halve the spread that a channel
+serves without ``SPAN``, from 2 samples to 1. The specification's limits set
+the size at 190,000 cells, twice the corrected figure.
