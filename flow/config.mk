@@ -18,6 +18,7 @@ SDC       ?= $(PROJECT_DIR)/constraints/func.sdc
 export VERILOG_FILES      = $(RTL_FILES)
 export SDC_FILE           = $(SDC)
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS   = --ignore-timing
 
 # Window depth from the command line, else the RTL default
 ifdef WINDOW_DEPTH

@@ -34,6 +34,9 @@ module rbf_cfg_port (
   logic        acknowledge_sync;
   logic        blocked_sync;
   logic        request_sync;
+  logic        write_late;
+  logic [15:0] address_late;
+  logic [23:0] write_data_late;
   logic        write_h;
   logic [15:0] address_h;
   logic [23:0] write_data_h;
@@ -123,6 +126,14 @@ module rbf_cfg_port (
     .q   (request_sync)
   );
 
+  // Crossing delay
+  // Simulation shows the transfer fields to clk_h 8 ns late, the bound that
+  // the constraints put on this crossing, so that a copy taken before they
+  // settle fails in the testbench.
+  assign #8ns write_late      = write_hold;
+  assign #8ns address_late    = address_hold;
+  assign #8ns write_data_late = write_data_hold;
+
   // Transfer fields on clk_h
   // They follow the clk_cfg side until the request is seen and then hold.
   // The fields change together with the request, so they have settled
@@ -130,9 +141,9 @@ module rbf_cfg_port (
   // held-state decoders then time on clk_h, not on the clk_cfg crossing.
   always_ff @(posedge clk_h) begin
     if (!request_sync) begin
-      write_h      <= write_hold;
-      address_h    <= address_hold;
-      write_data_h <= write_data_hold;
+      write_h      <= write_late;
+      address_h    <= address_late;
+      write_data_h <= write_data_late;
     end
   end
 
