@@ -119,8 +119,20 @@ high, or 16 zeros where ``s_valid_i`` is low. Sample ``j`` is written to address
 cycle that follows ``S_j``.
 
 ``s_start_i`` while a receive is open ends that receive at once and opens a new
-one. Outputs of the old receive that are still in the slice are dropped.
-``s_valid_i`` while no receive is open is ignored.
+one. ``s_valid_i`` while no receive is open is ignored.
+
+A new ``s_start_i`` also drops the last outputs of the previous receive, open
+or closed. Let the new ``S_0`` be ``S_n`` of the previous receive. Of that
+receive, the East words that start before ``S_(n+1)`` leave complete. These
+are lines 0 and 1 of output ``k`` when ``F(k) <= n - 2``, and lines 2 and 3
+when ``F(k) <= n - 3``. The East words of the three ``clk_h`` cycles that
+start at ``S_(n+1)``, ``S_(n+1) + T_h`` and ``S_(n+2)`` leave with
+``e_valid_o`` low and ``e_sum_o`` zero at every position, whatever
+``w_valid_i`` is, and give no beam word. No later word of the previous
+receive is formed. A slice therefore never passes on a word that misses its
+own sums, and in a chain in which every slice takes the same ``s_start_i``
+no output that misses a slice leaves valid. The beam words of the kept East
+words leave as in section 4.6, also after the new ``S_0``.
 
 Let ``z(j)`` be the number of consecutive samples with ``s_valid_i`` low that
 end at sample ``j`` (0 if sample ``j`` is valid). The receive closes at the
@@ -218,7 +230,8 @@ for 128 channels.
 At position 0 the West inputs are ignored and taken as zero. At position 0,
 output ``k`` is valid when the receive is open at ``S_F(k)`` and
 ``z(F(k)) <= L``. At other positions, ``e_valid_o`` is ``w_valid_i`` of the
-word it carries. A slice at a position other than 0 compares ``w_phase_i``
+word it carries, except in the cycles that a new receive drops
+(section 4.1). A slice at a position other than 0 compares ``w_phase_i``
 with its own phase in every ``clk_h`` cycle in which ``w_valid_i`` is high,
 and sets the ``PHASE`` flag on a mismatch.
 
@@ -303,12 +316,23 @@ Event                                     Outcome
 ========================================  =========================================================
 ``s_start_i`` during ``rst_s_n``          ignored; the first sample accepted is at the fifth clk_s
                                           edge after ``rst_s_n`` rises
-receive open at ``rst_h_n``               its outputs stay not valid until the next ``s_start_i``
+receive open at ``rst_h_n``               its outputs stay not valid, and West words are ignored,
+                                          until it closes or the next ``s_start_i``. It keeps the
+                                          ``L`` and ``p`` taken at its start and closes at
+                                          ``z = L + p + 8``.
 receive open at ``rst_bf_n``              closed; the next ``s_start_i`` opens a new one
 West word during ``rst_h_n``              ignored
-register transfer meeting ``rst_h_n``     the transfer waits; it is carried out once the clk_h
-                                          domain leaves reset, and acknowledged then
-register transfer meeting ``rst_bf_n``    the transfer waits until clk_h runs again
+register transfer meeting ``rst_h_n``     the transfer waits. It is carried out once the clk_h
+                                          domain leaves reset, and acknowledged then. A transfer
+                                          carried out at the first or second clk_h edge after the
+                                          fall comes before the reset, which then clears what it
+                                          wrote.
+register transfer meeting ``rst_bf_n``    the transfer waits until clk_h runs again, and is
+                                          carried out from the third clk_h edge after the restart
+``rst_h_n`` falling while ``rst_bf_n``    the reset enters the clk_h domain at the third clk_h
+holds clk_h, with a transfer in flight    edge after the restart, before any transfer is carried
+                                          out. The transfer is carried out once the domain leaves
+                                          reset, and acknowledged then.
 register transfer meeting ``rst_cfg_n``   the port drops the request; after the reset it raises
                                           none until the internal acknowledge reads low
 ========================================  =========================================================
@@ -335,6 +359,17 @@ current one is received.
 Writing a held state in the ``clk_h`` cycle in which ``s_start_i`` copies the
 held states gives the running state the old value, and the held state the new
 one.
+
+``LATENCY``, ``CONTROL`` (``POSITION`` and ``LAST``) and ``APERTURE`` are
+per-event registers. A receive takes them together with the held states, at
+the first ``clk_h`` edge after ``S_0``, and keeps them until it closes, so a
+write while a receive is open, up to and including its last ``L + p + 8``
+invalid samples, takes effect at the next ``s_start_i``. A write in the
+``clk_h`` cycle that ends at that edge is likewise left to the next receive.
+While no receive is open, a write takes effect before it is acknowledged,
+which matters for West words that pass through at a position other than 0.
+Reads, and ``STATUS.SLOPE``, use the registers as written. Section 4 uses
+the values that the open receive took, or the registers while none is open.
 
 6.2 Register Map
 ----------------
