@@ -136,9 +136,11 @@ module rbf_cfg_port (
 
   // Transfer fields on clk_h
   // They follow the clk_cfg side until the request is seen and then hold.
-  // The fields change together with the request, so they have settled
-  // one clk_h edge before the synchroniser passes it on. The register and
-  // held-state decoders then time on clk_h, not on the clk_cfg crossing.
+  // The fields settle within 8 ns of the request, and the synchroniser
+  // passes the request on no earlier than one clk_h period after it first
+  // samples it, so the last edge that loads them finds them settled. Every
+  // decoder, the held states' included, takes the fields from here, so it
+  // times on clk_h, not on the clk_cfg crossing.
   always_ff @(posedge clk_h) begin
     if (!request_sync) begin
       write_h      <= write_late;

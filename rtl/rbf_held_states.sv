@@ -23,18 +23,12 @@ module rbf_held_states (
   logic [19:0] read_threshold;
   logic [23:0] read_decision;
   logic [23:0] read_difference;
-  logic [7:0]  index_hold;
   logic [5:0]  state;
   logic [1:0]  field;
 
-  // Index register
-  // The bridge holds the index from the request, at least one clk_h cycle
-  // before the access, so it is taken here first. The decoders and the
-  // read multiplexer are then clk_h paths rather than clk_cfg crossings,
-  // which the constraints bound at 8 ns.
-  always_ff @(posedge clk) begin
-    index_hold <= index;
-  end
+  // The index is the bridge's clk_h copy of the address itself. A local
+  // copy taken from it would lag one edge and could still hold the
+  // previous transfer's address at the access.
 
   for (genvar s = 0; s < STATES; s++) begin : g_state
     logic        clk_delay;
@@ -49,28 +43,28 @@ module rbf_held_states (
     // Word clocks
     rbf_clock_gate u_gate_delay (
       .clk         (clk),
-      .enable      (write && (index_hold == 8'(4*s))),
+      .enable      (write && (index == 8'(4*s))),
       .test_enable (test_enable),
       .gated_clk   (clk_delay)
     );
 
     rbf_clock_gate u_gate_threshold (
       .clk         (clk),
-      .enable      (write && (index_hold == 8'(4*s+1))),
+      .enable      (write && (index == 8'(4*s+1))),
       .test_enable (test_enable),
       .gated_clk   (clk_threshold)
     );
 
     rbf_clock_gate u_gate_decision (
       .clk         (clk),
-      .enable      (write && (index_hold == 8'(4*s+2))),
+      .enable      (write && (index == 8'(4*s+2))),
       .test_enable (test_enable),
       .gated_clk   (clk_decision)
     );
 
     rbf_clock_gate u_gate_difference (
       .clk         (clk),
-      .enable      (write && (index_hold == 8'(4*s+3))),
+      .enable      (write && (index == 8'(4*s+3))),
       .test_enable (test_enable),
       .gated_clk   (clk_difference)
     );
@@ -101,8 +95,8 @@ module rbf_held_states (
   end
 
   // Read words, extended to 32 bits
-  assign state = index_hold[7:2];
-  assign field = index_hold[1:0];
+  assign state = index[7:2];
+  assign field = index[1:0];
 
   assign read_delay      = delay_of[state];
   assign read_threshold  = threshold_of[state];
