@@ -41,6 +41,7 @@ module rbf_cfg_port (
   logic [15:0] address_h;
   logic [23:0] write_data_h;
   logic        acknowledge;
+  logic [1:0]  resume;
   logic        blocked;
   logic [31:0] read_hold;
 
@@ -149,7 +150,21 @@ module rbf_cfg_port (
     end
   end
 
-  assign access     = request_sync && !acknowledge && !rst_h;
+  // Restart guard
+  // After a rst_bf stop the port carries out nothing for two clk_h edges,
+  // which is the time a rst_h_n request held through the stop needs to
+  // reach rst_h. A transfer in flight then waits for that reset, rather
+  // than being acknowledged at the restart and cleared two edges later.
+  // The edges before the stop still carry transfers out.
+  always_ff @(posedge clk_h) begin
+    if (rst_bf) begin
+      resume <= 2'b00;
+    end else begin
+      resume <= {resume[0], 1'b1};
+    end
+  end
+
+  assign access     = request_sync && !acknowledge && !rst_h && (resume[1] || rst_bf);
   assign write      = write_h;
   assign address    = address_h;
   assign write_data = write_data_h;
@@ -172,9 +187,9 @@ module rbf_cfg_port (
 
   // Blocked level
   // rst_bf is taken here before the divider stops, and the level then
-  // holds while clk_h is stopped.
+  // holds while clk_h is stopped and through the restart guard.
   always_ff @(posedge clk_h) begin
-    blocked <= rst_h || rst_bf;
+    blocked <= rst_h || rst_bf || !resume[1];
   end
 
 endmodule
