@@ -136,10 +136,19 @@ module mures_rbf #(
   logic [15:0]   slope_flag;
   logic          phase_error;
   logic [2:0]    position;
-  logic          last;
   logic [8:0]    latency;
-  logic [15:0]   aperture;
   logic [2:0]    status_clear;
+  logic          rx_copy;
+  logic          second_half;
+  logic [8:0]    capture_latency;
+  logic [2:0]    capture_position;
+  logic [2:0]    rx_position;
+  logic          rx_last;
+  logic [15:0]   rx_aperture;
+
+  // Per-event settings are taken at the edge of the held-state copy, the
+  // first clk_h edge after S_0
+  assign rx_copy = rx_start && !second_half;
 
   rbf_cfg_port u_cfg_port (
     .clk_cfg     (clk_cfg),
@@ -161,25 +170,30 @@ module mures_rbf #(
   );
 
   rbf_regs u_regs (
-    .clk             (clk_h_free),
-    .rst             (rst_h),
-    .access          (access),
-    .write           (write),
-    .address         (address),
-    .write_data      (write_data),
-    .read_data       (read_data),
-    .held_write      (held_write),
-    .held_index      (held_index),
-    .held_write_data (held_write_data),
-    .held_read_data  (held_read_data),
-    .status_bf       (status_bf),
-    .slope_flag      (slope_flag),
-    .phase_error     (phase_error),
-    .position        (position),
-    .last            (last),
-    .latency         (latency),
-    .aperture        (aperture),
-    .status_clear    (status_clear)
+    .clk              (clk_h_free),
+    .rst              (rst_h),
+    .access           (access),
+    .write            (write),
+    .address          (address),
+    .write_data       (write_data),
+    .read_data        (read_data),
+    .held_write       (held_write),
+    .held_index       (held_index),
+    .held_write_data  (held_write_data),
+    .held_read_data   (held_read_data),
+    .status_bf        (status_bf),
+    .slope_flag       (slope_flag),
+    .phase_error      (phase_error),
+    .rx_open          (rx_open),
+    .rx_copy          (rx_copy),
+    .position         (position),
+    .latency          (latency),
+    .status_clear     (status_clear),
+    .capture_latency  (capture_latency),
+    .capture_position (capture_position),
+    .rx_position      (rx_position),
+    .rx_last          (rx_last),
+    .rx_aperture      (rx_aperture)
   );
 
   rbf_held_states u_held_states (
@@ -241,8 +255,8 @@ module mures_rbf #(
     .s_data_i      (s_data_i),
     .s_valid_i     (s_valid_i),
     .s_start_i     (s_start_i),
-    .latency       (latency),
-    .position      (position),
+    .latency       (capture_latency),
+    .position      (capture_position),
     .rx_open       (rx_open),
     .rx_start      (rx_start),
     .rx_forming    (rx_forming),
@@ -295,7 +309,7 @@ module mures_rbf #(
       .clocks_stop    (clocks_stop),
       .test_enable    (scan_en_i),
       .line_delay     (gen_q[128*b+:128]),
-      .channel_enable (aperture[2*b+:2]),
+      .channel_enable (rx_aperture[2*b+:2]),
       .lane_fill      (lane_fill),
       .lane_step      (lane_step),
       .fill_part      (fill_part),
@@ -359,7 +373,7 @@ module mures_rbf #(
     .rst_h       (rst_h),
     .rst_bf_n    (rst_bf_n),
     .clocks_stop (clocks_stop),
-    .position    (position),
+    .position    (rx_position),
     .form_valid  (form_valid),
     .rx_start    (rx_start),
     .local_sum   (local_sum),
@@ -370,7 +384,8 @@ module mures_rbf #(
     .e_valid_o   (e_valid_o),
     .e_phase_o   (e_phase_o),
     .phase_error (phase_error),
-    .chain_busy  (chain_busy)
+    .chain_busy  (chain_busy),
+    .second_half (second_half)
   );
 
   rbf_weight u_weight (
@@ -381,7 +396,7 @@ module mures_rbf #(
     .rst_bf_n    (rst_bf_n),
     .clocks_stop (clocks_stop),
     .test_enable (scan_en_i),
-    .last        (last),
+    .last        (rx_last),
     .e_sum       (e_sum_o),
     .e_valid     (e_valid_o),
     .b_data_o    (b_data_o),

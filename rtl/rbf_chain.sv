@@ -24,7 +24,8 @@ module rbf_chain (
   output logic        e_phase_o,
 
   output logic        phase_error,
-  output logic        chain_busy
+  output logic        chain_busy,
+  output logic        second_half
 );
 
   logic       rst_bf;
@@ -61,6 +62,7 @@ module rbf_chain (
     h_second <= h_second_next;
   end
 
+  assign second_half   = h_second;
   assign position_zero = position == 3'd0;
   assign clear         = rst_h || rst_bf;
 

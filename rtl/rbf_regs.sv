@@ -24,12 +24,21 @@ module rbf_regs (
   input  logic [15:0] slope_flag,
   input  logic        phase_error,
 
+  // Receive
+  input  logic        rx_open,
+  input  logic        rx_copy,
+
   // Settings
   output logic [2:0]  position,
-  output logic        last,
   output logic [8:0]  latency,
-  output logic [15:0] aperture,
-  output logic [2:0]  status_clear
+  output logic [2:0]  status_clear,
+
+  // Settings taken by the receive
+  output logic [8:0]  capture_latency,
+  output logic [2:0]  capture_position,
+  output logic [2:0]  rx_position,
+  output logic        rx_last,
+  output logic [15:0] rx_aperture
 );
 
   // ------------------------------------------------------------------
@@ -58,6 +67,9 @@ module rbf_regs (
   logic        phase;
   logic        slope_any;
   logic [4:0]  status;
+  logic        last;
+  logic [15:0] aperture;
+  logic        rx_load;
 
   assign write_any      = access && write;
   assign write_control  = write_any && (address == ADDR_CONTROL);
@@ -92,6 +104,36 @@ module rbf_regs (
       if (write_aperture) begin
         aperture <= write_data[15:0];
       end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Settings taken by the receive
+  // ------------------------------------------------------------------
+  // rx_copy marks the clk_h edge at which the held states are copied. The
+  // receive keeps what it took there until it closes, and while none is
+  // open the copies follow the registers.
+
+  assign rx_load = !rx_open || rx_copy;
+
+  // The capture's copies take no rst_h, so that an open receive still
+  // closes at its own L + p + 8 after a reset of this domain alone.
+  always_ff @(posedge clk) begin
+    if (rx_load) begin
+      capture_latency  <= latency;
+      capture_position <= position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_position <= '0;
+      rx_last     <= 1'b0;
+      rx_aperture <= '1;
+    end else if (rx_load) begin
+      rx_position <= position;
+      rx_last     <= last;
+      rx_aperture <= aperture;
     end
   end
 
