@@ -345,21 +345,23 @@ module mures_rbf #(
   // ------------------------------------------------------------------
 
   logic [87:0] local_sum;
+  logic        local_dropped;
 
   rbf_tree u_tree (
-    .clk          (clk_bf_dp),
-    .clk_free     (clk_bf),
-    .rst_bf_n     (rst_bf_n),
-    .clocks_stop  (clocks_stop),
-    .test_enable  (scan_en_i),
-    .rst_h        (rst_h),
-    .value        (interpolated),
-    .rx_forming   (rx_forming),
-    .rx_start     (rx_start),
-    .lane_flags   (lane_flags),
-    .status_clear (status_clear),
-    .local_sum    (local_sum),
-    .status_bf    (status_bf)
+    .clk           (clk_bf_dp),
+    .clk_free      (clk_bf),
+    .rst_bf_n      (rst_bf_n),
+    .clocks_stop   (clocks_stop),
+    .test_enable   (scan_en_i),
+    .rst_h         (rst_h),
+    .value         (interpolated),
+    .rx_forming    (rx_forming),
+    .rx_start      (rx_start),
+    .lane_flags    (lane_flags),
+    .status_clear  (status_clear),
+    .local_sum     (local_sum),
+    .local_dropped (local_dropped),
+    .status_bf     (status_bf)
   );
 
   // ------------------------------------------------------------------
@@ -367,25 +369,26 @@ module mures_rbf #(
   // ------------------------------------------------------------------
 
   rbf_chain u_chain (
-    .clk_bf      (clk_bf),
-    .clk_h_free  (clk_h_free),
-    .clk_h_chain (clk_h_chain),
-    .rst_h       (rst_h),
-    .rst_bf_n    (rst_bf_n),
-    .clocks_stop (clocks_stop),
-    .position    (rx_position),
-    .form_valid  (form_valid),
-    .rx_start    (rx_start),
-    .local_sum   (local_sum),
-    .w_sum_i     (w_sum_i),
-    .w_valid_i   (w_valid_i),
-    .w_phase_i   (w_phase_i),
-    .e_sum_o     (e_sum_o),
-    .e_valid_o   (e_valid_o),
-    .e_phase_o   (e_phase_o),
-    .phase_error (phase_error),
-    .chain_busy  (chain_busy),
-    .second_half (second_half)
+    .clk_bf        (clk_bf),
+    .clk_h_free    (clk_h_free),
+    .clk_h_chain   (clk_h_chain),
+    .rst_h         (rst_h),
+    .rst_bf_n      (rst_bf_n),
+    .clocks_stop   (clocks_stop),
+    .position      (rx_position),
+    .form_valid    (form_valid),
+    .rx_start      (rx_start),
+    .local_sum     (local_sum),
+    .local_dropped (local_dropped),
+    .w_sum_i       (w_sum_i),
+    .w_valid_i     (w_valid_i),
+    .w_phase_i     (w_phase_i),
+    .e_sum_o       (e_sum_o),
+    .e_valid_o     (e_valid_o),
+    .e_phase_o     (e_phase_o),
+    .phase_error   (phase_error),
+    .chain_busy    (chain_busy),
+    .second_half   (second_half)
   );
 
   rbf_weight u_weight (

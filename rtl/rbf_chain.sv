@@ -14,6 +14,7 @@ module rbf_chain (
   input  logic        form_valid,
   input  logic        rx_start,
   input  logic [87:0] local_sum,
+  input  logic        local_dropped,
 
   input  logic [87:0] w_sum_i,
   input  logic        w_valid_i,
@@ -34,7 +35,6 @@ module rbf_chain (
   logic       h_second;
   logic       position_zero;
   logic       clear;
-  logic       restart;
 
   // ------------------------------------------------------------------
   // Local reset, slot and phase
@@ -66,19 +66,18 @@ module rbf_chain (
   assign position_zero = position == 3'd0;
   assign clear         = rst_h || rst_bf;
 
-  // A new receive at position 0 drops the outputs of the old one that
-  // have not yet left the slice
-  assign restart = position_zero && rx_start;
-
   // ------------------------------------------------------------------
   // Local sums from the tree
   // ------------------------------------------------------------------
 
-  // The tree loads local_sum between clk_h edges
+  // The tree loads local_sum between clk_h edges. A word whose sums a new
+  // receive dropped comes marked, and it leaves not valid at any position.
   logic [87:0] local_q;
+  logic        dropped_q;
 
   always_ff @(posedge clk_h_chain) begin
-    local_q <= local_sum;
+    local_q   <= local_sum;
+    dropped_q <= local_dropped;
   end
 
   // ------------------------------------------------------------------
@@ -116,7 +115,7 @@ module rbf_chain (
   end
 
   always_ff @(posedge clk_h_chain) begin
-    if (clear || restart) begin
+    if (clear) begin
       form_history <= 3'd0;
     end else begin
       form_history <= {form_history[1:0], position_zero && receive_live && form_valid};
@@ -124,7 +123,7 @@ module rbf_chain (
   end
 
   always_ff @(posedge clk_h_chain) begin
-    if (clear || restart) begin
+    if (clear) begin
       word_valid_q <= 1'b0;
     end else if (position_zero) begin
       word_valid_q <= form_history[2];
@@ -134,10 +133,10 @@ module rbf_chain (
   end
 
   always_ff @(posedge clk_h_chain) begin
-    if (clear || restart) begin
+    if (clear) begin
       e_valid_q <= 1'b0;
     end else begin
-      e_valid_q <= word_valid_q;
+      e_valid_q <= word_valid_q && !dropped_q;
     end
   end
 
@@ -159,7 +158,7 @@ module rbf_chain (
   assign magnitude_high = west_q[87:66] + local_q[87:66];
 
   always_ff @(posedge clk_h_chain) begin
-    if (word_valid_q && !clear && !restart) begin
+    if (word_valid_q && !dropped_q && !clear) begin
       e_sum_q <= {magnitude_high, coherent_high, magnitude_low, coherent_low};
     end else begin
       e_sum_q <= '0;

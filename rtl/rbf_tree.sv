@@ -15,6 +15,7 @@ module rbf_tree (
   input  logic [23:0]  lane_flags,
   input  logic [2:0]   status_clear,
   output logic [87:0]  local_sum,
+  output logic         local_dropped,
   output logic [2:0]   status_bf
 );
 
@@ -48,6 +49,7 @@ module rbf_tree (
   logic [18:0]        upper_magnitude;
   logic               formed_early;
   logic               formed_late;
+  logic               dropped_late;
   logic [2:0]         raised;
 
   // ------------------------------------------------------------------
@@ -150,14 +152,18 @@ module rbf_tree (
   end
 
   // Formed flag of the output in the pipeline
-  // A new receive drops the outputs of the old one still in flight.
+  // A new receive drops the outputs of the old one still in flight. The
+  // three handoff words that can lose their sums this way are marked, so
+  // that the chain clears their valid at every position.
   always_ff @(posedge clk) begin
     if (rst) begin
       formed_early <= 1'b0;
       formed_late  <= 1'b0;
+      dropped_late <= 1'b0;
     end else if (slot == 2'd0) begin
       formed_early <= rx_forming;
       formed_late  <= formed_early && !rx_start;
+      dropped_late <= rx_start;
     end
   end
 
@@ -173,6 +179,10 @@ module rbf_tree (
       upper_coherent  <= '0;
       upper_magnitude <= '0;
     end
+  end
+
+  always_ff @(posedge clk_handoff) begin
+    local_dropped <= !rst && (rx_start || dropped_late);
   end
 
   assign local_sum = {3'd0, upper_magnitude, 22'(upper_coherent),
