@@ -121,18 +121,18 @@ cycle that follows ``S_j``.
 ``s_start_i`` while a receive is open ends that receive at once and opens a new
 one. ``s_valid_i`` while no receive is open is ignored.
 
-A new ``s_start_i`` also drops the last outputs of the previous receive, open
-or closed. Let the new ``S_0`` be ``S_n`` of the previous receive. Of that
-receive, the East words that start before ``S_(n+1)`` leave complete. These
-are lines 0 and 1 of output ``k`` when ``F(k) <= n - 2``, and lines 2 and 3
-when ``F(k) <= n - 3``. The East words of the three ``clk_h`` cycles that
-start at ``S_(n+1)``, ``S_(n+1) + T_h`` and ``S_(n+2)`` leave with
-``e_valid_o`` low and ``e_sum_o`` zero at every position, whatever
-``w_valid_i`` is, and give no beam word. No later word of the previous
-receive is formed. A slice therefore never passes on a word that misses its
-own sums, and in a chain in which every slice takes the same ``s_start_i``
-no output that misses a slice leaves valid. The beam words of the kept East
-words leave as in section 4.6, also after the new ``S_0``.
+Every ``s_start_i`` drops the East words of the three ``clk_h`` cycles that
+start at ``S_1``, ``S_1 + T_h`` and ``S_2`` of the new receive. They leave
+with ``e_valid_o`` low and ``e_sum_o`` zero at every position, whatever
+``w_valid_i`` is, and give no beam word. These are the words whose local sums
+the start drops. Of a previous receive, open or closed, with the new ``S_0``
+at its ``S_n``, the East words that start before ``S_(n+1)`` leave complete.
+These are lines 0 and 1 of output ``k`` when ``F(k) <= n - 2``, and lines 2
+and 3 when ``F(k) <= n - 3``. No later output of it is formed. A slice
+therefore never passes on a word that misses its own sums, and in a chain in
+which every slice takes the same ``s_start_i`` no output that misses a slice
+leaves valid. The beam words of the kept East words leave as in section 4.6,
+also after the new ``S_0``.
 
 Let ``z(j)`` be the number of consecutive samples with ``s_valid_i`` low that
 end at sample ``j`` (0 if sample ``j`` is valid). The receive closes at the
