@@ -34,10 +34,14 @@ module rbf_cfg_port (
   logic        acknowledge_sync;
   logic        blocked_sync;
   logic        request_sync;
+  logic        write_late;
+  logic [15:0] address_late;
+  logic [23:0] write_data_late;
   logic        write_h;
   logic [15:0] address_h;
   logic [23:0] write_data_h;
   logic        acknowledge;
+  logic [1:0]  resume;
   logic        blocked;
   logic [31:0] read_hold;
 
@@ -123,20 +127,44 @@ module rbf_cfg_port (
     .q   (request_sync)
   );
 
+  // Crossing delay
+  // Simulation shows the transfer fields to clk_h 8 ns late, the bound that
+  // the constraints put on this crossing, so that a copy taken before they
+  // settle fails in the testbench.
+  assign #8ns write_late      = write_hold;
+  assign #8ns address_late    = address_hold;
+  assign #8ns write_data_late = write_data_hold;
+
   // Transfer fields on clk_h
   // They follow the clk_cfg side until the request is seen and then hold.
-  // The fields change together with the request, so they have settled
-  // one clk_h edge before the synchroniser passes it on. The register and
-  // held-state decoders then time on clk_h, not on the clk_cfg crossing.
+  // The fields settle within 8 ns of the request, and the synchroniser
+  // passes the request on no earlier than one clk_h period after it first
+  // samples it, so the last edge that loads them finds them settled. Every
+  // decoder, the held states' included, takes the fields from here, so it
+  // times on clk_h, not on the clk_cfg crossing.
   always_ff @(posedge clk_h) begin
     if (!request_sync) begin
-      write_h      <= write_hold;
-      address_h    <= address_hold;
-      write_data_h <= write_data_hold;
+      write_h      <= write_late;
+      address_h    <= address_late;
+      write_data_h <= write_data_late;
     end
   end
 
-  assign access     = request_sync && !acknowledge && !rst_h;
+  // Restart guard
+  // After a rst_bf stop the port carries out nothing for two clk_h edges,
+  // which is the time a rst_h_n request held through the stop needs to
+  // reach rst_h. A transfer in flight then waits for that reset, rather
+  // than being acknowledged at the restart and cleared two edges later.
+  // The edges before the stop still carry transfers out.
+  always_ff @(posedge clk_h) begin
+    if (rst_bf) begin
+      resume <= 2'b00;
+    end else begin
+      resume <= {resume[0], 1'b1};
+    end
+  end
+
+  assign access     = request_sync && !acknowledge && !rst_h && (resume[1] || rst_bf);
   assign write      = write_h;
   assign address    = address_h;
   assign write_data = write_data_h;
@@ -159,9 +187,9 @@ module rbf_cfg_port (
 
   // Blocked level
   // rst_bf is taken here before the divider stops, and the level then
-  // holds while clk_h is stopped.
+  // holds while clk_h is stopped and through the restart guard.
   always_ff @(posedge clk_h) begin
-    blocked <= rst_h || rst_bf;
+    blocked <= rst_h || rst_bf || !resume[1];
   end
 
 endmodule
