@@ -41,7 +41,7 @@ def run_yosys(args, json_path):
     script = f"""
 read_liberty -lib {args.liberty}
 read_liberty -lib {args.blackbox}
-read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top mures_rbf {params} {sources}
+read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --ignore-timing --top mures_rbf {params} {sources}
 hierarchy -check -top mures_rbf
 synth -top mures_rbf
 dfflibmap -liberty {args.liberty} {dont_use}
@@ -56,7 +56,7 @@ tee -q -o {json_path} stat -json -liberty {args.liberty}
     with open(script_path, "w") as handle:
         handle.write(script)
     with open(os.path.join(args.work, "cell_count.log"), "w") as log:
-        subprocess.run(["yosys", "-m", "slang", "-q", "-s", script_path], stdout=log, stderr=subprocess.STDOUT, check=True)
+        subprocess.run(["yosys", "-q", "-s", script_path], stdout=log, stderr=subprocess.STDOUT, check=True)
 
 
 def totals(modules, name, memo):
