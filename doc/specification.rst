@@ -541,15 +541,30 @@ sized at a utilization of 52% with the SRAMs counted. The core area and sides
 follow from the cell area ``A_cells`` and the bank area ``A_banks``::
 
     A_core = (A_cells + A_banks) / 0.52
-    width  = sqrt(1.6 A_core)
-    height = width / 1.6
+    height = sqrt(A_core / 1.6), rounded to whole rows of 3.78 um
+    width  = 1.6 height, rounded to whole sites of 0.48 um
 
-Each bank is 685.49 by 219.77 um, so ``A_banks = 8 x 0.1507 = 1.205 mm2``. The
-cell area is estimated at about 0.85 mm2, which gives
-``A_core = 3.95 mm2`` and a core of about 2,515 by 1,572 um. The flow sets the
-figure from the cell area of the first synthesis, rounded to whole rows and
-sites, and adds a margin of 12.0 um east and west and 7.56 um north and south
-that keeps the die at the same aspect.
+Each bank is 685.49 by 219.77 um, so ``A_banks = 8 x 0.1507 = 1.205 mm2``.
+The netlist of the frozen RTL, with the mapper's buffers removed and each tie
+cell counted once for each load, gives ``A_cells = 1.866 mm2`` and
+``A_core = 5.906 mm2``. The height comes to 508 rows and the width to 6401
+sites. A margin of 12.0 um east and west and 7.56 um north and south keeps
+the die at the same aspect.
+
+The outline is then fixed in the flow as the figures below, so that a small
+change of the RTL does not move the die by a row. The utilization follows
+from the netlist, and the floorplan check holds it within one point of 52%.
+
+========================  ==================  ===================
+Quantity                  Core                Die
+========================  ==================  ===================
+width                     3,072.48 um         3,096.48 um
+height                    1,920.24 um         1,935.36 um
+area                      5.900 mm2           5.993 mm2
+========================  ==================  ===================
+
+The die area meets the specification's limit of at most 6,000,000 um2. The
+frozen netlist fills the core to 52.05%.
 
 8.2 Bank Columns
 ----------------
@@ -572,12 +587,11 @@ south    bank 3        bank 7       ``MX``            north, lower lane
                                                       channel
 =======  ============  ===========  ================  ======================
 
-Between the second and third banks of each column lies the corridor, about
+Between the second and third banks of each column lies the corridor,
 150 um high, on the die's centre line. The lane channels take the rest of the
-column height, about 271 um each at the planned core height. A lane channel
-must keep at least 160 um for two halos, two pin bands and the read
-registers. The column therefore fits while the cells take at least about
-0.31 mm2, and the flow stops with an error below that.
+column height, 445.58 um each. A lane channel must keep at least 160 um for
+two halos, two pin bands and the read registers, and the flow stops with an
+error below that.
 
 8.3 Regions
 -----------
@@ -600,7 +614,7 @@ centre band, south             sample register and receive control above the    
                                South pins
 =============================  ===================================================  ===============================
 
-The centre band is the core width less the two columns, about 1,140 um. Each
+The centre band is the core width less the two columns, 1,701.50 um. Each
 macro keeps a halo of 20 um. A soft placement blockage of 20 um beyond the
 halo runs along each pin edge, where the bank's signal pins fan out.
 

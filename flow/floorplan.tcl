@@ -14,49 +14,21 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ------------------------------------------------------------------
-# Synthesized area
+# Mapper buffers
 # ------------------------------------------------------------------
 
-# The mapper's buffers go, so that the core is sized on the logic, and
-# repair_design puts back what the loads need. The clock hub keeps its
-# own cells, the clk_s_o buffer among them.
+# The mapper's buffers go, and repair_design puts back what the loads
+# need. The clock hub keeps its own cells, the clk_s_o buffer among them.
 set hub_cells [get_cells u_clock_hub.*]
 set_dont_touch $hub_cells
 remove_buffers
 unset_dont_touch $hub_cells
 
-# Each tie cell is later split into one per load, so count it that way.
-set cell_area 0.0
-set bank_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[$master getName] eq $bank_master} {
-        set bank_area [expr {$bank_area + $area}]
-    } elseif {[$master getName] in {sg13g2_tiehi sg13g2_tielo}} {
-        set pin   [expr {[$master getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
-        set loads 0
-        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr loads
-            }
-        }
-        set cell_area [expr {$cell_area + $area * max(1, $loads)}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-
 # ------------------------------------------------------------------
 # Core and die
 # ------------------------------------------------------------------
 
-# The core holds the cells and the eight banks at the planned
-# utilization, with the height rounded to whole rows and the width to
-# whole sites. The margins give the die the same aspect ratio.
-set core_area   [expr {($cell_area + $bank_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_height * $aspect / $site_width) * $site_width}]
+# The margins give the die the same aspect ratio as the core
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
@@ -84,9 +56,8 @@ set lane   [expr {(([$core dy] - 4 * $bank_height - round($corridor * $dbu)) / 2
 set middle [expr {[$core dy] - 4 * $bank_height - 2 * $lane}]
 
 if {$lane < $lane_min * $dbu} {
-    set needed [expr {(4 * $bank_height / double($dbu) + 2 * $lane_min + $corridor) ** 2 * $aspect * $utilization - $bank_area}]
-    utl::error FLW 10 [format "lane channels of %.1f um are below %.1f um: the cells take %.3f mm2, and the columns fit from %.3f mm2" \
-        [to_um $lane] $lane_min [expr {$cell_area / 1e6}] [expr {$needed / 1e6}]]
+    utl::error FLW 10 [format "lane channels of %.1f um are below %.1f um in a core %.2f um high" \
+        [to_um $lane] $lane_min $core_height]
 }
 
 # Bank slots, north to south in a column:
@@ -240,15 +211,19 @@ if {[llength $unplaced]} {
 # Report
 # ------------------------------------------------------------------
 
-set final_cell_area 0.0
+set cell_area 0.0
+set bank_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getName] ne $bank_master} {
-        set final_cell_area [expr {$final_cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master getName] eq $bank_master} {
+        set bank_area [expr {$bank_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
     }
 }
 set report [open $reports_dir/floorplan.rpt w]
-puts $report [format "%-22s %12.0f um2" "cell area"        $final_cell_area]
+puts $report [format "%-22s %12.0f um2" "cell area"        $cell_area]
 puts $report [format "%-22s %12.0f um2" "bank area"        $bank_area]
 puts $report [format "%-22s %12d"       "cells"            [expr {[llength [$block getInsts]] - 8}]]
 puts $report [format "%-22s %12.2f um"  "core width"       [to_um [$core dx]]]
@@ -258,7 +233,7 @@ puts $report [format "%-22s %12.2f um"  "die height"       $die_height]
 puts $report [format "%-22s %12.2f um"  "lane channel"     [to_um $lane]]
 puts $report [format "%-22s %12.2f um"  "corridor"         [to_um $middle]]
 puts $report [format "%-22s %12.4f"     "aspect"           [expr {double([$core dx]) / [$core dy]}]]
-puts $report [format "%-22s %12.2f %%"  "utilization"      [expr {100 * ($final_cell_area + $bank_area) / ([to_um [$core dx]] * [to_um [$core dy]])}]]
+puts $report [format "%-22s %12.2f %%"  "utilization"      [expr {100 * ($cell_area + $bank_area) / ([to_um [$core dx]] * [to_um [$core dy]])}]]
 close $report
 puts [read [open $reports_dir/floorplan.rpt]]
 

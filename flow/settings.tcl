@@ -18,6 +18,12 @@ if {[info exists ::env(FLOW_THREADS)]} {
 # ------------------------------------------------------------------
 
 set bank_master      RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Core of 6401 sites by 508 rows, kept as figures so that a small RTL
+# change does not move the die by a row. The netlist of the frozen RTL
+# fills it to 52.05% with the banks counted.
+set core_width       3072.48
+set core_height      1920.24
 set utilization      0.52
 set aspect           1.6
 

@@ -106,6 +106,15 @@ def check_outline(report, block, settings):
     dbu = block.getDefUnits()
     core = block.getCoreArea()
     die = block.getDieArea()
+    faults = []
+    for name, size, setting in (("width", core.dx(), "core_width"), ("height", core.dy(), "core_height")):
+        if size != round(float(settings[setting]) * dbu):
+            faults.append(f"core {name} {size / dbu:.2f} um is not the settings' {settings[setting]} um")
+    report.result("core as set in the flow settings", faults,
+                  f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, "
+                  f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um")
+
+    # The core is fixed, so the utilization follows the netlist
     cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     utilization = cells / (core.dx() * core.dy())
     target = float(settings["utilization"])
