@@ -1012,8 +1012,148 @@ def make_limits_spread(window):
     return case
 
 
+# ------------------------------------------------------------------
+# settings: per-event registers written during a receive and its drain
+# ------------------------------------------------------------------
+
+def make_settings(window):
+    rng = np.random.default_rng(909)
+    position = 0
+    first_length = 90
+    second_length = 80
+    count = 260
+    event = Event(35e-3, 12.0, line_spacing(window))
+    settle_offset(event, [position], count, 2)
+    held = states(event.foci(position))
+    check_foci(event.foci(position), count)
+    second_latency = latency_for({position: delay_table(held, count)}, window)
+    first_latency = second_latency + 30
+    first_aperture = 0xFFFF
+    second_aperture = 0xF3CF
+
+    # Junk values during the first receive, then the second receive's
+    # values in its drain. The LATENCY write there lands after z has
+    # passed the second receive's L + 8.
+    first_close = first_length - 1 + first_latency + 8
+    timed = [(30, rbf_model.ADDRESS_LATENCY, first_latency + 7),
+             (31, rbf_model.ADDRESS_CONTROL, 5 | 8),
+             (32, rbf_model.ADDRESS_APERTURE, 0x5A5A),
+             (first_length - 1 + second_latency + 10, rbf_model.ADDRESS_LATENCY, second_latency),
+             (first_length + second_latency + 10, rbf_model.ADDRESS_CONTROL, 8),
+             (first_length + second_latency + 11, rbf_model.ADDRESS_APERTURE, second_aperture)]
+    done = rbf_model.transfer_done_cycles(timed)
+    if done[3] >= first_close:
+        raise ValueError("the drain writes do not land inside the first drain")
+    second_start = max(done[-1] + 2, first_close + 12)
+
+    # Junk again during the second receive, left to a receive that never comes
+    timed += [(second_start + 20, rbf_model.ADDRESS_CONTROL, 3),
+              (second_start + 21, rbf_model.ADDRESS_LATENCY, second_latency + 9),
+              (second_start + 22, rbf_model.ADDRESS_APERTURE, 0xFFFF)]
+    second_close = second_start + second_length - 1 + second_latency + 8
+    length = second_close + 16
+    valid = [cycle < first_length or second_start <= cycle < second_start + second_length
+             or any(a <= cycle < a + 6 for a in (first_close + 3, second_close + 3)) for cycle in range(length)]
+    scatterers = scatterers_on_line(event, (25, 60, 110, 150), 2900)
+    data = echoes(rng, event, position, length, scatterers)
+    data[second_start:] = echoes(rng, event, position, length - second_start, scatterers)
+    full_scale(rng, data, 0.002)
+    samples = sample_lines(data, valid, {0, second_start}, rng)
+    writes = setup_writes(position, False, first_latency, first_aperture, held) + timed
+    note = (f"Position 0, two receives. During the first, at L = {first_latency}, LATENCY, CONTROL and "
+            f"APERTURE are written with junk, and in its drain with the second receive's L = "
+            f"{second_latency}, LAST set and APERTURE {second_aperture:04X}, the LATENCY write landing "
+            "after z has passed the new L + 8. Valid samples follow each close without a start. Junk "
+            "values written during the second receive are left to a receive that never comes")
+    return finish("settings", window, position, False, first_latency, first_aperture, samples, writes, None, note)
+
+
+# ------------------------------------------------------------------
+# restarts: a new start in every clk_s cycle of a drain
+# ------------------------------------------------------------------
+
+def restart_rows(position):
+    # Constant delays with the lines of a channel one sample apart at most,
+    # which fits every window depth
+    rows = []
+    for channel in range(CHANNELS):
+        element = geometry.element_x(position, channel)
+        row = []
+        for line in range(LINES):
+            whole = 2 + (channel + line + position) % 2
+            fraction = (5 * channel + 3 * line + 1) % 16
+            row.append(geometry.constant_focus(element, 100.0, 16 * whole + fraction))
+        rows.append(row)
+    return rows
+
+
+def make_restarts(window, position, seed):
+    rng = np.random.default_rng(seed)
+    last = position != 1
+    count = 200
+    rows = {p: restart_rows(p) for p in range(position + 1)}
+    tables = {p: delay_table(states(rows[p]), count) for p in rows}
+    latency = latency_for(tables, window)
+    reach = latency + position
+
+    # The next start follows the last valid sample by 1 to L + p + 9
+    # cycles, from a start with nothing dropped to a start after the close.
+    valid, starts = [], set()
+    for distance in range(1, reach + 10):
+        starts.add(len(valid))
+        valid += [True] * (reach + 6) + [False] * (distance - 1)
+    starts.add(len(valid))
+    valid += [True] * (reach + 6) + [False] * (reach + 8 + 6)
+    length = len(valid)
+
+    slice_samples, slice_writes = [], []
+    for p in range(position + 1):
+        data = rng.integers(-8192, 8192, size=(length, CHANNELS))
+        slice_samples.append(sample_lines(data, valid, starts, rng))
+        slice_writes.append(setup_writes(p, p == position and last, latency, 0xFFFF, states(rows[p])))
+        check_foci(rows[p], count)
+
+    if position == 0:
+        west = [SumWord(bool(rng.integers(2)), int(rng.integers(2)),
+                        int(rng.integers(0, 1 << 44)) << 44 | int(rng.integers(0, 1 << 44)))
+                for _ in range(2 * length)]
+    else:
+        west = run_west_chain(window, position, slice_samples, slice_writes, 2 * length)
+        west = [word if word.valid else
+                SumWord(False, int(rng.integers(2)), int(rng.integers(0, 1 << 44)) << 44 | int(rng.integers(0, 1 << 44)))
+                for word in west]
+    case = finish(f"restarts_p{position}", window, position, last, latency, 0xFFFF, slice_samples[position],
+                  slice_writes[position], west, "")
+    kept = sum(word.valid for word in case.trace.east)
+    met = sum(case.west[m - 2].valid for m in case.trace.dropped)
+    case.note = (f"Position {position}{' with weighting' if last else ''}, {len(starts)} receives. Each new "
+                 f"start follows the last valid sample by one more clk_s cycle, from 1 to L + p + 9, so that "
+                 f"it drops East words at every step of the drain. "
+                 + ("The West inputs carry junk" if position == 0 else
+                    "West words come from the model's chain, whose slices drop the same clk_h cycles. The "
+                    "slice to the west forms each output one clk_s cycle earlier, so that "
+                    f"{met} dropped cycles carry a valid West word")
+                 + f". {len(case.trace.dropped)} clk_h cycles are dropped and {kept} East words are kept")
+    if position > 0 and met == 0:
+        raise ValueError(f"{case.name}: no valid West word meets a dropped cycle")
+    return case
+
+
+def make_restarts_p0(window):
+    return make_restarts(window, 0, 1001)
+
+
+def make_restarts_p1(window):
+    return make_restarts(window, 1, 1002)
+
+
+def make_restarts_p7(window):
+    return make_restarts(window, 7, 1007)
+
+
 CASES = (make_workload, make_position0, make_gaps, make_limits, make_events, make_limits_span,
-         make_limits_slope, make_limits_spread)
+         make_limits_slope, make_limits_spread, make_settings, make_restarts_p0, make_restarts_p1,
+         make_restarts_p7)
 
 
 # ------------------------------------------------------------------

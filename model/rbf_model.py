@@ -317,6 +317,9 @@ class Receive:
     invalid_run: list
     held: list
     aperture: int
+    latency: int
+    position: int
+    last: bool
 
 
 @dataclass
@@ -337,6 +340,7 @@ class Trace:
     receives: list
     outputs: dict
     delays: dict
+    dropped: list = field(default_factory=list)
 
 
 class Slice:
@@ -356,9 +360,6 @@ class Slice:
     # --------------------------------------------------------------
 
     def _split(self, samples, registers, timed, done_cycles):
-        latency = registers.latency
-        position = registers.position
-        close_run = latency + position + 8
         receives = []
         current = None
 
@@ -370,14 +371,16 @@ class Slice:
             if line.start:
                 if current is not None:
                     finish(cycle)
-                held = self._held_for(registers, timed, done_cycles, cycle)
-                aperture = self._aperture_for(registers, timed, cycle)
-                current = Receive(cycle, None, [], [], held, aperture)
+                taken = self._settings_for(registers, timed, done_cycles, cycle)
+                if taken.latency < self.fill + 3:
+                    raise AmbiguousCase(f"receive at {cycle}: latency below FILL + 3")
+                current = Receive(cycle, None, [], [], taken.held, taken.aperture, taken.latency,
+                                  taken.position, taken.last)
             if current is None:
                 continue
             previous = current.invalid_run[-1] if current.invalid_run else 0
             run = 0 if line.valid else previous + 1
-            if run >= close_run:
+            if run >= current.latency + current.position + 8:
                 finish(cycle)
                 current = None
                 continue
@@ -388,36 +391,40 @@ class Slice:
             raise AmbiguousCase(f"receive opened at {current.start} is still open at the end")
         return receives
 
-    def _held_for(self, registers, timed, done_cycles, start):
+    def _settings_for(self, registers, timed, done_cycles, start):
+        # A receive takes the held states and the per-event registers at the
+        # first clk_h edge after its start. A write that may land around
+        # that edge has no single outcome here.
+        taken = Registers()
+        taken.control, taken.latency, taken.aperture = registers.control, registers.latency, registers.aperture
+        taken.held = [list(row) for row in registers.held]
         for (cycle, address, data), done in zip(timed, done_cycles):
-            if not ADDRESS_HELD <= address < ADDRESS_HELD + 256:
-                continue
             if cycle < start <= done:
-                raise AmbiguousCase(f"held write at cycle {cycle} may land after the start at {start}")
-        held_registers = Registers()
-        held_registers.held = [list(row) for row in registers.held]
-        for (cycle, address, data), done in zip(timed, done_cycles):
-            if ADDRESS_HELD <= address < ADDRESS_HELD + 256 and done < start:
-                held_registers.write(address, data)
-        return held_registers.held
+                raise AmbiguousCase(f"write to {address:#06x} at cycle {cycle} may land after the start at {start}")
+            if done < start:
+                taken.write(address, data)
+        return taken
 
-    def _aperture_for(self, registers, timed, start):
-        aperture = registers.aperture
-        for cycle, address, data in timed:
-            if address == ADDRESS_APERTURE and cycle < start:
-                aperture = data & 0xFFFF
-        return aperture
+    def _registers_at(self, registers, timed, done_cycles, cycle):
+        # Registers as written by clk_s cycle, or None while a write to
+        # CONTROL is in flight
+        present = Registers()
+        present.control = registers.control
+        for (begin, address, data), done in zip(timed, done_cycles):
+            if address != ADDRESS_CONTROL:
+                continue
+            if begin <= cycle <= done:
+                return None
+            if done < cycle:
+                present.write(address, data)
+        return present
 
-    def _check_timed(self, timed, done_cycles, receives, last_word_cycle):
-        for (cycle, address, data), done in zip(timed, done_cycles):
+    def _check_timed(self, timed):
+        for _, address, _ in timed:
             if ADDRESS_HELD <= address < ADDRESS_HELD + 256:
                 continue
-            if address != ADDRESS_APERTURE:
+            if address not in (ADDRESS_CONTROL, ADDRESS_LATENCY, ADDRESS_APERTURE):
                 raise AmbiguousCase(f"timed write to {address:#06x} is not modelled")
-            for receive, last in zip(receives, last_word_cycle):
-                busy_until = max(receive.end, last)
-                if receive.start <= done and cycle <= busy_until:
-                    raise AmbiguousCase(f"APERTURE write at cycle {cycle} meets the receive at {receive.start}")
 
     # --------------------------------------------------------------
     # One receive
@@ -456,7 +463,8 @@ class Slice:
         # With 2 <= w - i <= 511 the bank still holds sample i of this receive.
         return receive.samples[index][channel] if index < len(receive.samples) else 0
 
-    def _run_receive(self, number, receive, latency, position):
+    def _run_receive(self, number, receive):
+        latency, position = receive.latency, receive.position
         formed = max(0, len(receive.samples) - latency - position)
         count = formed + self.LOOKAHEAD
         delays, slope_at = self._generate(receive, count)
@@ -529,10 +537,7 @@ class Slice:
         if flags_formed != flags_all:
             raise AmbiguousCase(f"receive {number}: fetch flags appear only in the lookahead")
 
-        status = sum(flags_formed)
-        if slope_formed & receive.aperture:
-            status |= STATUS_SLOPE
-        return outputs, status, slope_formed, delays
+        return outputs, sum(flags_formed), slope_formed, delays
 
     # --------------------------------------------------------------
     # Whole run
@@ -547,12 +552,7 @@ class Slice:
             else:
                 timed.append((cycle, address, data))
         done_cycles = transfer_done_cycles(timed)
-
-        latency = registers.latency
-        position = registers.position
-        last = registers.last
-        if latency < self.fill + 3:
-            raise AmbiguousCase("latency below FILL + 3")
+        self._check_timed(timed)
 
         cycles_h = clk_h_cycles if clk_h_cycles is not None else 2 * len(samples)
         if west is None:
@@ -567,12 +567,20 @@ class Slice:
         outputs = {}
         delays = {}
         for number, receive in enumerate(receives):
-            found, flags, slopes, receive_delays = self._run_receive(number, receive, latency, position)
+            found, flags, slopes, receive_delays = self._run_receive(number, receive)
             status |= flags
             slope_channels |= slopes
             delays[number] = receive_delays
             for output in found:
                 outputs[(number, output.index)] = output
+
+        final = Registers()
+        final.aperture = registers.aperture
+        for cycle, address, data in timed:
+            if address == ADDRESS_APERTURE:
+                final.write(address, data)
+        if slope_channels & final.aperture:
+            status |= STATUS_SLOPE
 
         # Words of output k of receive r, lines 0 and 1 first
         slots = {}
@@ -581,30 +589,47 @@ class Slice:
             slots[2 * (formation + 2) + 1] = (output, 0)
             slots[2 * (formation + 3)] = (output, 1)
 
-        drop_from = {}
-        for number, receive in enumerate(receives):
-            following = receives[number + 1].start if number + 1 < len(receives) else None
-            drop_from[number] = None if following is None else 2 * following
+        # Every start at S_n drops the three clk_h cycles from S_(n+1), and
+        # no later word of the receive before it is formed
+        dropped = {}
+        for number in range(len(receives)):
+            n = receives[number].start
+            for m in (2 * n + 2, 2 * n + 3, 2 * n + 4):
+                dropped[m] = number
+        for m, (output, _) in slots.items():
+            following = output.receive + 1
+            if following < len(receives) and m >= 2 * receives[following].start + 2 and m not in dropped:
+                raise ValueError(f"word of receive {output.receive} in cycle {m} after the drop")
 
-        delay_to_beam = 4 if last else 0
         east = [SumWord(False, m & 1, 0) for m in range(cycles_h)]
+        sources = {}
         for m in range(cycles_h):
             slot = slots.get(m)
+            if m in dropped:
+                position = receives[dropped[m]].position
+            elif slot is not None:
+                position = receives[slot[0].receive].position
+            else:
+                present = self._registers_at(registers, timed, done_cycles, m // 2)
+                position = None if present is None else present.position
+            carried = west[m - 2] if m >= 2 else SumWord(False, 0, 0)
+            if position is None:
+                if carried.valid:
+                    raise AmbiguousCase(f"west word valid in clk_h cycle {m - 2} meets a CONTROL write")
+                continue
+            if position > 0 and carried.valid and carried.phase != ((m - 2) & 1):
+                status |= STATUS_PHASE
+            if m in dropped:
+                continue
             if position == 0:
                 valid = slot is not None and slot[0].valid_rule
             else:
-                carried = west[m - 2] if m >= 2 else SumWord(False, 0, 0)
-                if carried.valid and carried.phase != ((m - 2) & 1):
-                    status |= STATUS_PHASE
                 valid = carried.valid
                 if valid and slot is None:
                     raise AmbiguousCase(f"west word valid in clk_h cycle {m - 2} carries no output")
             if not valid:
                 continue
             output, half = slot
-            limit = drop_from[output.receive]
-            if limit is not None and m + delay_to_beam >= limit:
-                raise AmbiguousCase(f"valid word in cycle {m} meets the next start")
             lines = (2 * half, 2 * half + 1)
             if position == 0:
                 totals = [tuple(output.local[l]) for l in lines]
@@ -612,33 +637,35 @@ class Slice:
                 west_pairs = unpack_sums(west[m - 2].sums)
                 totals = [add_sums(west_pairs[i], output.local[l]) for i, l in enumerate(lines)]
             east[m] = SumWord(True, m & 1, pack_sums(*totals))
+            sources[m] = receives[output.receive]
 
         for m in range(cycles_h - 2, cycles_h):
-            if position > 0 and west[m].valid:
+            present = self._registers_at(registers, timed, done_cycles, m // 2)
+            if west[m].valid and (present is None or present.position > 0):
                 raise AmbiguousCase("west word valid in the last two clk_h cycles")
 
         beam = [BeamWord(False, m & 1, 0) for m in range(cycles_h)]
-        if last:
-            for m, word in enumerate(east):
-                if not word.valid:
-                    continue
-                if m + 4 >= cycles_h:
-                    raise AmbiguousCase(f"beam word of cycle {m} falls after the case")
-                lower, upper = [weigh(c, mg) for c, mg in unpack_sums(word.sums)]
-                beam[m + 4] = BeamWord(True, (m + 4) & 1, pack_beam(lower, upper))
-        for m in slots:
-            if m >= cycles_h - delay_to_beam:
-                output = slots[m][0]
-                if position == 0 and output.valid_rule:
-                    raise AmbiguousCase(f"output word in cycle {m} falls after the case")
+        for m, word in enumerate(east):
+            if not word.valid:
+                continue
+            receive = sources[m]
+            if receive.last:
+                for other in receives:
+                    if other.start > receive.start and m + 4 >= 2 * other.start + 1 and not other.last:
+                        raise AmbiguousCase(f"beam word of cycle {m} meets a start that clears LAST")
+            if not receive.last:
+                continue
+            if m + 4 >= cycles_h:
+                raise AmbiguousCase(f"beam word of cycle {m} falls after the case")
+            lower, upper = [weigh(c, mg) for c, mg in unpack_sums(word.sums)]
+            beam[m + 4] = BeamWord(True, (m + 4) & 1, pack_beam(lower, upper))
+        for m, (output, _) in slots.items():
+            receive = receives[output.receive]
+            if m >= cycles_h - (4 if receive.last else 0) and receive.position == 0 and output.valid_rule \
+                    and m not in dropped:
+                raise AmbiguousCase(f"output word in cycle {m} falls after the case")
 
-        last_word = []
-        for number, receive in enumerate(receives):
-            ends = [o.formed_at + 3 + (2 if last else 0) for o in outputs.values() if o.receive == number]
-            last_word.append(max(ends) if ends else receive.start)
-        self._check_timed(timed, done_cycles, receives, last_word)
-
-        return Trace(east, beam, status, slope_channels, receives, outputs, delays)
+        return Trace(east, beam, status, slope_channels, receives, outputs, delays, sorted(dropped))
 
 
 # ------------------------------------------------------------------
@@ -666,8 +693,13 @@ def check_chain(traces):
         for output in current.outputs.values():
             slots[2 * (output.formed_at + 2) + 1] = (output, 0)
             slots[2 * (output.formed_at + 3)] = (output, 1)
+        dropped = set(current.dropped)
         for m, word in enumerate(current.east):
             carried = previous.east[m - 2] if m >= 2 else SumWord(False, 0, 0)
+            if m in dropped:
+                if word.valid or word.sums:
+                    faults.append((position, m, "dropped word leaves"))
+                continue
             if word.valid != carried.valid:
                 faults.append((position, m, "valid"))
                 continue

@@ -270,6 +270,112 @@ def test_phase_and_idle_words(chain):
 
 
 # ------------------------------------------------------------------
+# Back-to-back receives
+# ------------------------------------------------------------------
+
+def restart_chain(distance, valid_length=40, positions=8):
+    window = rbf_model.WINDOW_DEPTH
+    rng = np.random.default_rng(13)
+    rows = {p: make_cases.restart_rows(p) for p in range(positions)}
+    tables = {p: make_cases.delay_table(make_cases.states(rows[p]), 120) for p in rows}
+    latency = make_cases.latency_for(tables, window)
+    second = valid_length - 1 + distance
+    length = second + valid_length + latency + positions + 16
+    valid = [cycle < valid_length or second <= cycle < second + valid_length for cycle in range(length)]
+    samples, writes = [], []
+    for p in range(positions):
+        data = rng.integers(-8192, 8192, size=(length, CHANNELS))
+        samples.append(make_cases.sample_lines(data, valid, {0, second}, rng))
+        writes.append(make_cases.setup_writes(p, p == positions - 1, latency, 0xFFFF, make_cases.states(rows[p])))
+    return rbf_model.run_chain(samples, writes, window), samples, writes, latency, second
+
+
+@pytest.mark.parametrize("distance", [1, 6, 13, 20, 24])
+def test_restart_drops_three_cycles_at_every_position(distance):
+    traces, samples, writes, latency, second = restart_chain(distance)
+    assert rbf_model.check_chain(traces) == []
+    dropped = [2, 3, 4, 2 * second + 2, 2 * second + 3, 2 * second + 4]
+    for trace in traces:
+        assert trace.dropped == dropped
+        for m in dropped:
+            assert not trace.east[m].valid and trace.east[m].sums == 0
+            assert not trace.beam[m + 4].valid
+
+    # The words before the drop are those of the first receive alone
+    alone = [[replace_start(line, cycle, second) for cycle, line in enumerate(lines)] for lines in samples]
+    solo = rbf_model.run_chain(alone, writes, rbf_model.WINDOW_DEPTH)
+    for trace, reference in zip(traces, solo):
+        assert trace.east[:dropped[3]] == reference.east[:dropped[3]]
+
+
+def replace_start(line, cycle, second):
+    if cycle < second:
+        return line
+    return rbf_model.SampleLine(False, False, line.data)
+
+
+def test_restart_passes_on_no_word_that_misses_a_slice():
+    # Slice p forms output k one clk_s cycle after slice p-1, so near a
+    # restart a West word can be valid for an output that this slice drops.
+    traces, _, _, _, second = restart_chain(3)
+    met = 0
+    for previous, current in zip(traces, traces[1:]):
+        for m in current.dropped:
+            if previous.east[m - 2].valid:
+                met += 1
+                assert not current.east[m].valid
+    assert met > 0
+
+
+def test_chain_check_catches_a_dropped_word_left_valid():
+    traces, _, _, _, second = restart_chain(3)
+    m = traces[3].dropped[4]
+    original = traces[3].east
+    traces[3].east = list(original)
+    traces[3].east[m] = rbf_model.SumWord(True, m & 1, 1)
+    try:
+        assert (3, m, "dropped word leaves") in rbf_model.check_chain(traces)
+    finally:
+        traces[3].east = original
+
+
+# ------------------------------------------------------------------
+# Per-event registers
+# ------------------------------------------------------------------
+
+def event_slice(timed, valid_length=60, second_gap=30):
+    rng = np.random.default_rng(17)
+    rows = make_cases.restart_rows(0)
+    second = valid_length + 20 + 8 + second_gap
+    length = second + valid_length + 40 + 16
+    valid = [cycle < valid_length or second <= cycle < second + valid_length for cycle in range(length)]
+    data = rng.integers(-8192, 8192, size=(length, CHANNELS))
+    samples = make_cases.sample_lines(data, valid, {0, second}, rng)
+    writes = make_cases.setup_writes(0, False, 20, 0xFFFF, make_cases.states(rows)) + timed
+    return rbf_model.Slice().run(samples, None, writes), second
+
+
+def test_event_registers_wait_for_the_next_start():
+    plain, second = event_slice([])
+    written, _ = event_slice([(10, rbf_model.ADDRESS_LATENCY, 12),
+                              (11, rbf_model.ADDRESS_CONTROL, 8),
+                              (12, rbf_model.ADDRESS_APERTURE, 0x00FF)])
+    first, following = written.receives
+    assert (first.latency, first.last, first.aperture) == (20, False, 0xFFFF)
+    assert (following.latency, following.last, following.aperture) == (12, True, 0x00FF)
+    assert written.east[:2 * second] == plain.east[:2 * second]
+    assert written.east[2 * second:] != plain.east[2 * second:]
+    assert any(word.valid for word in written.beam[2 * second:])
+    assert not any(word.valid for word in written.beam[:2 * second])
+
+
+def test_event_register_write_across_a_start_is_ambiguous():
+    _, second = event_slice([])
+    with pytest.raises(rbf_model.AmbiguousCase):
+        event_slice([(second - 3, rbf_model.ADDRESS_LATENCY, 12)])
+
+
+# ------------------------------------------------------------------
 # Fetch limits
 # ------------------------------------------------------------------
 
@@ -334,6 +440,7 @@ def test_cases_in_place_match_the_model():
 def test_cases_build_for_other_windows(window, tmp_path):
     cases = make_cases.build(tmp_path, window)
     assert [case.name for case in cases] == ["workload", "pos0", "gaps", "limits", "events", "limits_span",
-                                             "limits_slope", "limits_spread"]
+                                             "limits_slope", "limits_spread", "settings", "restarts_p0",
+                                             "restarts_p1", "restarts_p7"]
     params = (tmp_path / "limits" / "params.hex").read_text().split("\n")[1:]
     assert int(params[9], 16) == window
