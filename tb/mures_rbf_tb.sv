@@ -47,11 +47,12 @@ module mures_rbf_tb;
   localparam int ANY    = 3;
 
   // Input drive when no case line applies
-  localparam int QUIET      = 0;
-  localparam int JUNK       = 1;
-  localparam int JUNK_VALID = 2;
-  localparam int JUNK_START = 3;
-  localparam int RANDOM     = 4;
+  localparam int QUIET       = 0;
+  localparam int JUNK        = 1;
+  localparam int JUNK_VALID  = 2;
+  localparam int JUNK_START  = 3;
+  localparam int RANDOM      = 4;
+  localparam int JUNK_PHASED = 5;
 
   // ------------------------------------------------------------------
   // Design under test
@@ -189,6 +190,10 @@ module mures_rbf_tb;
     end
   end
 
+  // A stretch set during the high half lengthens the low half that follows
+  real cfg_stretch = 0.0;
+  real cfg_shift   = 0.0;
+
   initial begin : clk_cfg_source
     #(CFG_OFFSET);
     forever begin
@@ -196,6 +201,11 @@ module mures_rbf_tb;
       #(CFG_PERIOD / 2.0);
       clk_cfg = 1'b0;
       #(CFG_PERIOD / 2.0);
+      if (cfg_stretch > 0.0) begin
+        #(cfg_stretch);
+        cfg_shift   = cfg_shift + cfg_stretch;
+        cfg_stretch = 0.0;
+      end
     end
   end
 
@@ -334,9 +344,10 @@ module mures_rbf_tb;
   int s_residue        = -1;
 
   // clk_h domain reset request, counted on clk_h edges
-  int h_fall_edges = -1;
-  int h_rise_edges = -1;
-  bit h_in_reset   = 1'b0;
+  int  h_fall_edges     = -1;
+  int  h_rise_edges     = -1;
+  bit  h_in_reset       = 1'b0;
+  real h_reset_end_time = 0.0;
 
   int exp_east_kind = IDLE;
   int exp_beam_kind = IDLE;
@@ -485,9 +496,10 @@ module mures_rbf_tb;
       h_rise_edges++;
     h_in_reset = h_fall_edges >= 3;
     if (h_rise_edges >= 4) begin
-      h_fall_edges = -1;
-      h_rise_edges = -1;
-      h_in_reset   = 1'b0;
+      h_fall_edges     = -1;
+      h_rise_edges     = -1;
+      h_in_reset       = 1'b0;
+      h_reset_end_time = $realtime - SETTLE;
     end
   endfunction
 
@@ -638,6 +650,11 @@ module mures_rbf_tb;
       JUNK_VALID, RANDOM: begin
         w_valid_i = west_mode == RANDOM ? 1'($urandom) : 1'b1;
         w_phase_i = 1'($urandom);
+        w_sum_i   = junk88();
+      end
+      JUNK_PHASED: begin
+        w_valid_i = 1'b1;
+        w_phase_i = half;
         w_sum_i   = junk88();
       end
       default: begin
@@ -874,6 +891,30 @@ module mures_rbf_tb;
     host_call(HOST_EXPECT, 1'b0, address, expected, what, data, acked);
   endtask
 
+  // Crossing sweep (review A1). The clk_cfg edge that takes each request
+  // is moved to a new distance ahead of the next clk_h edge, in steps of
+  // T_h / CROSSING_STEPS, so that the transfer fields reach the clk_h side
+  // at every phase. The clocks must run steadily while it is on.
+  localparam int CROSSING_STEPS  = 48;
+  localparam int CROSSING_STRIDE = 29;
+
+  bit cfg_sweep       = 1'b0;
+  int cfg_sweep_count = 0;
+
+  function automatic void place_request();
+    real h_period;
+    real ahead;
+    real since;
+    h_period = 2.0 * period_ns;
+    ahead    = ((cfg_sweep_count * CROSSING_STRIDE) % CROSSING_STEPS + 0.5) * h_period / CROSSING_STEPS;
+    since    = $realtime - SETTLE + CFG_PERIOD - s_edge_time;
+    since    = since - h_period * $floor(since / h_period);
+    cfg_stretch = h_period - ahead - since;
+    if (cfg_stretch < 0.0)
+      cfg_stretch = cfg_stretch + h_period;
+    cfg_sweep_count++;
+  endfunction
+
   task automatic host_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                                output logic [31:0] read_data, output bit acked);
     int  cycles;
@@ -888,6 +929,8 @@ module mures_rbf_tb;
       @(posedge clk_cfg);
       #(SETTLE);
     end
+    if (cfg_sweep)
+      place_request();
     resets_before  = cfg_resets;
     disturb_before = disturbances;
     quiet          = port_quiet();
@@ -1567,6 +1610,13 @@ module mures_rbf_tb;
     ctx_on[1] = 1'b0;
     program_case(1'b0);
 
+    // rst_h_n given while rst_bf_n holds the clocks and a write waits
+    // (review A4). The clk_h domain resets after the restart, so the write
+    // must be carried out after that reset and acknowledged only then.
+    for (int variant = 0; variant < STOP_VARIANTS; variant++)
+      write_across_stop_and_rst_h(variant);
+    program_case(1'b0);
+
     // All four together in mid-traffic, then a full case
     start_case_soon(s0);
     wait_s_index(s0 + case_latency + case_position + 12);
@@ -1578,6 +1628,71 @@ module mures_rbf_tb;
     program_case(1'b0);
     start_case_soon(s0);
     finish_case(1'b1);
+  endtask
+
+  // The stop begins a given number of clk_bf cycles after the request is
+  // raised, so that it meets every step of the transfer, and the restart
+  // comes at each clk_bf phase of clk_cfg. rst_h_n is given inside the
+  // stop, and held past the restart in odd variants. The last variant
+  // raises the request after rst_h_n. A write carried out before
+  // the fall may be acknowledged up to ACK_MARGIN clk_cfg cycles after it,
+  // and then undone. A later acknowledge must wait for the domain to leave
+  // reset, and its write must stay.
+  localparam int STOP_VARIANTS = 41;
+
+  task automatic write_across_stop_and_rst_h(input int variant);
+    logic [31:0] value;
+    logic [31:0] data;
+    real         fall_time;
+    real         settled;
+    real         acked_at;
+    value = 32'h0A0 + 32'(variant);
+    wait_s(4);
+    fall_time = 0.0;
+    fork
+      begin
+        if (variant == STOP_VARIANTS - 1)
+          wait (!rst_h_n);
+        cfg_write(ADDR_LATENCY, value);
+      end
+      begin
+        if (variant < STOP_VARIANTS - 1) begin
+          wait (cfg_req_i);
+          repeat (variant / 2) @(posedge clk_bf);
+        end
+        @(negedge clk_bf);
+        rst_bf_n = 1'b0;
+        wait (divider_stopped);
+        #(3.3);
+        rst_h_n   = 1'b0;
+        fall_time = $realtime;
+        if (variant % 2 == 0) begin
+          #(17.0);
+          rst_h_n = 1'b1;
+        end
+        repeat (4) @(posedge clk_cfg);
+        repeat (variant % 5) @(negedge clk_bf);
+        @(negedge clk_bf);
+        rst_bf_n = 1'b1;
+        if (variant % 2 == 1) begin
+          repeat (5) @(posedge clk_bf);
+          @(negedge clk_bf);
+          rst_h_n = 1'b1;
+        end
+      end
+    join
+    acked_at = cfg_ack_time;
+    wait (h_fall_edges < 0);
+    settled = fall_time + ACK_MARGIN * CFG_PERIOD;
+    if (acked_at > settled && acked_at < h_reset_end_time)
+      fail($sformatf("write acknowledged at %0.1f ns, before the clk_h domain left the reset given during rst_bf_n (%0.1f ns)",
+                     acked_at, h_reset_end_time));
+    cfg_read(ADDR_LATENCY, data);
+    if (acked_at < fall_time ? data !== LATENCY_RESET : acked_at > settled ? data !== value
+                             : data !== LATENCY_RESET && data !== value)
+      fail($sformatf("LATENCY %08h after a write acknowledged at %0.1f ns across rst_bf_n and rst_h_n falling at %0.1f ns",
+                     data, acked_at, fall_time));
+    cfg_expect(ADDR_CONTROL, 32'h0, "CONTROL after rst_h_n given during rst_bf_n");
   endtask
 
   // rst_bf_n for 12 clk_bf edges with the others inside it; rst_cfg_n is
@@ -1631,6 +1746,52 @@ module mures_rbf_tb;
       program_case(1'b0);
     end
     start_case_soon(s0);
+    finish_case(1'b1);
+    reset_h_in_drain();
+  endtask
+
+  // rst_h_n alone in a drain (review A2). The receive keeps the L and p of
+  // its start, so it closes at z = L + p + 8 although the reset has put
+  // LATENCY and POSITION back to theirs. Until then valid West words, in
+  // phase, are ignored. After the close they pass through at the position
+  // written after the reset, as in the idle run.
+  task automatic reset_h_in_drain();
+    int s0;
+    int last_valid;
+    int close;
+    load_case("workload");
+    program_case(1'b0);
+    last_valid = -1;
+    for (int line = 0; line < case_lines; line++)
+      if (case_samples[line][224])
+        last_valid = line;
+    close = last_valid + case_latency + case_position + 8;
+    if (case_latency + case_position <= int'(LATENCY_RESET) + 20)
+      fail("bench: the workload's drain is too short to pass the reset value of LATENCY");
+    start_case_soon(s0);
+    wait_s_index(s0 + last_valid + int'(LATENCY_RESET) + 20);
+    note($sformatf("rst_h_n at z = %0d, the receive closes at z = %0d", s_index - s0 - last_valid,
+                   case_latency + case_position + 8));
+    wait_slot(1);
+    @(negedge clk_bf);
+    rst_h_n      = 1'b0;
+    ctx_cut_h[0] = h_now() + 3;
+    west_mode    = JUNK_PHASED;
+    repeat (6) @(posedge clk_bf);
+    @(negedge clk_bf);
+    rst_h_n = 1'b1;
+    wait_h_index(ctx_cut_h[0]);
+    ctx_on[0] = 1'b0;
+    ctx_on[1] = 1'b0;
+    build_west_case();
+    fork
+      cfg_write(ADDR_CONTROL, 32'(case_last * 8 + case_position));
+      begin
+        wait_s_index(s0 + close - 4);
+        west_mode = JUNK;
+      end
+    join
+    start_case(s0 + close + 2);
     finish_case(1'b1);
   endtask
 
@@ -1851,6 +2012,7 @@ module mures_rbf_tb;
     int          h;
     watchdog_ns = 2.5e6;
     power_up();
+    cfg_sweep = 1'b1;
 
     // Reset values
     expect_register_reset("after power-up");
@@ -1861,18 +2023,25 @@ module mures_rbf_tb;
       cfg_expect(mask_address[index], mask_read[index], "register field mask");
     end
 
-    // Held states: every word, with sign and zero extension
+    // Held states: every word, with sign and zero extension. Register
+    // transfers between them put a register address ahead of a held one
+    // and the reverse.
     for (int index = 0; index < 256; index++) begin
       address      = ADDR_HELD + 16'(index);
       value[index] = junk32();
       if (index % 8 < 4)
         value[index] = value[index] ^ 32'h0080_8000;
       cfg_write(address, value[index]);
+      if (index % 16 == 15)
+        cfg_write(ADDR_LATENCY, 32'(index));
     end
-    for (int index = 0; index < 256; index++) begin
-      address = ADDR_HELD + 16'(index);
-      cfg_expect(address, held_readback(address, value[index]), "held word");
+    for (int step = 0; step < 256; step++) begin
+      address = ADDR_HELD + 16'((step * 37) % 256);
+      cfg_expect(address, held_readback(address, value[(step * 37) % 256]), "held word");
+      if (step % 16 == 7)
+        cfg_expect(ADDR_LATENCY, 32'h0000_00FF, "LATENCY between held words");
     end
+    cfg_write(ADDR_LATENCY, 32'h0000_0155);
 
     // Unmapped addresses read zero and ignore writes
     unmapped = '{16'h0006, 16'h0007, 16'h0009, 16'h000C, 16'h0011, 16'h0041, 16'h0081, 16'h00FF,
@@ -1895,6 +2064,9 @@ module mures_rbf_tb;
     cfg_expect(ADDR_HELD + 16'd1, held_readback(ADDR_HELD + 16'd1, value[1]), "held word 1");
     cfg_expect(ADDR_HELD + 16'd2, held_readback(ADDR_HELD + 16'd2, value[2]), "held word 2");
     cfg_expect(ADDR_HELD + 16'd255, held_readback(ADDR_HELD + 16'd255, value[255]), "held word 255");
+    cfg_sweep = 1'b0;
+    note($sformatf("%0d transfers placed across the clk_h period in steps of %0.3f ns", cfg_sweep_count,
+                   2.0 * period_ns / CROSSING_STEPS));
 
     // PHASE: a West word out of phase at position 2 sets the sticky bit
     cfg_write(ADDR_CONTROL, 32'h0000_0002);
@@ -2058,12 +2230,22 @@ module mures_rbf_tb;
     start_case_soon(s0);
     finish_case(1'b1);
     cfg_expect(ADDR_STATUS, 32'(case_status) & ~(32'h1 << FLAG_PHASE), "STATUS.PHASE at position 0");
+
+    // Back-to-back receives (review A3)
+    west_case = 1'b1;
+    west_mode = JUNK;
+    run_case("restarts_p0", 1'b1);
+    run_case("restarts_p1", 1'b1);
   endtask
 
+  // Per-event registers written in a receive and its drain (review A2),
+  // and back-to-back receives at the last position (review A3)
   task automatic test_gaps();
     watchdog_ns = 1.5e6;
     power_up();
     run_case("gaps", 1'b1);
+    run_case("settings", 1'b1);
+    run_case("restarts_p7", 1'b1);
   endtask
 
   // ------------------------------------------------------------------
@@ -2142,7 +2324,8 @@ module mures_rbf_tb;
     best_request = 0.0;
     for (int ahead = 4; ahead < 40; ahead++) begin
       edge_time = s_edge_time + ahead * 4.0 * period_ns;
-      request   = CFG_OFFSET + $floor((edge_time - offset - CFG_OFFSET) / CFG_PERIOD + 0.5) * CFG_PERIOD;
+      request   = CFG_OFFSET + cfg_shift;
+      request   = request + $floor((edge_time - offset - request) / CFG_PERIOD + 0.5) * CFG_PERIOD;
       error     = edge_time - request - offset;
       if (error < 0.0)
         error = -error;
