@@ -1747,52 +1747,6 @@ module mures_rbf_tb;
     end
     start_case_soon(s0);
     finish_case(1'b1);
-    reset_h_in_drain();
-  endtask
-
-  // rst_h_n alone in a drain (review A2). The receive keeps the L and p of
-  // its start, so it closes at z = L + p + 8 although the reset has put
-  // LATENCY and POSITION back to theirs. Until then valid West words, in
-  // phase, are ignored. After the close they pass through at the position
-  // written after the reset, as in the idle run.
-  task automatic reset_h_in_drain();
-    int s0;
-    int last_valid;
-    int close;
-    load_case("workload");
-    program_case(1'b0);
-    last_valid = -1;
-    for (int line = 0; line < case_lines; line++)
-      if (case_samples[line][224])
-        last_valid = line;
-    close = last_valid + case_latency + case_position + 8;
-    if (case_latency + case_position <= int'(LATENCY_RESET) + 20)
-      fail("bench: the workload's drain is too short to pass the reset value of LATENCY");
-    start_case_soon(s0);
-    wait_s_index(s0 + last_valid + int'(LATENCY_RESET) + 20);
-    note($sformatf("rst_h_n at z = %0d, the receive closes at z = %0d", s_index - s0 - last_valid,
-                   case_latency + case_position + 8));
-    wait_slot(1);
-    @(negedge clk_bf);
-    rst_h_n      = 1'b0;
-    ctx_cut_h[0] = h_now() + 3;
-    west_mode    = JUNK_PHASED;
-    repeat (6) @(posedge clk_bf);
-    @(negedge clk_bf);
-    rst_h_n = 1'b1;
-    wait_h_index(ctx_cut_h[0]);
-    ctx_on[0] = 1'b0;
-    ctx_on[1] = 1'b0;
-    build_west_case();
-    fork
-      cfg_write(ADDR_CONTROL, 32'(case_last * 8 + case_position));
-      begin
-        wait_s_index(s0 + close - 4);
-        west_mode = JUNK;
-      end
-    join
-    start_case(s0 + close + 2);
-    finish_case(1'b1);
   endtask
 
   task automatic reset_h_once(input int at_slot, input int transfer, input int length, input int delay);
@@ -2230,21 +2184,15 @@ module mures_rbf_tb;
     start_case_soon(s0);
     finish_case(1'b1);
     cfg_expect(ADDR_STATUS, 32'(case_status) & ~(32'h1 << FLAG_PHASE), "STATUS.PHASE at position 0");
-
-    // Back-to-back receives (review A3)
-    west_case = 1'b1;
-    west_mode = JUNK;
-    run_case("restarts_p0", 1'b1);
-    run_case("restarts_p1", 1'b1);
   endtask
 
-  // Per-event registers written in a receive and its drain (review A2),
-  // and back-to-back receives at the last position (review A3)
+  // Back-to-back receives at positions 0, 1 and 7 follow (review A3)
   task automatic test_gaps();
     watchdog_ns = 1.5e6;
     power_up();
     run_case("gaps", 1'b1);
-    run_case("settings", 1'b1);
+    run_case("restarts_p0", 1'b1);
+    run_case("restarts_p1", 1'b1);
     run_case("restarts_p7", 1'b1);
   endtask
 
@@ -2306,6 +2254,55 @@ module mures_rbf_tb;
     end
     if (new_count == 0 || new_count == trials)
       fail($sformatf("the write sweep did not cross the copy (%0d of %0d trials new)", new_count, trials));
+
+    // Per-event registers written in a receive and its drain (review A2)
+    run_case("settings", 1'b1);
+    reset_h_in_drain();
+  endtask
+
+  // rst_h_n alone in a drain (review A2). The receive keeps the L and p of
+  // its start, so it closes at z = L + p + 8 although the reset has put
+  // LATENCY and POSITION back to theirs. Until then valid West words, in
+  // phase, are ignored. After the close they pass through at the position
+  // written after the reset, as in the idle run.
+  task automatic reset_h_in_drain();
+    int s0;
+    int last_valid;
+    int close;
+    load_case("workload");
+    program_case(1'b1);
+    last_valid = -1;
+    for (int line = 0; line < case_lines; line++)
+      if (case_samples[line][224])
+        last_valid = line;
+    close = last_valid + case_latency + case_position + 8;
+    if (case_latency + case_position <= int'(LATENCY_RESET) + 20)
+      fail("bench: the workload's drain is too short to pass the reset value of LATENCY");
+    start_case_soon(s0);
+    wait_s_index(s0 + last_valid + int'(LATENCY_RESET) + 20);
+    note($sformatf("rst_h_n at z = %0d, the receive closes at z = %0d", s_index - s0 - last_valid,
+                   case_latency + case_position + 8));
+    wait_slot(1);
+    @(negedge clk_bf);
+    rst_h_n      = 1'b0;
+    ctx_cut_h[0] = h_now() + 3;
+    west_mode    = JUNK_PHASED;
+    repeat (6) @(posedge clk_bf);
+    @(negedge clk_bf);
+    rst_h_n = 1'b1;
+    wait_h_index(ctx_cut_h[0]);
+    ctx_on[0] = 1'b0;
+    ctx_on[1] = 1'b0;
+    build_west_case();
+    fork
+      cfg_write(ADDR_CONTROL, 32'(case_last * 8 + case_position));
+      begin
+        wait_s_index(s0 + close - 4);
+        west_mode = JUNK;
+      end
+    join
+    start_case(s0 + close + 2);
+    finish_case(1'b1);
   endtask
 
   // offset is the time from the write request to S_0
