@@ -44,7 +44,7 @@ STATUS_PHASE = 1 << 4
 
 HELD_FIELDS = ("q", "T", "E", "A")
 HELD_WIDTHS = {"q": 16, "T": 20, "E": 24, "A": 24}
-RUNNING_WIDTHS = {"q": 16, "T": 20, "E": 32, "A": 24}
+RUNNING_WIDTHS = {"q": 16, "T": 20, "E": 31, "A": 24}
 
 
 class AmbiguousCase(Exception):
@@ -109,7 +109,7 @@ def step(state):
 
 def check_running(state):
     if not (fits_signed(state.q, 16) and fits_unsigned(state.T, 20)
-            and fits_signed(state.E, 32) and fits_signed(state.A, 24)):
+            and fits_signed(state.E, RUNNING_WIDTHS["E"]) and fits_signed(state.A, 24)):
         raise ValueError(f"running state out of range: {state}")
 
 

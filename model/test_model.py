@@ -444,3 +444,16 @@ def test_cases_build_for_other_windows(window, tmp_path):
                                              "restarts_p1", "restarts_p7"]
     params = (tmp_path / "limits" / "params.hex").read_text().split("\n")[1:]
     assert int(params[9], 16) == window
+
+
+# ------------------------------------------------------------------
+# Running state widths
+# ------------------------------------------------------------------
+
+def test_running_e_is_31_bits():
+    rbf_model.check_running(rbf_model.State(0, 0, (1 << 30) - 1, 0))
+    rbf_model.check_running(rbf_model.State(0, 0, -(1 << 30), 0))
+    with pytest.raises(ValueError):
+        rbf_model.check_running(rbf_model.State(0, 0, 1 << 30, 0))
+    with pytest.raises(ValueError):
+        rbf_model.check_running(rbf_model.State(0, 0, -(1 << 30) - 1, 0))
