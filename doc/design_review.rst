@@ -268,13 +268,17 @@ idle. The findings are listed below.
        the address bits settle, so a held-state write or read goes to the
        previous transfer's word and is still acknowledged. A simulation
        without delays hides it.
-     - Every ``clk_h`` copy of a transfer field is taken only under the
-       condition that makes it settled, ``index_hold`` from the ``clk_cfg``
-       field under the same condition as ``address_h`` (*Mures-RBF
-       Specification*, section 7.2).
-     - ``+test=regs`` with the transfer fields made late up to the 8 ns
-       bound at every ``clk_h`` phase, every word checked at its own address
-       (not yet run).
+     - The held-state decoders read the bridge's own ``clk_h`` copy of the
+       address, which the synchronised request freezes and which has
+       settled at the access; ``index_hold`` is gone (*Mures-RBF
+       Specification*, section 7.2). The RTL models the crossing's bound:
+       the ``clk_h`` side sees each transfer field 8 ns after it changes,
+       a delay that synthesis ignores.
+     - ``+test=regs``: 642 transfers, each request at a new ``clk_h`` phase
+       in 48 steps of 0.353 ns, every word read back at its own address.
+       Fails on the RTL of 89cf04a with the crossing model (``held word:
+       read ffffd132 from 0100, expected ffffce7c``), passes on the fixed
+       RTL.
    * - A2
      - serious
      - ``LATENCY`` and ``CONTROL.POSITION`` feed the capture live, while the
@@ -283,11 +287,15 @@ idle. The findings are listed below.
        output of the running receive, and in the drain the equality test
        that closes it can be passed over, which leaves the receive open until
        the next ``s_start_i``. ``rst_h_n`` alone in a drain does the same.
-     - Every per-event register is copied into receive registers at
-       ``s_start_i``, on the edge of the held-state copy.
-     - ``+test=events``: writes of ``LATENCY``, ``CONTROL`` and ``APERTURE``
-       during a receive and its drain, with the running receive keeping its
-       values and closing at its own ``L + p + 8`` (not yet run).
+     - ``LATENCY``, ``CONTROL`` and ``APERTURE`` are copied at the first
+       ``clk_h`` edge after ``S_0``, on the edge of the held-state copy, and
+       kept until the receive closes (*Mures-RBF Interface*, section 6.1).
+     - ``+test=events``: case ``settings`` writes ``LATENCY``, ``CONTROL``
+       and ``APERTURE`` during a receive and its drain, and the workload's
+       drain takes a ``rst_h_n`` alone. Fails on the RTL of 89cf04a (an East
+       word off the model in ``clk_h`` cycle 199 of ``settings``, and one
+       valid where none may be in cycle 1174 of ``idle_west``), passes on
+       the fixed RTL.
    * - A3
      - serious
      - ``s_start_i`` while old outputs are still in the chain. Slice 0's word
@@ -295,20 +303,40 @@ idle. The findings are listed below.
        but passes ``w_valid_i`` on, and the last slice weights a sum that
        misses slices and raises ``b_valid_o``, where the interface drops such
        outputs.
-     - Each handoff word whose local sums were dropped is marked, and its
-       valid is cleared at every position.
-     - ``+test=gaps``: back-to-back receives with ``s_start_i`` in each
-       ``clk_s`` cycle of the drain, at positions 0, 1 and 7, with the
-       model's chain words on West (not yet run).
+     - Each handoff word whose local sums a start drops is marked, and its
+       valid is cleared at every position; the words dropped are stated in
+       *Mures-RBF Interface*, section 4.1.
+     - ``+test=gaps``: cases ``restarts_p0``, ``restarts_p1`` and
+       ``restarts_p7`` start a new receive at every distance from 1 to
+       ``L + p + 9`` cycles after the last valid sample, with West words
+       from the model's chain, and compare every ``clk_h`` cycle. Fails on
+       the RTL of 89cf04a at each position, passes on the fixed RTL.
    * - A4
      - minor
      - ``rst_h_n`` asserted during a ``rst_bf_n`` stop with a transfer in
        flight. The transfer is carried out and acknowledged at the restart,
        then undone by the reset two edges later.
-     - The port stays blocked until a reset request held through the stop has
-       reached its domain.
-     - ``+test=reset_bf``: that order, with the outcome of the reset table
-       (*Mures-RBF Interface*, section 5) (not yet run).
+     - The port stays blocked for two ``clk_h`` edges after the restart, so
+       that a reset request held through the stop reaches its domain before
+       any transfer is carried out.
+     - ``+test=reset_bf``: 41 variants of the stop against a write in
+       flight, the restart at each ``clk_bf`` phase of ``clk_cfg``, with the
+       outcome of the reset table (*Mures-RBF Interface*, section 5). Fails
+       on the RTL of 89cf04a (a write acknowledged before the ``clk_h``
+       domain left the reset), passes on the fixed RTL.
+   * - A5
+     - minor
+     - Found while fixing A4. A request that has reached the ``clk_h`` side
+       but is not yet carried out when ``rst_bf_n`` stops the clocks, and a
+       ``rst_cfg_n`` pulse during the stop: the next request is carried out
+       with the previous request's frozen address and data, and
+       acknowledged.
+     - Open. A fix needs the ``clk_cfg`` side to wait for the ``clk_h``
+       side's request to fall after its reset. The window is the request
+       reaching ``clk_h`` on the last edge before the stop, as before the A4
+       fix.
+     - No case; ``+test=regs`` covers a write after ``rst_cfg_n`` during
+       ``rst_bf_n`` outside that window.
 
 Two decisions were taken with this review. The generators stay on ``clk_bf``
 as a written departure from the requirements' clock list (*Mures-RBF
