@@ -280,16 +280,28 @@ utl::info FLW 38 "$gate_copies clock gate copies"
 # from the hub to the north and to the south lane channels, a
 # horizontal branch from each into the west and east channel, and a tap
 # for the centre band at the hub. Each tap roots its own tree.
+#
+# The corridor between the middle banks of each column gets taps of its
+# own on a third branch. Hung on the lane taps, the tree-level registers
+# and a gate copy there were reached across the bank from the lane
+# channel, 360 um from the nearest tree buffer.
 set dp_net     [$block findNet clk_bf_dp]
 set dp_buffer  [driver_of $dp_net]
 set west_edge  [$core xMin]
 set east_edge  [$core xMax]
+set corridor_low  [$core yMin]
+set corridor_high [$core yMax]
 foreach bank [bank_instances] {
     set box [$bank getBBox]
     if {[$box xMax] < $centre_x} {
         set west_edge [expr {max($west_edge, [$box xMax])}]
     } else {
         set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+    if {[$box yMax] < $centre_y} {
+        set corridor_low [expr {max($corridor_low, [$box yMax])}]
+    } else {
+        set corridor_high [expr {min($corridor_high, [$box yMin])}]
     }
 }
 
@@ -298,11 +310,15 @@ foreach iterm [input_loads $dp_net] {
     set box [[$iterm getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set half [expr {$y >= $centre_y ? "north" : "south"}]
+    if {$y > $corridor_low && $y < $corridor_high} {
+        set band corridor
+    } else {
+        set band [expr {$y >= $centre_y ? "north" : "south"}]
+    }
     if {$x <= $west_edge} {
-        dict lappend regions ${half}_west $iterm
+        dict lappend regions ${band}_west $iterm
     } elseif {$x >= $east_edge} {
-        dict lappend regions ${half}_east $iterm
+        dict lappend regions ${band}_east $iterm
     } else {
         dict lappend regions centre $iterm
     }
@@ -343,23 +359,28 @@ dict for {region iterms} $regions {
     dict set taps $region $tap
 }
 
-foreach half {north south} {
+# The corridor branch sits in the row below the hub, which fills the
+# rows at the centre line.
+foreach band {north south corridor} {
     set ends {}
     foreach side {west east} {
-        if {[dict exists $taps ${half}_$side]} {
-            lappend ends [[dict get $taps ${half}_$side] findITerm A]
+        if {[dict exists $taps ${band}_$side]} {
+            lappend ends [[dict get $taps ${band}_$side] findITerm A]
         }
     }
     if {![llength $ends]} {
         continue
     }
     lassign [centroid $ends] x y
-    set branch [branch_buffer clk_bf_dp_$half $centre_x $y]
+    if {$band eq "corridor"} {
+        set y [expr {[[$lower_row getBBox] yMin] - 1}]
+    }
+    set branch [branch_buffer clk_bf_dp_$band $centre_x $y]
     [$branch findITerm A] connect $dp_net
     foreach iterm $ends {
         $iterm connect [[$branch findITerm X] getNet]
     }
-    assign_ndr -ndr clock_trunk -net clk_bf_dp_$half
+    assign_ndr -ndr clock_trunk -net clk_bf_dp_$band
 }
 if {[dict exists $taps centre]} {
     [[dict get $taps centre] findITerm A] connect $dp_net
@@ -520,10 +541,96 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # ------------------------------------------------------------------
+# Clock sink slew
+# ------------------------------------------------------------------
+
+# Clock gates and banks are sinks as the registers are, and each is held
+# to the register clock-pin slew limit. A tree buffer whose sinks see
+# more than sink_slew_goal at slow is made one size stronger, and past
+# the strongest, its far sinks are grouped behind a buffer of their own.
+# The trunk, the hub and the branches keep their cells.
+proc slow_sink_nets {} {
+    global sink_slew_goal
+    set nets {}
+    foreach pin [clock_sink_pins] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $sink_slew_goal} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[$inst getSourceType] eq "TIMING" && ![$inst isFixed] &&
+                [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                return $inst
+            }
+        }
+    }
+    return ""
+}
+
+set_propagated_clock [all_clocks]
+set sized   0
+set grouped 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    set changes 0
+    foreach net [slow_sink_nets] {
+        set driver [tree_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set index [lsearch -exact $tree_sizes [[$driver getMaster] getName]]
+        if {$index >= 0 && $index < [llength $tree_sizes] - 1} {
+            $driver swapMaster [[ord::get_db] findMaster [lindex $tree_sizes $index+1]]
+            incr sized
+            incr changes
+            continue
+        }
+        set box [$driver getBBox]
+        set far {}
+        foreach iterm [input_loads $net] {
+            set load [[$iterm getInst] getBBox]
+            if {abs([$load xMin] - [$box xMin]) + abs([$load yMin] - [$box yMin]) > $sink_near * $dbu} {
+                lappend far $iterm
+            }
+        }
+        if {[llength $far] < 1 || [llength $far] == [llength [input_loads $net]]} {
+            continue
+        }
+        set name     [string map {\\ {} [ _ ] _ . _} [$net getName]]_far_$pass
+        set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster $bank_clock_buffer] ${name}_buffer]
+        set far_net  [odb::dbNet_create $block $name]
+        $far_net setSigType CLOCK
+        $buffer setSourceType TIMING
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $far_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        lassign [centroid $far] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr grouped
+        incr changes
+    }
+    if {$changes == 0} {
+        break
+    }
+}
+utl::info FLW 37 "clock sink slew: $sized tree buffers made stronger, $grouped far groups buffered"
+
+# ------------------------------------------------------------------
 # Legalisation
 # ------------------------------------------------------------------
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
@@ -807,57 +914,38 @@ utl::info FLW 47 [format "clk_s_o: %d delay cells, early edge %.3f ns behind the
 
 # The netlist changed under the estimate
 estimate_parasitics -placement
-
 report_leaf_latency $reports_dir/cts_latency_balanced.rpt
-report_slack_by_clock $reports_dir/cts_before_repair.rpt
-foreach scene {slow fast} {
-    report_checks -path_delay min -scenes $scene -group_path_count 5 \
-        -format full_clock_expanded > $reports_dir/cts_hold_before_repair_$scene.rpt
-}
-
-# ------------------------------------------------------------------
-# Timing repair
-# ------------------------------------------------------------------
-
-set_dont_touch [get_nets clk_bf_trunk]
-
-# The known clk_bf fan-out miss and the clk_cfg scan-head miss belong to
-# the RTL and the constraints, so setup repair is held to a bounded
-# number of moves rather than spreading buffers over every endpoint.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 \
-    -max_iterations $setup_iterations -verbose
-repair_timing -hold  -hold_margin $hold_margin -verbose
-
 detailed_placement
 global_connect
-check_legal cts
-check_supplies
+check_legal cts_tree
 
 # ------------------------------------------------------------------
-# Reports
+# Timing repair, one corner a session
 # ------------------------------------------------------------------
 
-estimate_parasitics -placement
+# Each corner is repaired in a session of its own (repair.tcl): hold at
+# fast, then setup and hold at slow, where the slow paths are guarded,
+# then hold at fast again for what the slow session changed. A last slow
+# session only reports.
+set partial [file rootname $::env(STAGE_OUT)]
+write_db ${partial}_tree.odb
+file delete $reports_dir/cts_repair.rpt {*}[glob -nocomplain $reports_dir/cts_hold_before_repair_*.rpt]
 
-foreach scene {slow fast} {
-    report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} \
-        -format full_clock_expanded > $reports_dir/cts_setup_$scene.rpt
-    report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} \
-        -format full_clock_expanded > $reports_dir/cts_hold_$scene.rpt
-}
-
-# Coincident edges between clk_bf and the divided clocks
-foreach scene {slow fast} {
-    file delete $reports_dir/cts_crossings_$scene.rpt
-    foreach {from to} {clk_bf clk_h clk_h clk_bf clk_bf clk_s clk_s clk_bf} {
-        report_checks -path_delay min -scenes $scene -from [get_clocks $from] -to [get_clocks $to] \
-            -format full_clock_expanded >> $reports_dir/cts_crossings_$scene.rpt
+set input   ${partial}_tree.odb
+set session 0
+foreach {corner steps} {fast hold slow {setup hold} fast hold slow report} {
+    incr session
+    set output ${partial}_$session.odb
+    exec env REPAIR_STAGE=cts REPAIR_CORNER=$corner REPAIR_STEPS=$steps REPAIR_SESSION=$session \
+        REPAIR_IN=$input REPAIR_OUT=$output \
+        openroad -threads $threads -no_init -exit $::env(FLOW_DIR)/repair.tcl >@ stdout 2>@ stderr
+    if {$steps ne "report"} {
+        file delete $input
+        set input $output
     }
 }
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/cts_drv.rpt
-tee -file $reports_dir/cts_area.rpt -quiet {report_design_area}
-report_leaf_latency $reports_dir/cts_latency_repaired.rpt
-report_slack_by_clock $reports_dir/cts_summary.rpt
-
-write_db $::env(STAGE_OUT)
+set channel [open $reports_dir/cts_repair.rpt]
+puts [read $channel]
+close $channel
+file rename -force $input $::env(STAGE_OUT)

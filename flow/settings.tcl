@@ -121,6 +121,13 @@ set gate_cluster_diameter 100
 # repeater saved takes about 0.15 ns off the insertion delay.
 set buffer_distance       600
 
+# Clock sinks over this slew at slow get a stronger tree buffer. Sign-off
+# allows 150 ps at typical, and a leaf net's slow slew runs about 10%
+# above the typical one.
+set sink_slew_goal        0.13
+set sink_near             150.0
+set tree_sizes            {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Registers that one local clock gate may clock before it is copied
 set gate_fanout           64
 
