@@ -67,7 +67,7 @@ frozen RTL holds 94,868 logic cells, buffers and ties aside (run 2026-12-24
 fifth place), and the planned size is corrected to that count, about
 95,000 cells (section 13).
 
-The hub derives eight clock nets from the two clock ports, as listed below.
+The hub derives six clock nets from ``clk_bf``, and ``clk_cfg`` is the seventh, as listed below.
 ``clk_bf``, ``clk_h`` and ``clk_s`` are timed together, with no false path or
 clock group among them. ``clk_cfg`` is asynchronous to all three.
 
@@ -863,8 +863,8 @@ stay ungated:
   keep toggling,
 - the ``clk_cfg`` register port and the reset synchronisers.
 
-These are about 700 of some 16,000 clock sinks (4%) by the estimates of
-section 10, together with the trunk. The
+These are about 700 of some 20,700 clock sinks (about 20,200 registers and
+447 clock gates), or 3%, together with the trunk. The
 project's idle-power script measures the ratio from the two runs at the
 typical corner.
 
