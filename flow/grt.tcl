@@ -5,7 +5,12 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $::env(STAGE_IN)
-read_corner_views
+
+# The slow corner alone, as sign-off reads it. The fast corner's hold is
+# repaired in a session of its own below, because with both corners in
+# one session a divided clock takes the slow latency up to its divider
+# at the fast corner too.
+read_timing_views
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
@@ -96,21 +101,29 @@ if {$overflow != 0} {
 }
 
 # ------------------------------------------------------------------
-# Repair
+# Repair at slow
 # ------------------------------------------------------------------
 
 # Hold that the tree stage met can fail again once the wires are known,
-# so it is repaired on the global routes with both corners loaded, and
-# the nets that change are routed again incrementally. Wires that the
-# router lengthened come first: a single-strength gate on a 0.18 pF
-# detour took 1.4 ns and gave clk_bf its worst path.
+# so it is repaired on the global routes, and the nets that change are
+# routed again incrementally. Wires that the router lengthened come
+# first: a single-strength gate on a 0.18 pF detour took 1.4 ns and gave
+# clk_bf its worst path. Setup is repaired in this session, where the
+# router holds every route. Repaired in a session that read the routes
+# back from the database, it read +0.013 ns there and -0.445 ns once the
+# result was read again.
 estimate_parasitics -global_routing
-report_slack_by_clock $reports_dir/grt_before_repair.rpt
+set setup_before [worst_slack -max]
+set hold_before  [worst_slack -min]
 
 set_dont_touch [get_nets clk_bf_trunk]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 \
     -max_iterations $route_iterations -verbose
+set names {}
+foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+}
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 
 global_route -start_incremental
@@ -120,6 +133,17 @@ global_route -end_incremental -congestion_report_file $reports_dir/congestion_ho
 global_connect
 check_legal hold_repair
 check_supplies
+
+# Hold cells of this session, for the repair report
+set hold_count 0
+set hold_area  0.0
+foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+        set master [$inst getMaster]
+        incr hold_count
+        set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
 
 # ------------------------------------------------------------------
 # Antennas
@@ -132,28 +156,42 @@ check_supplies
 check_antennas -report_file $reports_dir/grt_antennas.rpt
 
 # ------------------------------------------------------------------
-# Timing at global route
+# Clock tree on the routes
 # ------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-
-foreach scene {slow fast} {
-    report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} \
-        -format full_clock_expanded > $reports_dir/grt_setup_$scene.rpt
-    report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} \
-        -format full_clock_expanded > $reports_dir/grt_hold_$scene.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/grt_drv.rpt
+set line [format "%-4s %-5s %d  %-11s setup %7.3f -> %7.3f ns  hold %7.3f -> %7.3f ns  setup cells    - (       - um2)  hold cells %5d (%9.1f um2)" \
+    grt slow 1 setup+hold $setup_before [worst_slack -max] $hold_before [worst_slack -min] $hold_count $hold_area]
+set report [open $reports_dir/grt_repair.rpt w]
+puts $report $line
+close $report
 
 proc report_tree {} {
-    foreach scene {slow fast} {
-        report_clock_latency -scenes $scene -include_internal_latency
-        report_clock_skew -setup -scenes $scene
-        report_clock_skew -hold  -scenes $scene
-    }
+    report_clock_latency -include_internal_latency
+    report_clock_skew -setup
+    report_clock_skew -hold
 }
 tee -file $reports_dir/grt_tree.rpt -quiet report_tree
 report_leaf_latency $reports_dir/grt_latency.rpt
-report_slack_by_clock $reports_dir/grt_summary.rpt
 
-write_db $::env(STAGE_OUT)
+# ------------------------------------------------------------------
+# Hold at fast
+# ------------------------------------------------------------------
+
+# A session at fast repairs hold there and routes its cells
+# incrementally, and a last session at slow reports (repair.tcl).
+set partial [file rootname $::env(STAGE_OUT)]
+write_db ${partial}_slow.odb
+file delete {*}[glob -nocomplain $reports_dir/grt_hold_before_repair_*.rpt]
+
+exec env REPAIR_STAGE=grt REPAIR_CORNER=fast REPAIR_STEPS=hold REPAIR_SESSION=2 \
+    REPAIR_IN=${partial}_slow.odb REPAIR_OUT=$::env(STAGE_OUT) \
+    openroad -threads $threads -no_init -exit $::env(FLOW_DIR)/repair.tcl >@ stdout 2>@ stderr
+file delete ${partial}_slow.odb
+exec env REPAIR_STAGE=grt REPAIR_CORNER=slow REPAIR_STEPS=report REPAIR_SESSION=3 \
+    REPAIR_IN=$::env(STAGE_OUT) REPAIR_OUT=$::env(STAGE_OUT) \
+    openroad -threads $threads -no_init -exit $::env(FLOW_DIR)/repair.tcl >@ stdout 2>@ stderr
+
+set channel [open $reports_dir/grt_repair.rpt]
+puts [read $channel]
+close $channel
