@@ -30,6 +30,12 @@ set skew_limit      0.6
 set crossing_limit  0.8
 set crossing_pairs  {{clk_bf clk_h} {clk_h clk_bf} {clk_bf clk_s} {clk_s clk_bf}}
 
+# Clock-pin slew is held at typical, as sign-off holds the register
+# clock pins. The same limit applies to the clock pins of the clock
+# gates and of the banks, which sign-off does not read.
+set slew_limit  0.150
+set slew_corner typical
+
 # A built tree drives its leaves from buffers with a few dozen loads
 # each. A net with more leaves than this comes from a database without
 # a clock tree.
@@ -87,20 +93,50 @@ if {[setting CORNER ""] eq ""} {
 
     # Joint table
     puts ""
-    puts [format "%-8s %-16s %7s %10s %7s %10s %7s  %s" \
-        corner leaves count "latest" target "skew" limit result]
-    puts [string repeat - 84]
+    puts [format "%-8s %-16s %7s %10s %10s %7s %10s %7s  %s" \
+        corner leaves count "earliest" "latest" target "skew" limit result]
+    puts [string repeat - 95]
     foreach {corner rows} $tables {
         foreach row $rows {
-            lassign $row kind name count latest target skew limit verdict
-            if {$kind eq "note"} {
+            lassign $row kind name count earliest latest target skew limit verdict
+            if {$kind ni {domain crossing group}} {
                 continue
             }
-            puts [format "%-8s %-16s %7s %10s %7s %10s %7s  %s" \
-                $corner $name $count $latest $target $skew $limit $verdict]
+            puts [format "%-8s %-16s %7s %10s %10s %7s %10s %7s  %s" \
+                $corner $name $count $earliest $latest $target $skew $limit $verdict]
             if {$verdict eq "FAIL"} {
                 incr faults
             }
+        }
+    }
+
+    # Clock-pin slew
+    puts ""
+    puts [format "%-8s %-16s %7s %10s %7s %6s  %-6s %s" \
+        corner "clock pins of" count "worst" limit over result "worst pin"]
+    puts [string repeat - 95]
+    foreach {corner rows} $tables {
+        foreach row $rows {
+            lassign $row kind name count worst limit over verdict pin
+            if {$kind ne "slew"} {
+                continue
+            }
+            puts [format "%-8s %-16s %7s %10s %7s %6s  %-6s %s" \
+                $corner $name $count $worst $limit $over $verdict $pin]
+            if {$verdict eq "FAIL"} {
+                incr faults
+            }
+        }
+    }
+
+    # Tree cells, which are the same at every corner
+    puts ""
+    puts [format "%-16s %7s  %s" tree cells "by master"]
+    puts [string repeat - 95]
+    foreach row [lindex $tables 1] {
+        lassign $row kind name count masters
+        if {$kind eq "cells"} {
+            puts [format "%-16s %7s  %s" $name $count $masters]
         }
     }
     puts ""
@@ -240,7 +276,7 @@ foreach pin $leaf_pins {
     set late  [leaf_latency $pin max]
     set early [leaf_latency $pin min]
     set clock_name [get_name [get_property $pin clocks]]
-    dict set leaf $clock_name [get_full_name $pin] [list $late [expr {($late + $early) / 2}]]
+    dict set leaf $clock_name [get_full_name $pin] [list $late [expr {($late + $early) / 2}] $early]
 }
 
 set divider_rows {}
@@ -253,14 +289,19 @@ foreach pin $divider_pins {
 # ------------------------------------------------------------------
 
 foreach clock_name [lsort [dict keys $leaf]] {
-    set latest -1e9
-    set low     1e9
-    set high   -1e9
+    set latest   -1e9
+    set earliest  1e9
+    set low       1e9
+    set high     -1e9
     dict for {pin times} [dict get $leaf $clock_name] {
-        lassign $times late middle
+        lassign $times late middle early
         if {$late > $latest} {
             set latest $late
             set latest_pin $pin
+        }
+        if {$early < $earliest} {
+            set earliest $early
+            set earliest_pin $pin
         }
         set low  [expr {min($low, $middle)}]
         set high [expr {max($high, $middle)}]
@@ -280,8 +321,9 @@ foreach clock_name [lsort [dict keys $leaf]] {
         set verdict FAIL
     }
     lappend rows [list domain $clock_name [dict size [dict get $leaf $clock_name]] \
-        [format %.3f $latest] $target [format %.3f $skew] [format %.2f $skew_limit] $verdict]
+        [format %.3f $earliest] [format %.3f $latest] $target [format %.3f $skew] [format %.2f $skew_limit] $verdict]
     lappend rows [list note "$clock_name latest leaf $latest_pin"]
+    lappend rows [list note "$clock_name earliest leaf $earliest_pin"]
 }
 
 # ------------------------------------------------------------------
@@ -330,13 +372,13 @@ foreach pair $crossing_pairs {
     }
     set name "$launch>$capture"
     if {$pairs == 0} {
-        lappend rows [list crossing $name 0 - - - [format %.2f $crossing_limit] FAIL]
+        lappend rows [list crossing $name 0 - - - - [format %.2f $crossing_limit] FAIL]
         lappend rows [list note "$name: no exchanging leaves found"]
         incr faults
         continue
     }
     set verdict [expr {$worst > $crossing_limit ? "FAIL" : "PASS"}]
-    lappend rows [list crossing $name $pairs - - [format %.3f $worst] [format %.2f $crossing_limit] $verdict]
+    lappend rows [list crossing $name $pairs - - - [format %.3f $worst] [format %.2f $crossing_limit] $verdict]
     lappend rows [list note "$name worst pair $worst_pair"]
 }
 
@@ -358,11 +400,83 @@ foreach row $divider_rows {
     lappend rows [list note [format "clock generation: %s at %.3f ns" $name $late]]
 }
 if {[llength $divider_rows]} {
-    lappend rows [list group "clock generation" [llength $divider_rows] [format %.3f $latest] - - - apart]
+    lappend rows [list group "clock generation" [llength $divider_rows] - [format %.3f $latest] - - - apart]
     lappend rows [list note "clock generation: divider flops at the trunk end drive only the divided roots,\
  so they are left out of the clk_bf figures"]
 }
+
+# ------------------------------------------------------------------
+# Clock-pin slew
+# ------------------------------------------------------------------
+
+# The late slew, the larger of rise and fall, at the clock pins of the
+# registers (divider flops included), of the clock gates and of the banks
+set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter is_clock_gate *] \
+    -filter "lib_pin_name == CLK"]
+set pin_kinds [dict create registers {} "clock gates" $gate_pins banks {}]
+foreach pin [concat $leaf_pins $divider_pins] {
+    set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] eq $bank ? "banks" : "registers"}]
+    dict lappend pin_kinds $kind $pin
+}
+foreach kind {registers "clock gates" banks} {
+    set pins [dict get $pin_kinds $kind]
+    if {![llength $pins]} {
+        lappend rows [list slew $kind 0 - - - FAIL -]
+        lappend rows [list note "no clock pins of $kind found"]
+        incr faults
+        continue
+    }
+    set worst -1
+    set over 0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > $slew_limit} {
+            incr over
+        }
+    }
+    if {$corner eq $slew_corner} {
+        set verdict [expr {$over ? "FAIL" : "PASS"}]
+        lappend rows [list slew $kind [llength $pins] [format %.3f $worst] [format %.3f $slew_limit] $over $verdict $worst_pin]
+        if {$over} {
+            incr faults
+        }
+    } else {
+        lappend rows [list slew $kind [llength $pins] [format %.3f $worst] - - info $worst_pin]
+    }
+}
+
+# ------------------------------------------------------------------
+# Tree cells
+# ------------------------------------------------------------------
+
+# The divider flops form a group of their own
+source [file join $project_dir scripts clock_cells.tcl]
+set tree_cells {}
+foreach name [dict keys $divider_cells] {
+    dict lappend tree_cells "clock generation" [get_property [get_cells $name] ref_name]
+}
+foreach item [clock_tree_cells [concat $leaf_pins $divider_pins $gate_pins]] {
+    lassign $item name clocks master
+    dict lappend tree_cells $clocks $master
+}
+foreach tree [lsort [dict keys $tree_cells]] {
+    set masters {}
+    foreach master [dict get $tree_cells $tree] {
+        dict incr masters $master
+    }
+    set text {}
+    foreach master [lsort [dict keys $masters]] {
+        lappend text "[string map {sg13g2_ {}} $master] [dict get $masters $master]"
+    }
+    lappend rows [list cells $tree [llength [dict get $tree_cells $tree]] [join $text ", "]]
+}
+
 lappend rows [list note "parasitics $parasitics; latest is the late arrival with derates, skew uses the mean of early and late"]
+lappend rows [list note "clock-pin slew is the late slew, the larger of rise and fall, held to [format %.3f $slew_limit] ns at $slew_corner"]
 
 set channel [open $::env(RESULT) w]
 puts $channel $rows
