@@ -332,3 +332,173 @@ signoff-fill_timing:
 signoff-idle_power:
 	openroad -python -exit scripts/idle_power.py --odb $(BUILD)/final.odb --spef $(BUILD)/final.spef \
 	    > $(SIGNOFF_REPORTS)/idle_power.txt 2>&1
+
+# ------------------------------------------------------------------
+# Hand-off package
+# ------------------------------------------------------------------
+
+# make handoff HANDOFF_RUN=NAME gathers the final views of build/flow in
+# build/handoff and writes there the stand-alone constraints, the pin
+# table, the reports and a manifest. It takes build/flow as it stands and
+# runs no flow stage, so the files are checked in the recipe and are not
+# prerequisites. Two jobs run at a time, each on at most two threads.
+HANDOFF         = build/handoff
+HANDOFF_WORK    = build/handoff_work
+HANDOFF_RUN    ?=
+HANDOFF_JOBS    = 2
+HANDOFF_MODES   = func shift
+HANDOFF_CORNERS = slow typ fast
+
+# File of build/flow and its name in the hand-off
+HANDOFF_VIEWS = final.gds:mures_rbf.gds \
+                mures_rbf.lef:mures_rbf.lef \
+                mures_rbf_slow.lib:mures_rbf_slow.lib \
+                mures_rbf_typ.lib:mures_rbf_typ.lib \
+                mures_rbf_fast.lib:mures_rbf_fast.lib \
+                final.v:mures_rbf.v \
+                final_pg.v:mures_rbf_pg.v \
+                final_slow.spef:mures_rbf_slow.spef \
+                final.spef:mures_rbf_typ.spef \
+                final_fast.spef:mures_rbf_fast.spef
+
+# Views that flow/views.tcl writes from final.odb
+HANDOFF_FROM_ODB = mures_rbf.lef mures_rbf_slow.lib mures_rbf_typ.lib mures_rbf_fast.lib \
+                   final_slow.spef final.spef final_fast.spef
+
+HANDOFF_SDC     = $(addprefix handoff-sdc-,$(HANDOFF_MODES))
+HANDOFF_OFFSETS = $(foreach mode,$(HANDOFF_MODES),handoff-offsets-$(mode)-typ handoff-offsets-$(mode)-fast)
+HANDOFF_TIMING  = $(foreach mode,$(HANDOFF_MODES),$(addprefix handoff-timing-$(mode)-,$(HANDOFF_CORNERS)))
+HANDOFF_FILL    = handoff-fill-slow handoff-fill-fast
+
+.PHONY: handoff handoff-check handoff-views handoff-fill-list handoff-pins handoff-clock \
+        handoff-clock-fill handoff-power handoff-manifest $(HANDOFF_SDC) $(HANDOFF_OFFSETS) \
+        $(HANDOFF_TIMING) $(HANDOFF_FILL)
+
+handoff:
+	@if [ -z "$(strip $(HANDOFF_RUN))" ]; then echo "handoff: name the run, make handoff HANDOFF_RUN=NAME"; exit 1; fi
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) $(HANDOFF_SDC) handoff-fill-list
+	@$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) handoff-power handoff-pins $(HANDOFF_FILL) \
+	    handoff-clock $(HANDOFF_TIMING)
+	@$(MAKE) --no-print-directory handoff-clock-fill
+	@$(MAKE) --no-print-directory handoff-manifest
+	@echo "handoff: $(HANDOFF) written; verdicts of its reports:"
+	@sed -n '/^Report verdicts:/,$$p' $(HANDOFF)/manifest.txt | tail -n +3
+
+# Inputs, then the views under their hand-off names
+handoff-views:
+	@status=0; \
+	 for file in final.odb $(foreach view,$(HANDOFF_VIEWS),$(firstword $(subst :, ,$(view)))); do \
+	     if [ ! -s $(BUILD)/$$file ]; then \
+	         echo "handoff: $(BUILD)/$$file is missing; make final views writes it"; status=1; \
+	     fi; \
+	 done; \
+	 for file in $(HANDOFF_FROM_ODB); do \
+	     if [ -s $(BUILD)/$$file ] && [ $(BUILD)/$$file -ot $(BUILD)/final.odb ]; then \
+	         echo "handoff: $(BUILD)/$$file is older than final.odb; make views renews it"; status=1; \
+	     fi; \
+	 done; \
+	 exit $$status
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF)/reports $(HANDOFF_WORK)/fill
+	@for view in $(HANDOFF_VIEWS); do \
+	     cp $(BUILD)/$${view%%:*} $(HANDOFF)/$${view##*:} || exit 1; \
+	 done
+	@echo "handoff: views copied to $(HANDOFF)"
+
+# Constraints that stand alone, written from the final database. Each
+# clock's reference pin is chosen over the three corners, each timed in a
+# session of its own.
+$(HANDOFF_OFFSETS): handoff-offsets-%:
+	@set -- $(subst -, ,$*); \
+	 ODB=$(BUILD)/final.odb SPEF=$(HANDOFF)/mures_rbf_$$2.spef MODE=$$1 CORNER=$$2 \
+	     OFFSETS=$(HANDOFF_WORK)/offsets_$*.tsv \
+	     openroad -threads 2 -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/offsets_$*.log 2>&1 \
+	     || { tail -5 $(HANDOFF_WORK)/offsets_$*.log; echo "handoff: FAILED, offsets of $$1 at $$2, see $(HANDOFF_WORK)/offsets_$*.log"; exit 1; }
+
+$(HANDOFF_SDC): handoff-sdc-%: handoff-offsets-%-typ handoff-offsets-%-fast
+	@ODB=$(BUILD)/final.odb SPEF=$(HANDOFF)/mures_rbf_slow.spef MODE=$* CORNER=slow \
+	    OFFSETS=$(HANDOFF_WORK)/offsets_$*-slow.tsv \
+	    OTHER_OFFSETS="$(HANDOFF_WORK)/offsets_$*-typ.tsv $(HANDOFF_WORK)/offsets_$*-fast.tsv" \
+	    OUT=$(HANDOFF)/mures_rbf_$*.sdc \
+	    openroad -threads 2 -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/sdc_$*.log; echo "handoff: FAILED, SDC of $*, see $(HANDOFF_WORK)/sdc_$*.log"; exit 1; }
+	@grep '^handoff sdc:' $(HANDOFF_WORK)/sdc_$*.log
+
+# Pin table with clocks and budgets, held to the pin order document
+handoff-pins:
+	@openroad -python -exit scripts/pin_table.py --odb $(BUILD)/final.odb --csv $(HANDOFF)/mures_rbf_pins.csv \
+	    $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF)/mures_rbf_$(mode).sdc) \
+	    --check doc/pin_order.rst > $(HANDOFF_WORK)/pins.log 2>&1; \
+	 grep -E '^(FAIL  |pin order: )' $(HANDOFF_WORK)/pins.log > $(HANDOFF)/reports/pin_order.txt; \
+	 grep -q '^pin order: ' $(HANDOFF)/reports/pin_order.txt && [ -s $(HANDOFF)/mures_rbf_pins.csv ] \
+	    || { tail -5 $(HANDOFF_WORK)/pins.log; echo "handoff: FAILED, pin table, see $(HANDOFF_WORK)/pins.log"; exit 1; }
+	@grep '^pin order: ' $(HANDOFF)/reports/pin_order.txt
+
+# Timing of the hand-off views alone, each mode and corner
+$(HANDOFF_TIMING): handoff-timing-%:
+	@set -- $(subst -, ,$*); \
+	 HANDOFF=$(HANDOFF) MODE=$$1 CORNER=$$2 OUT=$(HANDOFF)/reports/timing_$$1_$$2.rpt \
+	     sta -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1; \
+	 grep '^handoff timing: ' $(HANDOFF_WORK)/timing_$*.log && [ -s $(HANDOFF)/reports/timing_$$1_$$2.rpt ] \
+	     || { tail -5 $(HANDOFF_WORK)/timing_$*.log; echo "handoff: FAILED, timing $$1 $$2, see $(HANDOFF_WORK)/timing_$*.log"; exit 1; }
+
+# Clock tree without the fill. A missed target is the report's verdict;
+# only a corner without figures stops the hand-off.
+handoff-clock:
+	@ODB=$(BUILD)/final.odb SPEF_SLOW=$(HANDOFF)/mures_rbf_slow.spef SPEF_TYPICAL=$(HANDOFF)/mures_rbf_typ.spef \
+	    SPEF_FAST=$(HANDOFF)/mures_rbf_fast.spef WORK=$(HANDOFF_WORK)/clock_tree \
+	    openroad -no_splash -no_init -exit scripts/clock_tree_report.tcl > $(HANDOFF)/reports/clock_tree.rpt 2>&1; \
+	 for corner in slow typical fast; do \
+	     grep -q "^$$corner " $(HANDOFF)/reports/clock_tree.rpt \
+	         || { echo "handoff: FAILED, clock tree at $$corner, see $(HANDOFF)/reports/clock_tree.rpt"; exit 1; }; \
+	 done
+	@grep '^clock tree: ' $(HANDOFF)/reports/clock_tree.rpt
+
+# Clock tree with the fill of the GDS in the extraction as grounded
+# metal, as the fill_timing part of make signoff reads it
+handoff-fill-list:
+	@klayout -b -r scripts/fill_boxes.py -rd input=$(HANDOFF)/mures_rbf.gds -rd output=$(HANDOFF_WORK)/fill/fill.txt \
+	    > $(HANDOFF_WORK)/fill/fill_boxes.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/fill/fill_boxes.log; echo "handoff: FAILED, no fill list from $(HANDOFF)/mures_rbf.gds"; exit 1; }
+
+$(HANDOFF_FILL): handoff-fill-%:
+	@ODB=$(BUILD)/final.odb WORK=$(HANDOFF_WORK)/fill MODE=func CORNER=$* FACTORS=1.0 FILL=$(HANDOFF_WORK)/fill/fill.txt \
+	    openroad -threads 2 -no_init -exit scripts/cap_margin.tcl > $(HANDOFF_WORK)/fill/func_$*.log 2>&1; \
+	 grep -E '^(Fill:|fill_timing:)' $(HANDOFF_WORK)/fill/func_$*.log | grep -q '^fill_timing: ' \
+	     || { tail -5 $(HANDOFF_WORK)/fill/func_$*.log; echo "handoff: FAILED, extraction with fill at $*"; exit 1; }
+
+handoff-clock-fill:
+	@{ grep -h -E '^(Fill:|fill_timing:)' $(HANDOFF_WORK)/fill/func_slow.log $(HANDOFF_WORK)/fill/func_fast.log; echo; \
+	   ODB=$(BUILD)/final.odb SPEF_SLOW=$(HANDOFF_WORK)/fill/func_slow_1.0.spef \
+	       SPEF_TYPICAL=$(HANDOFF_WORK)/fill/func_slow_nominal.spef SPEF_FAST=$(HANDOFF_WORK)/fill/func_fast_1.0.spef \
+	       WORK=$(HANDOFF_WORK)/clock_tree_fill openroad -no_splash -no_init -exit scripts/clock_tree_report.tcl; \
+	 } > $(HANDOFF)/reports/clock_tree_fill.rpt 2>&1; \
+	 for corner in slow typical fast; do \
+	     grep -q "^$$corner " $(HANDOFF)/reports/clock_tree_fill.rpt \
+	         || { echo "handoff: FAILED, clock tree with fill at $$corner, see $(HANDOFF)/reports/clock_tree_fill.rpt"; exit 1; }; \
+	 done
+	@grep '^clock tree: ' $(HANDOFF)/reports/clock_tree_fill.rpt
+
+# Idle and full-load power, in the work folder of make signoff's part,
+# whose simulator build it reuses while the netlist is unchanged
+handoff-power:
+	@python3 scripts/handoff_power.py --odb $(BUILD)/final.odb --spef $(HANDOFF)/mures_rbf_typ.spef \
+	    --jobs 2 --report $(HANDOFF)/reports/idle_power.rpt > $(HANDOFF_WORK)/power.log 2>&1; \
+	 [ -s $(HANDOFF)/reports/idle_power.rpt ] \
+	     || { tail -5 $(HANDOFF_WORK)/power.log; echo "handoff: FAILED, idle power, see $(HANDOFF_WORK)/power.log"; exit 1; }
+	@grep '^idle power: ' $(HANDOFF)/reports/idle_power.rpt
+
+handoff-manifest:
+	@python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --run "$(HANDOFF_RUN)"
+
+# The hand-off views timed alone against sign-off's figures, and the pins
+# against the pin order document
+handoff-check:
+	@[ -s $(HANDOFF)/manifest.txt ] || { echo "handoff-check: no hand-off in $(HANDOFF); run make handoff"; exit 1; }
+	@status=0; \
+	 python3 scripts/handoff_check.py --handoff $(HANDOFF) --jobs $(HANDOFF_JOBS) || status=1; \
+	 openroad -python -exit scripts/pin_table.py --odb $(BUILD)/final.odb --check doc/pin_order.rst \
+	     2>&1 | grep -E '^(FAIL  |pin order: )'; \
+	 [ $${PIPESTATUS[0]} = 0 ] || status=1; \
+	 exit $$status
