@@ -54,10 +54,10 @@ for a crossing that leaves ``clk_h``.
 ================
 
 The whole run read the final database and GDS. Its verdict lines
-(``build/flow/reports/signoff/command.txt``)::
+(``build/flow/reports/signoff/command.txt``), but for the ``lock`` check's,
+which is described below::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 3 s
     PASS  size         2 of 2 items passed, 112 s
@@ -97,8 +97,9 @@ passed while the pending list still held a row for it: placement, grid,
 macros, equiv, rtl, gatesim, parasitics, corners, power, ir, routing and lvs.
 Those rows leave the pending list. The checks that stay open are structure
 (eight unread bits of ``cfg_wdata_i``, now listed under ``[[allow]]``),
-antenna, crossings (no scheme was listed), electrical, slack and clocks. The ``lock`` check is N/A in
-this run only because the pass was built in a folder beside the checkout.
+antenna, crossings (no scheme was listed), electrical, slack and clocks. The
+``lock`` check was N/A, because the pass was built in a clone outside the
+working place, where it had nothing to compare.
 
 The project's own scripts ran on the same database (``make signoff``'s
 parts, side by side):
