@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/edit.tcl
 
 read_db $::env(STAGE_IN)
 
@@ -16,49 +17,17 @@ if {![grt::have_routes]} {
 set_routing_layers -signal $route_layers -clock $clock_layers
 
 # ------------------------------------------------------------------
-# Detailed routing
+# Detailed routing, fill and supplies
 # ------------------------------------------------------------------
 
-proc route {} {
-    global reports_dir route_end_iteration
-    tee -variable ::route_log [list detailed_route \
-        -output_drc $reports_dir/drt_drc.rpt \
-        -output_maze $reports_dir/drt_maze.log \
-        -droute_end_iter $route_end_iteration -verbose 1]
-    set violations -1
-    foreach line [split $::route_log "\n"] {
-        regexp {Number of violations = (\d+)} $line -> violations
-    }
-    return $violations
-}
-
-set violations [route]
-
-# Diodes where the routed wires still break the antenna rule, and a
-# second pass of the router over the nets that they touch
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
-    set violations [route]
-}
+# Up to two antenna rounds: diodes where the routed wires still break
+# the rule, and a second pass of the router over the nets they touch
+lassign [route_changes drt 2 -output_maze $reports_dir/drt_maze.log] violations round
+finish_routing drt
 
 # ------------------------------------------------------------------
-# Fill and supplies
+# Reports
 # ------------------------------------------------------------------
-
-filler_placement $fill_cells
-global_connect
-check_legal drt
-check_supplies
-
-# ------------------------------------------------------------------
-# Checks
-# ------------------------------------------------------------------
-
-check_antennas -report_file $reports_dir/drt_antennas.rpt
-
-if {![design_is_routed]} {
-    utl::error FLW 61 "the design has unrouted nets"
-}
 
 set report [open $reports_dir/drt_summary.rpt w]
 puts $report [format "%-28s %10d" "router violations" $violations]

@@ -266,6 +266,5 @@ puts $summary [format "clock: %d buffers made stronger, setup at slow %.3f ns (w
 close $summary
 write_db $::env(PULL_OUT).new
 write_lines $::env(PULL_OUT).insts [dict keys $::changed_insts]
-write_lines $::env(PULL_OUT).nets [dict keys $::changed_nets]
 file rename -force $::env(PULL_OUT).new $::env(PULL_OUT)
 exit 0

@@ -736,7 +736,7 @@ if {![info exists ::env(TRIM_PHASE)]} {
     extract_to $in $spef
     for {set round 1} {$round <= $trim_rounds} {incr round} {
         run_phase clock $round $in $out.clock $spef
-        if {$round > 1 && [read_lines $out.clock.insts] eq {} && [read_lines $out.clock.nets] eq {}} {
+        if {$round > 1 && [read_lines $out.clock.insts] eq {}} {
             set summary [open $report a]
             puts $summary "round $round: the clock session made no edit; the round's routing is left out"
             close $summary
@@ -842,7 +842,6 @@ if {$phase eq "clock" || $phase eq "report"} {
     close $summary
     write_db $::env(TRIM_OUT).new
     write_lines $::env(TRIM_OUT).insts [dict keys $::changed_insts]
-    write_lines $::env(TRIM_OUT).nets [dict keys $::changed_nets]
     file rename -force $::env(TRIM_OUT).new $::env(TRIM_OUT)
     exit 0
 }
@@ -868,52 +867,17 @@ foreach name [read_lines $::env(TRIM_IN).insts] {
         dict set changed $name 1
     }
 }
-set touched {}
-foreach name [read_lines $::env(TRIM_IN).nets] {
-    if {$name ne ""} {
-        dict set touched $name 1
-    }
-}
 
-# Only new and resized cells move in legalisation: first the clock
-# phase's cells (which also sets up the placer's grid, without which
-# insert_buffer stops with SIGFPE), then the hold cells. A resized cell
-# of the clock hub, which the tree stage placed by script as FIRM, may
-# move too, out of the hub cells that it now overlaps, and is FIRM again
-# after.
-proc legalise_changed {changed} {
-    set locked {}
-    set firm {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $changed [$inst getName]]} {
-            if {[$inst getPlacementStatus] eq "FIRM"} {
-                $inst setPlacementStatus PLACED
-                lappend firm $inst
-            }
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    foreach inst $firm {
-        $inst setPlacementStatus FIRM
-        utl::info FLW 132 "[$inst getName] ([[$inst getMaster] getName]) legalised at [lmap v [$inst getLocation] {um $v}] um and kept FIRM"
-    }
-}
-
+# The clock phase's cells are legalised first, which also sets up the
+# placer's grid (without it insert_buffer stops with SIGFPE), then the
+# hold cells.
 remove_fillers
 set where_before [cell_locations]
 legalise_changed $changed
 global_route -congestion_iterations 50 -allow_congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(TRIM_SPEF)_$corner.spef
-}
+read_extraction $::env(TRIM_SPEF)
 set summary [open $report a]
 puts $summary [format "round $round, route, before: setup %.3f, hold slow %.3f fast %.3f (both corners loaded)" \
     [worst_slack max slow] [worst_slack min slow] [worst_slack min fast]]
@@ -927,7 +891,7 @@ if {[worst_slack max slow] < $trim_setup_margin} {
     }
     set fixed 1
 }
-set mended [mend_hold]
+set mended [mend_hold trim_hold]
 foreach inst [$block getInsts] {
     if {![dict exists $names_before [$inst getName]]} {
         dict set changed [$inst getName] 1
@@ -936,53 +900,19 @@ foreach inst [$block getInsts] {
 puts $summary "round $round, route, edits: $mended hold cells, setup repair [expr {$fixed ? "run" : "not needed"}]"
 
 legalise_changed $changed
-dict for {name where} [cell_locations] {
-    if {[dict exists $where_before $name] && [dict get $where_before $name] ne $where} {
-        dict set changed $name 1
-    }
-}
+set changed [add_moved_cells $changed $where_before]
 
-# Wires go on every net of a new, resized or moved cell, and on the nets
-# that lost a diode
-foreach name [dict keys $changed] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+# Wires go on every net of a new, resized or moved cell; a moved diode
+# is one of them
+set touched [clear_changed_nets $changed]
 utl::info FLW 128 "[dict size $changed] cells added, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_trim_$round.rpt
 
-set violations [route trim_$round]
-set antenna_rounds 0
-for {} {$antenna_rounds < 3 &&
-       [check_antennas -report_file $reports_dir/trim_${round}_antennas_$antenna_rounds.rpt]} {incr antenna_rounds} {
-    repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
-    set violations [route trim_$round]
-}
-filler_placement $fill_cells
-global_connect
-check_legal trim_$round
-check_supplies
-if {![design_is_routed]} {
-    utl::error FLW 129 "the design has unrouted nets after the trim"
-}
+lassign [route_changes trim_$round 3] violations antenna_rounds
+finish_routing trim_$round
 if {$violations != 0} {
     utl::error FLW 130 "the router left $violations violations in the trim"
 }
-check_antennas -report_file $reports_dir/trim_${round}_antennas.rpt
 puts $summary "round $round, route: [dict size $changed] cells, [dict size $touched] nets, $violations router violations,\
  $antenna_rounds antenna rounds"
 close $summary
