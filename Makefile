@@ -126,10 +126,10 @@ $(eval $(call stage,cts,$(STAGES)/place.odb $(SDC)))
 $(eval $(call stage,grt,$(STAGES)/cts.odb $(SDC)))
 $(eval $(call stage,drt,$(STAGES)/grt.odb flow/edit.tcl))
 $(eval $(call stage,eco,$(STAGES)/drt.odb flow/edit.tcl flow/extract.tcl $(SDC)))
-$(eval $(call stage,mend,$(STAGES)/eco.odb flow/extract.tcl $(SDC)))
+$(eval $(call stage,mend,$(STAGES)/eco.odb flow/edit.tcl flow/extract.tcl $(SDC)))
 $(eval $(call stage,trim,$(STAGES)/mend.odb flow/edit.tcl flow/extract.tcl $(SDC)))
 $(eval $(call stage,pull,$(STAGES)/trim.odb flow/trim.tcl flow/edit.tcl flow/extract.tcl $(SDC)))
-$(eval $(call stage,final,$(STAGES)/pull.odb $(SDC) constraints/shift.sdc))
+$(eval $(call stage,final,$(STAGES)/pull.odb flow/edit.tcl $(SDC) constraints/shift.sdc))
 
 # ------------------------------------------------------------------
 # Final database and GDS

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/edit.tcl
 
 read_db $::env(STAGE_IN)
 read_corner_views
@@ -19,15 +20,7 @@ set final_dir $::env(FINAL_DIR)
 
 # Verilog keeps nets and instances in one name space, so a net that
 # shares its name with an instance is renamed before the netlist is written.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-utl::info FLW 72 "$renamed nets renamed apart from instances"
+utl::info FLW 72 "[rename_nets_apart] nets renamed apart from instances"
 
 # ------------------------------------------------------------------
 # Hand-off files

@@ -36,11 +36,10 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/edit.tcl
 
-set latest_limit    {clk_bf 2.7 clk_h 3.0 clk_s 3.0}
+set ::cell_prefix pull
+
 set pull_margin     0.06
-set clock_slew_goal 0.13
 set pull_passes     3
-set drive_ladder    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 set pull_dir $reports_dir/pull
 set report   $reports_dir/pull.rpt
@@ -49,11 +48,6 @@ set report   $reports_dir/pull.rpt
 # Stage: the three sessions
 # ------------------------------------------------------------------
 
-proc run_session {script phase log args} {
-    exec env {*}$args openroad -threads $::env(FLOW_THREADS) -no_init -exit $script \
-        > $log 2>@1
-}
-
 if {![info exists ::env(PULL_PHASE)]} {
     file mkdir $pull_dir
     file delete -force $report
@@ -61,7 +55,7 @@ if {![info exists ::env(PULL_PHASE)]} {
     set out $::env(STAGE_OUT)
     set script [file normalize [info script]]
     extract_to $in pull_before
-    run_session $script clock $reports_dir/pull_clock.log \
+    run_session $script $reports_dir/pull_clock.log \
         PULL_PHASE=clock PULL_IN=$in PULL_OUT=$out.clock PULL_SPEF=$reports_dir/pull_before
     if {[read_lines $out.clock.insts] eq {}} {
         # No leaf was late: the trim stage's database goes on unchanged
@@ -70,7 +64,7 @@ if {![info exists ::env(PULL_PHASE)]} {
         # The trim stage's route phase reads the clock session's list of
         # resized cells from $out.clock.insts and writes its extraction
         # as pull_after in reports/pull.
-        run_session $::env(FLOW_DIR)/trim.tcl route $reports_dir/pull_route.log \
+        run_session $::env(FLOW_DIR)/trim.tcl $reports_dir/pull_route.log \
             TRIM_PHASE=route TRIM_ROUND=3 TRIM_IN=$out.clock TRIM_OUT=$out.route \
             TRIM_SPEF=$reports_dir/pull_before TRIM_AFTER=pull_after REPORTS_DIR=$pull_dir
         set channel [open $pull_dir/trim.rpt]
@@ -79,7 +73,7 @@ if {![info exists ::env(PULL_PHASE)]} {
         set summary [open $report a]
         puts -nonewline $summary [string map {"round 3, route" "route"} $route_lines]
         close $summary
-        run_session $script report $reports_dir/pull_report.log \
+        run_session $script $reports_dir/pull_report.log \
             PULL_PHASE=report PULL_IN=$out.route PULL_OUT=$out.report PULL_SPEF=$pull_dir/pull_after
         file rename -force $out.route $out
     }
@@ -104,50 +98,21 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 read_spef $::env(PULL_SPEF)_slow.spef
 
-# Register clock pins with one clock, without the clock gates, by clock
-proc leaves {} {
-    set leaves {}
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
-            continue
-        }
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] == 1} {
-            dict lappend leaves [get_name $clocks] $pin
-        }
-    }
-    return $leaves
-}
-
-# Rising clock arrival less its edge (late, with derates)
-proc leaf_latency {pin} {
-    set clock [lindex [get_property $pin clocks] 0]
-    set rise [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    set edge [expr {$rise > $fall ? "fall" : "rise"}]
-    return [expr {$rise - [$clock time $edge] * 1e9}]
-}
-
 # Latest leaf of each domain, and the leaves over target less margin
 proc late_leaves {leaves} {
     global latest_limit pull_margin
     set late {}
     set latest {}
-    dict for {clock pins} $leaves {
-        set worst -1e9
-        set worst_pin ""
-        foreach pin $pins {
-            set latency [leaf_latency $pin]
-            if {$latency > $worst} {
-                set worst $latency
-                set worst_pin [get_full_name $pin]
-            }
-            if {[dict exists $latest_limit $clock] &&
-                $latency > [dict get $latest_limit $clock] - $pull_margin} {
-                lappend late $pin
-            }
+    dict for {name clock} $leaves {
+        set pin [get_pins $name]
+        set latency [leaf_latency $pin max]
+        if {![dict exists $latest $clock] || $latency > [lindex [dict get $latest $clock] 0]} {
+            dict set latest $clock [list $latency $name]
         }
-        dict set latest $clock [list $worst $worst_pin]
+        if {[dict exists $latest_limit $clock] &&
+            $latency > [dict get $latest_limit $clock] - $pull_margin} {
+            lappend late $pin
+        }
     }
     return [list $late $latest]
 }
@@ -199,24 +164,11 @@ proc clock_path_buffers {pin} {
     return $buffers
 }
 
-# A buffer on the drive ladder is swapped for the next size
-proc make_stronger {inst} {
-    global drive_ladder
-    set step [lsearch $drive_ladder [[$inst getMaster] getName]]
-    if {$step < 0 || $step == [llength $drive_ladder] - 1} {
-        return ""
-    }
-    set stronger [lindex $drive_ladder [expr {$step + 1}]]
-    replace_cell [$inst getName] $stronger
-    note_inst [$inst getName]
-    return $stronger
-}
-
 set summary [open $report a]
-set leaves [leaves]
+set leaves [leaf_pins]
 lassign [late_leaves $leaves] late latest
 puts $summary "$phase: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
-puts $summary [format "$phase: setup at slow %.3f ns" [worst_setup]]
+puts $summary [format "$phase: setup at slow %.3f ns" [worst_slack max]]
 
 if {$phase eq "report"} {
     close $summary
@@ -262,7 +214,7 @@ for {set pass 1} {$pass <= $pull_passes && [llength $late]} {incr pass} {
     puts $summary "clock, pass $pass: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
     flush $summary
 }
-puts $summary [format "clock: %d buffers made stronger, setup at slow %.3f ns (wires as before)" $edits [worst_setup]]
+puts $summary [format "clock: %d buffers made stronger, setup at slow %.3f ns (wires as before)" $edits [worst_slack max]]
 close $summary
 write_db $::env(PULL_OUT).new
 write_lines $::env(PULL_OUT).insts [dict keys $::changed_insts]
