@@ -19,28 +19,44 @@ between the banks.
 
 ## Status
 
-`make signoff` passes as a whole on the routed design of the frozen RTL
-(89cf04a): the whole `signoff run` ends **SIGNOFF PASS** with nothing
-pending, on the GDS with metal and Activ fill, and every one of the
-project's own scripts passes, the clock tree read with the fill in the
-extraction included. Run `2026-12-26 clock pull`, made by `make signoff
-SIGNOFF_FLAGS=--record` at 5b17c55 in the clean clone of the run
-`2026-12-26 fill timing`, whose build folder began empty, so every stage
-up to trim comes from a clean checkout; `signoff run --release` on the
-same database and filled GDS passes too (30 checks, record 20 of 20).
+The RTL changed after the last signed-off run, to fix four findings of
+the review of the changed architecture (A1 to A4 in doc/design_review.rst,
+section 2): a held-state write that could land in the previous transfer's
+word, per-event registers read live during a receive, partial sums that a
+new receive let leave marked valid, and a transfer acknowledged and then
+undone by a reset held through a `rst_bf_n` stop. Each has a bench case
+that fails on the RTL of 89cf04a and passes on the fixed RTL, and the
+bench, coverage and mutants pass on it. The sign-off of the run
+`2026-12-26 clock pull` covers the RTL of 89cf04a only, so **the corrected
+design is not signed off yet**.
 
-The run added the pull stage after the trim stage: the two clock tree
-buffers ahead of clk_h's latest clock gates are one size stronger, and
-clk_h's latest leaf at slow came from 2.983 to 2.931 ns, and with the
-fill in the extraction as grounded metal, an upper bound, from 3.003 to
-2.942 ns against 3.0. Setup, hold, slew and capacitance limits are met
-in both modes with the fill in the extraction. The fill keeps clear of
-the clock nets and of the nets whose timing hangs on their capacitance.
-The kit's density rules pass except TM2.c, which the chip meets with its
-own TopMetal2. Still open: the extra DRC rules are not run, and the
-other items under Open.
+Its closure run, `make signoff` from a clean checkout with an empty build
+folder, is under way in a clean clone, stage by stage, each stage taking
+main's latest commit. Synthesis to global routing ended (flow of 7b24c84);
+detailed routing, the ECO, mend, trim and pull stages, the final
+database, the views and the sign-off remain. The stage scripts changed on
+the way: the outline is fixed as figures, the clock gates' clock pins are
+clock sinks to the tree stage, hold is repaired one corner a session at
+the tree and global-route stages, and the edit stages share one set of
+procedures, with mend judging clocks one corner a session.
 
-Targets against measured results, with the run that gave each:
+Figures of the corrected design so far (run `2026-12-26 closure`, in
+progress):
+
+| Figure | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Cells (synthesised, logic) | at most 285,000 (1.5 x 190,000) | 95,092 (20,211 registers) | `signoff run --only size`, closure, f930116 |
+| Utilization at floorplan | 52% | 52.09% (core fixed at 3072.48 x 1920.24 um) | closure, floorplan, ad958be |
+| Die area | at most 6,000,000 um2 | 5,992,804 um2 (3096.48 x 1935.36 um) | closure, floorplan, ad958be |
+| Hold cells, tree stage | none set | 1,078 (17,603 um2) | closure, cts, ad958be |
+| Hold cells, global route | none set | 92 (1,502 um2) | closure, grt, 7b24c84 |
+| Setup at global route, slow | met at sign-off | -0.234 ns (global-route estimate, before the ECO stages) | closure, grt, 7b24c84 |
+
+The target table below holds the figures of the last signed-off run,
+`2026-12-26 clock pull`, on the RTL of 89cf04a, before the review fixes.
+It stays as that run's record until the closure run replaces it.
+
+Targets against measured results of the run `2026-12-26 clock pull` (RTL of 89cf04a), with the run that gave each:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -74,12 +90,28 @@ The runs are recorded in runs/. `.ci/run` passed on a clean clone of
 commits change only the documents, the run record and its picture.
 
 ### RTL freeze
-The RTL is frozen at 89cf04a, the last commit that changed rtl/. Every
-later RTL change needs a reason from a report, a review or a failing test,
-written in its commit. No open item calls for one: the whole sign-off
-passes on the routed design of this RTL.
+The RTL is frozen at ab23c2f, the last commit that changed rtl/. The
+freeze of 89cf04a was reopened for the review's findings alone, and each
+change after it is listed below with its reason.
+
+| Commit | Change | Reason |
+|---|---|---|
+| a2a1edb | Crossing model: the `clk_h` side sees the `clk_cfg` transfer fields 8 ns after they change (an RTL delay that synthesis ignores, `--ignore-timing`) | A1 hides in a simulation without delays |
+| c7efb4d | Held-state decoders read the bridge's own `clk_h` copy of the address | A1 |
+| 60c42f1 | Register port blocked for two `clk_h` edges after a `rst_bf_n` stop | A4 |
+| 4c58553 | `LATENCY`, `CONTROL` and `APERTURE` copied at the held-state copy and kept while the receive is open | A2 |
+| ab23c2f | Handoff words whose sums a new receive drops are marked and leave not valid at every position | A3 |
 
 ### Closed
+- The review of the changed architecture: A1 to A4 are fixed at their
+  cause, each with a bench case in the run that doc/design_review.rst
+  names, which fails on the RTL of 89cf04a and passes on the fixed RTL;
+  the behaviour is settled in *Mures-RBF Interface*, sections 4.1, 5 and
+  6.1, and in the model. The specification carries the generators' clock
+  as a departure, the crossings that the design has with their budgets,
+  the window-depth decision and the corrected planned size, and the
+  interface settles the held states legal at load, the host's rounding
+  of `A0` and `A`, and the 31-bit running `E`.
 - Interface specification, specification, review table and integration
   notes (doc/).
 - Bit-exact reference model with the geometric delay check and a chain of
@@ -146,6 +178,21 @@ passes on the routed design of this RTL.
   so `make` resumes a stopped rebuild from the last finished stage.
 
 ### Open
+- The closure of the corrected design: `make signoff` from a clean
+  checkout has run to global routing; detailed routing onward, the whole
+  sign-off and the own scripts on the corrected design remain, and
+  runs/signoff.csv still holds the record of the run `2026-12-26 clock
+  pull`. Release 1.0 is not cut, and `make handoff` has been tried only on
+  the final database of the run `2026-12-26 clock pull`.
+- A5 of the review (found while fixing A4, doc/design_review.rst): a
+  request that has reached the `clk_h` side but is not yet carried out
+  when `rst_bf_n` stops the clocks, followed by a `rst_cfg_n` pulse during
+  the stop, lets the next request be carried out with the previous
+  request's address and data. It is not fixed and has no bench case.
+- The specification's limit `cells = 190000` is called a ceiling of twice
+  the planned size in its comment, but sign-off reads it as the planned
+  size and allows 1.5 times it (285,000). The design's 95,092 cells meet
+  either reading, so no row is pending.
 - Sign-off's own timing reads the database, which holds no fill; the
   project's `fill_timing` part stands in for the filled layout.
 - The kit's extra DRC rules are not run (`decks.extra_rules = false`, as
@@ -164,27 +211,29 @@ passes on the routed design of this RTL.
   with its diode test made strict, as sign-off's closing notes give it,
   found no marker on the first fill's GDS (information, not a check of
   the project's).
-- The clock gates' clock pins are not among the 20,182 register clock
-  pins whose slew sign-off's clock check reads at typical, nor among the
-  pins that the trim and pull stages' slew rules read at slow. At typical
-  one of the 447 gates is over 150 ps: u_tree_u_gate_handoff_u_cell_copy_1
-  at 0.191 ns, about 360 um of wire from its sg13g2_buf_16 driver
-  (a timing session on the final database of the run `2026-12-26 clock
-  pull`; 123 gates are over 0.165 ns at slow). The leaves behind that
-  gate are within every target of the own clock report; the gate's
-  slew is left as it is.
-- The pull stage's clock session carries copies of the trim stage's
-  `make_stronger` and its leaf arrival; they move to flow/edit.tcl when
-  the trim stage next runs, since a change of its files reruns it.
+- Sign-off's clock-pin slew check reads the register clock pins and not
+  the 447 clock gates' clock pins. The flow now holds the gates as clock
+  sinks (`clock_sink_pins` in flow/common.tcl, read by the tree stage and
+  the edit stages), and the own clock report lists the worst gate and bank
+  clock pin at each corner and fails above 150 ps at typical. On the run
+  `2026-12-26 clock pull` it fails, as expected
+  (u_tree_u_gate_handoff_u_cell_copy_1 at 0.191 ns, whose corridor tap the
+  tree stage now places 63 um from it); the closure run decides it for the
+  corrected design.
+- A further tree-stage step that groups far clock sinks behind buffers of
+  their own (commit baff75e on its branch) cut the estimated gate pins
+  over 0.165 ns at slow from 2 to 1 and the register pins from 34 to 2 on
+  the frozen netlist, but it changes flow/settings.tcl, which every stage
+  reads, so it is not in the closure run; it would be taken if the
+  closure run misses the clock-pin slew.
 - Grounded fill bounds the real, floating fill from above; the installed
   tools have no extraction of floating fill.
-- The mend stage still judges clock leaves with two corners loaded, the
-  cause of the crossing skew that the trim stage now corrects; changing
-  mend.tcl reruns that stage (1 h 45 min).
-- eco.tcl and mend.tcl carry copies of the snapshot, extraction, routing
-  and hold procedures that the trim stage takes from flow/edit.tcl; they
-  move there when those stages next run, since a change of their files
-  reruns them.
+- The mend stage now judges clock leaves one corner a session, and the
+  procedures that eco.tcl, mend.tcl, trim.tcl and pull.tcl copied from
+  each other live once in flow/edit.tcl; the closure run is their first
+  full run, and its record gives the work left to the trim and pull
+  stages. drt.tcl keeps its own routing procedure, so that a change of
+  the edit procedures does not redo detailed routing.
 - Eight antenna diodes on output nets without a load sit 71 to 262 um
   from their net's pins; the trim stage leaves them, with a warning.
 - The flow's repairs before the trim stage read the func constraints
@@ -196,11 +245,22 @@ passes on the routed design of this RTL.
   `clk_s_o` in an order that can change from run to run; their content
   repeats.
 
-### Window depth
-The window depth W is set at 4. The lanes were counted at W = 3 to 6
-(3,068 to 3,474 cells a lane at the first synthesis), so W moves the total by
-about 3,200 cells, and no W from 3 to 6 comes near the planned 32,000 cells.
-The netlist is inside sign-off's ceiling of 96,000 at W = 4.
+## Departures from the requirements
+
+- The delay generators run on the datapath `clk_bf` as 16 engines in rings
+  of four states, where the requirements' clock list puts them on `clk_h`.
+  32 engines on `clk_h` would cost about 35,000 cells on a design already
+  about three times the requirements' estimate, and every crossing between
+  the divided clocks and `clk_bf` that the requirements name as a risk is
+  still present and timed (*Mures-RBF Specification*, section 3.4).
+- The block holds 95,092 logic cells against the requirements' estimate of
+  about 32,000; the specification's planned size is corrected to the
+  measured count (*Mures-RBF Specification*, sections 1, 2 and 13).
+- The window depth stays at the planned 4 rather than the depth nearest
+  32,000 cells: W = 3 saves at most about 3,200 cells, which leaves the
+  design about 2.9 times the estimate, and halves the spread of the four
+  lines that a channel serves without `SPAN` (*Mures-RBF Specification*,
+  section 13).
 
 ## Use
 
@@ -238,6 +298,12 @@ abstract with its pins' antenna figures, the parasitics of each corner and
 a timing model for each corner. `scripts/cap_margin.tcl` reads setup and
 hold with scaled wire capacitance, or with the fill of a GDS in the
 extraction (scripts/README.rst).
+
+`make handoff HANDOFF_RUN=NAME` gathers the final views and writes the
+hand-off's constraints, pin table, timing, clock-tree and idle-power
+reports and a manifest in `build/handoff`, without running a flow stage;
+`make handoff-check` times the hand-off files in a plain session and
+compares the slack with sign-off's (scripts/README.rst, section 7).
 
 Other targets: `make synth`, `make cell-count`, `make floorplan scan pdn place`,
 `make cts grt drt eco mend trim pull final views` and `make check`. Flow stages run on 8
