@@ -1,44 +1,6 @@
 # ------------------------------------------------------------------
-# trim.tcl   Clock-leaf trim and stray antenna diodes after the mend stage
+# trim.tcl   Clock-leaf trim and stray diodes after the mend stage
 # ------------------------------------------------------------------
-
-# The mend stage judges clock leaves with the slow and the fast corner
-# loaded in one session. There the early arrival of a divided clock at
-# slow takes the fast corner's latency up to the divider (0.39 ns early
-# at the clk_h multiplexer's output, where the slow corner alone gives
-# 0.88), so the mean arrival of its leaves reads about 0.25 ns early
-# against the clk_bf leaves, and
-# the crossing skew between clk_h and clk_bf leaves that sign-off and
-# the own clock report see, with one corner loaded, was never seen. Its lift buffers also drove whole groups
-# of spread leaves, and some of them broke the clock-pin slew limit.
-# This stage reads the mend stage's database once more, in rounds of
-# three sessions each:
-#
-#   clock   a session with the slow corner alone, as sign-off reads it:
-#           antenna diodes that no longer sit by any pin of their net
-#           move next to its nearest load; each signal buffer whose load
-#           reaches cap_goal of its limit, with the scan enable free as
-#           in the shift mode, is made one size stronger; each clock
-#           driver whose pins are over the slew goal is made stronger;
-#           then each clock leaf earlier than its domain's latest less
-#           skew_goal, or earlier than the leaves it exchanges data with
-#           less crossing_goal, gets a lift: a delay cell in front of its
-#           leaf driver, or a strong buffer by its group of leaves with a
-#           delay cell in front.
-#   route   a session with both corners: a delay cell at each pin within
-#           the hold margin, legalisation of the new cells, routing of
-#           every changed net, antenna repair and fill; the database is
-#           then extracted with sign-off's corner spread.
-#   report  a session with the slow corner alone on the extracted
-#           result: domain skew, latest leaves, crossing skew, clock slew
-#           and drivers near their capacitance limit, written to
-#           trim.rpt, and the own clock report's targets that are missed.
-#
-# The first round reads the mend stage's extracted database. A later
-# round (up to trim_rounds) runs only while the round before missed a
-# target, and reads that round's extracted result, so that its lifts are
-# judged on routed wires: the first round's estimate of the crossing
-# skew was 0.770 ns before routing, and 0.834 after.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/edit.tcl
@@ -59,9 +21,10 @@ set trim_setup_margin  0.0
 # slow corner is made one size stronger (a rerouted net may gain wire).
 set cap_goal           0.97
 
-# Rounds: each reads the previous round's extracted result; a round
-# after the first runs only while a target above is missed, and routes
-# only if its clock session made an edit.
+# Rounds: each reads the previous round's extracted result, so that its
+# lifts are judged on routed wires. A round after the first runs only
+# while one of the own clock report's targets or a capacitance limit is
+# missed, and routes only if its clock session made an edit.
 set trim_rounds        2
 
 # ------------------------------------------------------------------
@@ -224,9 +187,11 @@ if {![info exists ::env(TRIM_PHASE)]} {
     set out $::env(STAGE_OUT)
     set in  $::env(STAGE_IN)
     set spef trim_before
+    set total {}
     extract_to $in $spef
     for {set round 1} {$round <= $trim_rounds} {incr round} {
         run_phase clock $round $in $out.clock $spef
+        set total [add_counts $total [read_lines $out.clock.counts]]
         if {$round > 1 && [read_lines $out.clock.insts] eq {}} {
             set summary [open $report a]
             puts $summary "round $round: the clock session made no edit; the round's routing is left out"
@@ -234,6 +199,7 @@ if {![info exists ::env(TRIM_PHASE)]} {
             break
         }
         run_phase route  $round $out.clock $out.route $spef
+        set total [add_counts $total [read_lines $out.route.counts]]
         run_phase report $round $out.route $out.report trim_after_$round
         file rename -force $out.route $out.round
         set in   $out.round
@@ -246,6 +212,9 @@ if {![info exists ::env(TRIM_PHASE)]} {
     foreach file [glob -nocomplain $out.clock $out.clock.* $out.route.* $out.report* $out.round*] {
         file delete $file
     }
+    set summary [open $report a]
+    puts $summary "stage: [edit_counts_text $total]"
+    close $summary
     set channel [open $report]
     puts [read $channel]
     close $channel
@@ -286,7 +255,6 @@ if {$phase eq "clock" || $phase eq "report"} {
     if {$phase eq "report"} {
         set missed [targets_missed $leaves $partners $times]
         set loaded [loaded_pins]
-        set over 0
         dict for {name entry} $loaded {
             lassign $entry cap limit
             if {$cap > $limit} {
@@ -307,13 +275,23 @@ if {$phase eq "clock" || $phase eq "report"} {
     remove_fillers
     set moved [move_stray_diodes]
     set loaded [strengthen_loaded_drivers]
-    balance_clocks $leaves $partners $times $summary "round $round, clock"
+
+    # The mend stage balances the clocks on its own extracted wires; the
+    # clock edits here run only where its routing left a target missed.
+    set missed [targets_missed $leaves $partners $times]
+    if {[llength $missed]} {
+        puts $summary "round $round, clock, targets missed: [join $missed {; }]"
+        balance_clocks $leaves $partners $times $summary "round $round, clock"
+    } else {
+        puts $summary "round $round, clock: every clock target met, no clock edit"
+    }
     puts $summary "round $round, clock, edits: $moved stray diodes moved, $loaded loaded drivers strengthened;\
  [edit_counts_text $::edit_counts]"
     puts $summary [format "round $round, clock, setup at slow %.3f ns (new nets without wires)" [worst_slack max]]
     close $summary
     write_db $::env(TRIM_OUT).new
     write_lines $::env(TRIM_OUT).insts [dict keys $::changed_insts]
+    write_lines $::env(TRIM_OUT).counts $::edit_counts
     file rename -force $::env(TRIM_OUT).new $::env(TRIM_OUT)
     exit 0
 }
@@ -354,22 +332,19 @@ set summary [open $report a]
 puts $summary [format "round $round, route, before: setup %.3f, hold slow %.3f fast %.3f (both corners loaded)" \
     [worst_slack max slow] [worst_slack min slow] [worst_slack min fast]]
 
-set names_before [dict create {*}[concat {*}[lmap inst [$block getInsts] {list [$inst getName] 1}]]]
+set masters [cell_masters]
 set fixed 0
 if {[worst_slack max slow] < $trim_setup_margin} {
     if {[catch {repair_timing -setup -setup_margin $trim_setup_margin -repair_tns 100 \
                     -max_iterations $eco_setup_iterations -skip_buffer_removal -verbose} message]} {
         utl::warn FLW 127 "repair_timing stopped: $message"
     }
+    count_repair repair_timing $masters
     set fixed 1
 }
-set mended [mend_hold hold]
-foreach inst [$block getInsts] {
-    if {![dict exists $names_before [$inst getName]]} {
-        dict set changed [$inst getName] 1
-    }
-}
-puts $summary "round $round, route, edits: $mended hold cells, setup repair [expr {$fixed ? "run" : "not needed"}]"
+mend_hold hold
+set changed [dict merge $changed [changed_cells $masters]]
+puts $summary "round $round, route, edits: [edit_counts_text $::edit_counts], setup repair [expr {$fixed ? "run" : "not needed"}]"
 
 legalise_changed $changed
 set changed [add_moved_cells $changed $where_before]
@@ -390,4 +365,5 @@ puts $summary "round $round, route: [dict size $changed] cells, [dict size $touc
 close $summary
 write_db $::env(TRIM_OUT).new
 extract_to $::env(TRIM_OUT).new $::env(TRIM_AFTER)
+write_lines $::env(TRIM_OUT).counts $::edit_counts
 file rename -force $::env(TRIM_OUT).new $::env(TRIM_OUT)
