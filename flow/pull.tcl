@@ -2,42 +2,15 @@
 # pull.tcl   Latest clock leaves pulled in after the trim stage
 # ------------------------------------------------------------------
 
-# The trim stage meets the own clock report's targets on the routed
-# wires, but clk_h's latest leaf at slow came out at 2.983 ns against
-# 3.0, and with the fill of the GDS in the extraction as grounded metal
-# at 3.003 (run "2026-12-26 fill timing"). Those leaves sit behind the
-# clock gates of u_held_states: a tree leaf buffer, sg13g2_buf_4, drives
-# eight gates over about 0.2 pF, and the gates' clock pins see 0.32 ns of
-# slew at slow, which slows the gates too. The trim stage's slew rule
-# reads register clock pins only, and the clock gates' pins are not
-# among them.
-#
-# This stage reads the trim stage's database in three sessions:
-#
-#   clock   slow corner alone, on the database extracted with sign-off's
-#           corner spread: every leaf later than its domain's target less
-#           pull_margin is late. On each late leaf's clock path, the
-#           buffer whose load pins see the most slew, over
-#           clock_slew_goal, is made one size stronger; then the clocks
-#           are timed again, up to pull_passes times while late leaves
-#           are left.
-#   route   the trim stage's own route phase, run as its third round with
-#           its reports in reports/pull: legalisation of the resized
-#           cells, a delay cell at each pin within the hold margin at
-#           slow and fast, setup repair if setup fails, routing of every
-#           changed net, antenna repair, fill, and the extraction.
-#   report  slow corner alone on that extraction: the latest leaf of
-#           each domain and the late leaves left, written to pull.rpt.
-#
-# pull_margin covers the fill: grounded fill put 0.020 ns on clk_h's
-# latest leaf, 0.021 on clk_bf's and 0.026 on clk_s's (fill timing run);
-# 0.06 ns is twice the largest, with a little more.
-
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/edit.tcl
 
 set ::cell_prefix pull
 
+# A leaf later than its domain's target less pull_margin is late. The
+# margin covers the fill: grounded fill put 0.020 ns on clk_h's latest
+# leaf, 0.021 on clk_bf's and 0.026 on clk_s's, and 0.06 ns is twice the
+# largest, with a little more.
 set pull_margin     0.06
 set pull_passes     3
 
@@ -50,13 +23,14 @@ set report   $reports_dir/pull.rpt
 
 if {![info exists ::env(PULL_PHASE)]} {
     file mkdir $pull_dir
-    file delete -force $report
+    file delete -force $report $pull_dir/trim.rpt
     set in  $::env(STAGE_IN)
     set out $::env(STAGE_OUT)
     set script [file normalize [info script]]
     extract_to $in pull_before
     run_session $script $reports_dir/pull_clock.log \
         PULL_PHASE=clock PULL_IN=$in PULL_OUT=$out.clock PULL_SPEF=$reports_dir/pull_before
+    set total [read_lines $out.clock.counts]
     if {[read_lines $out.clock.insts] eq {}} {
         # No leaf was late: the trim stage's database goes on unchanged
         file copy -force $in $out
@@ -67,6 +41,7 @@ if {![info exists ::env(PULL_PHASE)]} {
         run_session $::env(FLOW_DIR)/trim.tcl $reports_dir/pull_route.log \
             TRIM_PHASE=route TRIM_ROUND=3 TRIM_IN=$out.clock TRIM_OUT=$out.route \
             TRIM_SPEF=$reports_dir/pull_before TRIM_AFTER=pull_after REPORTS_DIR=$pull_dir
+        set total [add_counts $total [read_lines $out.route.counts]]
         set channel [open $pull_dir/trim.rpt]
         set route_lines [read $channel]
         close $channel
@@ -77,9 +52,12 @@ if {![info exists ::env(PULL_PHASE)]} {
             PULL_PHASE=report PULL_IN=$out.route PULL_OUT=$out.report PULL_SPEF=$pull_dir/pull_after
         file rename -force $out.route $out
     }
-    foreach file [glob -nocomplain $out.clock $out.clock.* $out.report*] {
+    foreach file [glob -nocomplain $out.clock $out.clock.* $out.route.* $out.report*] {
         file delete $file
     }
+    set summary [open $report a]
+    puts $summary "stage: [edit_counts_text $total]"
+    close $summary
     set channel [open $report]
     puts [read $channel]
     close $channel
@@ -175,7 +153,6 @@ if {$phase eq "report"} {
     exit 0
 }
 
-set edits 0
 for {set pass 1} {$pass <= $pull_passes && [llength $late]} {incr pass} {
     # One buffer per late path: the one whose loads see the most slew
     set chosen {}
@@ -208,15 +185,15 @@ for {set pass 1} {$pass <= $pull_passes && [llength $late]} {incr pass} {
         set stronger [make_stronger $inst]
         puts $summary [format "clock, pass %d: %s from %s to %s (load slew %.3f ns)" $pass $name $master $stronger $slew]
         utl::info FLW 140 "$name from $master to $stronger"
-        incr edits
     }
     lassign [late_leaves $leaves] late latest
     puts $summary "clock, pass $pass: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
     flush $summary
 }
-puts $summary [format "clock: %d buffers made stronger, setup at slow %.3f ns (wires as before)" $edits [worst_slack max]]
+puts $summary [format "clock: %s, setup at slow %.3f ns (wires as before)" [edit_counts_text $::edit_counts] [worst_slack max]]
 close $summary
 write_db $::env(PULL_OUT).new
 write_lines $::env(PULL_OUT).insts [dict keys $::changed_insts]
+write_lines $::env(PULL_OUT).counts $::edit_counts
 file rename -force $::env(PULL_OUT).new $::env(PULL_OUT)
 exit 0
