@@ -45,6 +45,10 @@ progress):
 
 | Figure | Specification | Measured | Run, commit |
 |---|---|---|---|
+| Bench runs | all pass | 12 of 12 runs, 16 of 16 items | `make ci` in a clean clone, f2629f0 |
+| Coverage, lines and branches | 90% | 99.24% and 98.58% | `make ci` in a clean clone, f2629f0 |
+| Mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 | `make ci` in a clean clone, f2629f0 |
+| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, `make ci`, f2629f0 |
 | Cells (synthesised, logic) | at most 285,000 (1.5 x 190,000) | 95,092 (20,211 registers) | `signoff run --only size`, closure, f930116 |
 | Utilization at floorplan | 52% | 52.09% (core fixed at 3072.48 x 1920.24 um) | closure, floorplan, ad958be |
 | Die area | at most 6,000,000 um2 | 5,992,804 um2 (3096.48 x 1935.36 um) | closure, floorplan, ad958be |
@@ -86,8 +90,9 @@ Targets against measured results of the run `2026-12-26 clock pull` (RTL of 89cf
 | Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, clock pull, 5b17c55 |
 
 The runs are recorded in runs/. `.ci/run` passed on a clean clone of
-1984580 with an empty HOME in 1,405 s (default thread count); the later
-commits change only the documents, the run record and its picture.
+f2629f0 with an empty HOME in 1,866 s (default thread count); the later
+commits change only the documents, the trim and pull stages, which CI
+does not run, and the run records.
 
 ### RTL freeze
 The RTL is frozen at ab23c2f, the last commit that changed rtl/. The
