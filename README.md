@@ -32,9 +32,9 @@ design is not signed off yet**.
 
 Its closure run, `make signoff` from a clean checkout with an empty build
 folder, is under way in a clean clone, stage by stage, each stage taking
-main's latest commit. Synthesis to global routing ended (flow of 7b24c84);
-detailed routing, the ECO, mend, trim and pull stages, the final
-database, the views and the sign-off remain. The stage scripts changed on
+main's latest commit. Synthesis to detailed routing ended (flow of
+7b24c84); the ECO, mend, trim and pull stages, the final database, the
+views and the sign-off remain. The stage scripts changed on
 the way: the outline is fixed as figures, the clock gates' clock pins are
 clock sinks to the tree stage, hold is repaired one corner a session at
 the tree and global-route stages, and the edit stages share one set of
@@ -55,6 +55,7 @@ progress):
 | Hold cells, tree stage | none set | 1,078 (17,603 um2) | closure, cts, ad958be |
 | Hold cells, global route | none set | 92 (1,502 um2) | closure, grt, 7b24c84 |
 | Setup at global route, slow | met at sign-off | -0.234 ns (global-route estimate, before the ECO stages) | closure, grt, 7b24c84 |
+| Detailed routing | no violation | 0 violations, 0 antenna violations (5,760 s at 8 threads) | closure, drt, 7b24c84 |
 
 The target table below holds the figures of the last signed-off run,
 `2026-12-26 clock pull`, on the RTL of 89cf04a, before the review fixes.
@@ -184,7 +185,7 @@ change after it is listed below with its reason.
 
 ### Open
 - The closure of the corrected design: `make signoff` from a clean
-  checkout has run to global routing; detailed routing onward, the whole
+  checkout has run to detailed routing; the ECO stage onward, the whole
   sign-off and the own scripts on the corrected design remain, and
   runs/signoff.csv still holds the record of the run `2026-12-26 clock
   pull`. Release 1.0 is not cut, and `make handoff` has been tried only on
@@ -201,8 +202,11 @@ change after it is listed below with its reason.
 - Sign-off's own timing reads the database, which holds no fill; the
   project's `fill_timing` part stands in for the filled layout.
 - The kit's extra DRC rules are not run (`decks.extra_rules = false`, as
-  a release does for a design of over 10,000 cells, because with them the
-  first whole run's DRC had not ended in two hours).
+  a release does for a design of over 10,000 cells). A `signoff run
+  --only drc` with them, in a copy of the configuration outside the
+  repository, on the filled GDS of the run `2026-12-26 clock pull`, ran
+  the extra deck flat on one thread for over 5 h 20 min (10.6 GB) without
+  ending, and was stopped with the session; no marker count exists.
 - The density rules are not part of the sign-off configuration, because
   TM2.c (global TopMetal2 density of at least 25%) fails on the block
   alone: TopMetal2 is the chip's, which runs its supply straps there, and
