@@ -260,6 +260,23 @@ ci-early: $(STAGES)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGES)/place.odb --out build/signoff/ci_early
 
 # ------------------------------------------------------------------
+# Listed miss
+# ------------------------------------------------------------------
+
+# The case of review A5 fails on the frozen RTL, so it stays out of the
+# sign-off bench and of CI. The bench check builds the binary and the
+# case runs from it. The target fails while the case fails.
+MISS_OUT   = build/signoff/bench_miss
+MISS_CORES ?= 4
+
+.PHONY: bench-miss
+bench-miss:
+	signoff run $(SIGNOFF_CONFIG) -j $(MISS_CORES) --only design,bench --out $(MISS_OUT)
+	$(MISS_OUT)/bench/obj/bench +verilator+seed+1 +test=stop_cfg +period_ns=8.474 > $(MISS_OUT)/stop_cfg.log 2>&1; \
+	    grep -E '^(ERROR|BENCH) ' $(MISS_OUT)/stop_cfg.log; \
+	    grep -q '^BENCH PASS$$' $(MISS_OUT)/stop_cfg.log
+
+# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 

@@ -335,8 +335,15 @@ idle. The findings are listed below.
        side's request to fall after its reset. The window is the request
        reaching ``clk_h`` on the last edge before the stop, as before the A4
        fix.
-     - No case; ``+test=regs`` covers a write after ``rst_cfg_n`` during
-       ``rst_bf_n`` outside that window.
+     - ``+test=stop_cfg``: 96 stops that begin 0 to 11 ``clk_bf`` cycles
+       after a write's request, each with ``rst_cfg_n`` at its minimum
+       length and then a write to another word inside the stop. The restart
+       comes 0 to 7 ``clk_cfg`` edges after that request, at each ``clk_bf``
+       phase of ``clk_cfg``. Both words are read back. Fails on the RTL of
+       ab23c2f in 9 of the 96 stops, first at 73174.7 ns (``write after
+       rst_cfg_n during rst_bf_n, start 5, restart 3: read 000ac4ff from
+       014d, expected 000e6b64``). Listed miss, not in the sign-off bench
+       while A5 is open (``make bench-miss``).
 
 Two decisions were taken with this review. The generators stay on ``clk_bf``
 as a written departure from the requirements' clock list (*Mures-RBF

@@ -135,14 +135,18 @@ module mures_rbf_tb;
   string test_name    = "workload";
   string cases_folder = "tests/cases";
   int    errors       = 0;
+  string first_error  = "";
   real   watchdog_ns  = 2.0e6;
 
+  // The verdict line repeats the first error, so that it stands alone
   function automatic void fail(input string message);
     errors++;
+    if (errors == 1)
+      first_error = $sformatf("%0.1f ns %s", $realtime, message);
     if (errors <= MAX_ERRORS)
       $display("ERROR %0.1f ns %s: %s", $realtime, test_name, message);
     if (errors >= MAX_ERRORS) begin
-      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+      $display("BENCH FAIL %0d errors in %s, first at %s", errors, test_name, first_error);
       $finish;
     end
   endfunction
@@ -151,7 +155,7 @@ module mures_rbf_tb;
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+      $display("BENCH FAIL %0d errors in %s, first at %s", errors, test_name, first_error);
     $finish;
   endtask
 
@@ -1946,6 +1950,88 @@ module mures_rbf_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: stop_cfg
+  // ------------------------------------------------------------------
+
+  // rst_cfg_n at its minimum length inside a rst_bf_n stop that meets a
+  // write in flight, and a second write raised while the clocks are still
+  // held (review A5). The stop begins 0 to 11 clk_bf cycles after the
+  // first request is raised, and the restart comes 0 to 7 clk_cfg edges
+  // after the second one, at each clk_bf phase of clk_cfg. rst_cfg_n
+  // dropped the first write, so it may be lost or carried out. The second
+  // must be acknowledged after the restart and land at its own address.
+  localparam int STOP_STARTS   = 12;
+  localparam int STOP_RESTARTS = 8;
+
+  task automatic test_stop_cfg();
+    watchdog_ns = 1.5e6;
+    power_up();
+    for (int start = 0; start < STOP_STARTS; start++)
+      for (int restart = 0; restart < STOP_RESTARTS; restart++)
+        write_across_stop_and_rst_cfg(start, restart);
+    note($sformatf("%0d stops with rst_cfg_n across a write in flight", STOP_STARTS * STOP_RESTARTS));
+  endtask
+
+  task automatic write_across_stop_and_rst_cfg(input int start, input int restart);
+    int          variant;
+    logic [15:0] lost_address;
+    logic [15:0] next_address;
+    logic [31:0] lost_value;
+    logic [31:0] next_value;
+    logic [31:0] old_value;
+    logic [31:0] read_value;
+    logic [31:0] unused;
+    bit          lost_acked;
+    variant      = start * STOP_RESTARTS + restart;
+    lost_address = held_address(variant % 16, 0, variant % 4);
+    next_address = held_address((variant + 9) % 16, 3, (variant + 2) % 4);
+    lost_value   = junk32();
+    next_value   = junk32();
+    cfg_read(lost_address, old_value);
+    wait_s(2);
+    fork
+      cfg_transfer(1'b1, lost_address, lost_value, unused, lost_acked);
+      begin
+        wait (cfg_req_i);
+        repeat (start) @(posedge clk_bf);
+        @(negedge clk_bf);
+        rst_bf_n = 1'b0;
+        wait (divider_stopped);
+
+        // Shortest rst_cfg_n, two clk_cfg cycles
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b0;
+        repeat (2) @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
+
+        // Restart after the second request is raised
+        wait (cfg_req_i);
+        repeat (restart) @(posedge clk_cfg);
+        repeat (variant % 5) @(negedge clk_bf);
+        @(negedge clk_bf);
+        rst_bf_n        = 1'b1;
+        bf_release_time = $realtime;
+      end
+      begin
+        wait (!rst_cfg_n);
+        wait (rst_cfg_n);
+        cfg_write(next_address, next_value);
+      end
+    join
+
+    // Both words read back
+    if (cfg_ack_time < bf_release_time)
+      fail($sformatf("write to %04h acknowledged at %0.1f ns while rst_bf_n held clk_h", next_address, cfg_ack_time));
+    cfg_read(lost_address, read_value);
+    if (read_value !== held_readback(lost_address, lost_value) && (lost_acked || read_value !== old_value))
+      fail($sformatf("held word %04h is %08h after a write dropped by rst_cfg_n during rst_bf_n, start %0d, restart %0d",
+                     lost_address, read_value, start, restart));
+    cfg_expect(next_address, held_readback(next_address, next_value),
+               $sformatf("write after rst_cfg_n during rst_bf_n, start %0d, restart %0d", start, restart));
+  endtask
+
+  // ------------------------------------------------------------------
   // Test: regs
   // ------------------------------------------------------------------
 
@@ -2371,6 +2457,7 @@ module mures_rbf_tb;
       "reset_h":   test_reset_h();
       "reset_s":   test_reset_s();
       "reset_cfg": test_reset_cfg();
+      "stop_cfg":  test_stop_cfg();
       "regs":      test_regs();
       "limits":    test_limits();
       "pos0":      test_pos0();

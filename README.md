@@ -194,7 +194,10 @@ change after it is listed below with its reason.
   request that has reached the `clk_h` side but is not yet carried out
   when `rst_bf_n` stops the clocks, followed by a `rst_cfg_n` pulse during
   the stop, lets the next request be carried out with the previous
-  request's address and data. It is not fixed and has no bench case.
+  request's address and data. It is not fixed. Its bench case
+  `+test=stop_cfg` fails on the frozen RTL (9 of 96 stops) and is left out
+  of the sign-off bench and CI while A5 is open. `make bench-miss` runs it,
+  prints its result and fails while the case fails.
 - The specification's limit `cells = 190000` is called a ceiling of twice
   the planned size in its comment, but sign-off reads it as the planned
   size and allows 1.5 times it (285,000). The design's 95,092 cells meet
@@ -315,7 +318,8 @@ reports and a manifest in `build/handoff`, without running a flow stage;
 compares the slack with sign-off's (scripts/README.rst, section 7).
 
 Other targets: `make synth`, `make cell-count`, `make floorplan scan pdn place`,
-`make cts grt drt eco mend trim pull final views` and `make check`. Flow stages run on 8
+`make cts grt drt eco mend trim pull final views`, `make check` and
+`make bench-miss`. Flow stages run on 8
 threads, and `THREADS=N` names another count for a trial beside other work
 (results repeat exactly only at one count). Build output goes to `build/`,
 which may be a link to a folder outside the checkout.
