@@ -331,10 +331,13 @@ idle. The findings are listed below.
        ``rst_cfg_n`` pulse during the stop: the next request is carried out
        with the previous request's frozen address and data, and
        acknowledged.
-     - Open. A fix needs the ``clk_cfg`` side to wait for the ``clk_h``
-       side's request to fall after its reset. The window is the request
-       reaching ``clk_h`` on the last edge before the stop, as before the A4
-       fix.
+     - Open. A fix needs the ``clk_cfg`` side to wait, after its reset,
+       until the ``clk_h`` side's request has fallen in both synchroniser
+       stages. The window is the request reaching the first or the second
+       stage on the last ``clk_h`` edge before the stop. A trial copy of
+       the port outside the repository that waited for the second stage
+       alone still failed one stop of the case; one that waited for both
+       passed it.
      - ``+test=stop_cfg``: 96 stops that begin 0 to 11 ``clk_bf`` cycles
        after a write's request, each with ``rst_cfg_n`` at its minimum
        length and then a write to another word inside the stop. The restart
