@@ -32,9 +32,13 @@ design is not signed off yet**.
 
 Its closure run, `make signoff` from a clean checkout with an empty build
 folder, is under way in a clean clone, stage by stage, each stage taking
-main's latest commit. Synthesis to detailed routing ended (flow of
-7b24c84); the ECO, mend, trim and pull stages, the final database, the
-views and the sign-off remain. The stage scripts changed on
+main's latest commit. Synthesis to the ECO stage ended (flow of
+7b24c84, ECO at 2947ea2). The mend stage stopped in its first round with
+ODB-0373: its reroute of the clock trunk broke the Metal2 antenna ratio
+at the divider flops (249 against 200), and odb refuses a diode on a
+dont_touch net. The mend and trim stages now lift the flag while they
+route (be9bef8), and the mend stage runs again. The mend, trim and pull
+stages, the final database, the views and the sign-off remain. The stage scripts changed on
 the way: the outline is fixed as figures, the clock gates' clock pins are
 clock sinks to the tree stage, hold is repaired one corner a session at
 the tree and global-route stages, and the edit stages share one set of
@@ -56,6 +60,7 @@ progress):
 | Hold cells, global route | none set | 92 (1,502 um2) | closure, grt, 7b24c84 |
 | Setup at global route, slow | met at sign-off | -0.234 ns (global-route estimate, before the ECO stages) | closure, grt, 7b24c84 |
 | Detailed routing | no violation | 0 violations, 0 antenna violations (5,760 s at 8 threads) | closure, drt, 7b24c84 |
+| ECO stage | setup and hold repaired on extracted wires | 0 router violations, 71 diodes, 16 + 65 hold cells (3,674 s) | closure, eco, 2947ea2 |
 
 The target table below holds the figures of the last signed-off run,
 `2026-12-26 clock pull`, on the RTL of 89cf04a, before the review fixes.
