@@ -32,8 +32,11 @@ if {![info exists ::env(PULL_PHASE)]} {
         PULL_PHASE=clock PULL_IN=$in PULL_OUT=$out.clock PULL_SPEF=$reports_dir/pull_before
     set total [read_lines $out.clock.counts]
     if {[read_lines $out.clock.insts] eq {}} {
-        # No leaf was late: the trim stage's database goes on unchanged
+        # No leaf was late: the trim stage's database goes on unchanged.
+        # file copy keeps the source's time stamp, which make would then
+        # read as older than trim.odb, so the copy is stamped anew.
         file copy -force $in $out
+        file mtime $out [clock seconds]
     } else {
         # The trim stage's route phase reads the clock session's list of
         # resized cells from $out.clock.insts and writes its extraction
