@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# pull.tcl   Latest clock leaves pulled in after the trim stage
+# pull.tcl   Late clock leaves and slew misses after trim
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
@@ -145,11 +145,25 @@ proc clock_path_buffers {pin} {
     return $buffers
 }
 
+# Pins over their slew limit, from the timer's own check report
+proc slew_misses {} {
+    tee -variable text -quiet {report_check_types -max_slew -violators}
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 set summary [open $report a]
 set leaves [leaf_pins]
 lassign [late_leaves $leaves] late latest
 puts $summary "$phase: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
 puts $summary [format "$phase: setup at slow %.3f ns" [worst_slack max]]
+set slow_slews [slew_misses]
+puts $summary "$phase: [llength $slow_slews] pins over their slew limit at slow"
 
 if {$phase eq "report"} {
     close $summary
@@ -193,6 +207,46 @@ for {set pass 1} {$pass <= $pull_passes && [llength $late]} {incr pass} {
     puts $summary "clock, pass $pass: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
     flush $summary
 }
+# ------------------------------------------------------------------
+# Data slew at slow
+# ------------------------------------------------------------------
+
+# The mend stage repairs slew with both corners loaded, and left bank
+# data inputs over their slow limit (0.595 ns) behind a buf_1 or a delay
+# cell at the end of a long wire. Each pin over its limit gets a buffer
+# beside it, which drives that pin and the diodes of its net.
+if {[llength $slow_slews]} {
+    check_legal pull_clock_in
+    remove_fillers
+}
+set buffered {}
+foreach name $slow_slews {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        puts $summary "slew: $name is a port, left to sign-off"
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[$net getName] in $buffered} {
+        continue
+    }
+    if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK" || [llength [get_property $pin clocks]]} {
+        puts $summary "slew: $name is on a clock or fixed net, left to sign-off"
+        continue
+    }
+    set loads [list $pin]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [is_diode [$load getInst]]} {
+            lappend loads [iterm_pin $load]
+        }
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set cell [insert_cell $loads sg13g2_buf_4 [iterm_xy $iterm] slew]
+    puts $summary [format "slew: %s at %.3f ns, %s beside it for %d loads" $name $slew $cell [llength $loads]]
+    lappend buffered [$net getName]
+}
+
 puts $summary [format "clock: %s, setup at slow %.3f ns (wires as before)" [edit_counts_text $::edit_counts] [worst_slack max]]
 close $summary
 write_db $::env(PULL_OUT).new
