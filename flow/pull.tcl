@@ -145,16 +145,18 @@ proc clock_path_buffers {pin} {
     return $buffers
 }
 
-# Pins over their slew limit, from the timer's own check report
-proc slew_misses {} {
-    tee -variable text -quiet {report_check_types -max_slew -violators}
+# Pins within slew_fraction of their slew limit, from the timer's own
+# check report, worst first
+proc slew_misses {fraction} {
+    tee -variable text -quiet {report_check_types -max_slew -max_count 5000 -digits 4}
     set pins {}
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name limit slew] &&
+            $slew > $fraction * $limit} {
             lappend pins $name
         }
     }
-    return [lsort -unique $pins]
+    return $pins
 }
 
 set summary [open $report a]
@@ -162,8 +164,11 @@ set leaves [leaf_pins]
 lassign [late_leaves $leaves] late latest
 puts $summary "$phase: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
 puts $summary [format "$phase: setup at slow %.3f ns" [worst_slack max]]
-set slow_slews [slew_misses]
-puts $summary "$phase: [llength $slow_slews] pins over their slew limit at slow"
+# Fill adds up to a tenth to a wire's capacitance, and tipped pins at
+# 98% of their limit over it, so pins past 90% count as misses here.
+set slew_fraction 0.9
+set slow_slews [slew_misses $slew_fraction]
+puts $summary "$phase: [llength $slow_slews] pins over [expr {round($slew_fraction * 100)}]% of their slew limit at slow"
 
 if {$phase eq "report"} {
     close $summary
@@ -213,39 +218,48 @@ for {set pass 1} {$pass <= $pull_passes && [llength $late]} {incr pass} {
 
 # The mend stage repairs slew with both corners loaded, and left bank
 # data inputs over their slow limit (0.595 ns) behind a buf_1 or a delay
-# cell at the end of a long wire. Each pin over its limit gets a buffer
-# beside it, which drives that pin and the diodes of its net.
+# cell at the end of a long wire, and logic nets near the 2.51 ns limit
+# that the fill then tipped over. A buffer next to the driver of each
+# such net takes every load, diodes too.
 if {[llength $slow_slews]} {
     check_legal pull_clock_in
     remove_fillers
 }
-set buffered {}
+# Nets first, since a buffer moves the loads onto a net of its own
+set slew_nets {}
 foreach name $slow_slews {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
         puts $summary "slew: $name is a port, left to sign-off"
         continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {[$net getName] in $buffered} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $slew_nets [$net getName]]} {
+        dict set slew_nets [$net getName] [list $net $pin]
+    }
+}
+dict for {net_name entry} $slew_nets {
+    lassign $entry net pin
+    set driver [net_driver $net]
+    if {$driver eq "" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK" ||
+        [llength [get_property $pin clocks]]} {
+        puts $summary "slew: $net_name is a clock, fixed or undriven net, left to sign-off"
         continue
     }
-    if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK" || [llength [get_property $pin clocks]]} {
-        puts $summary "slew: $name is on a clock or fixed net, left to sign-off"
-        continue
-    }
-    set loads [list $pin]
-    foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [is_diode [$load getInst]]} {
-            lappend loads [iterm_pin $load]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [iterm_pin $iterm]
         }
     }
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    set cell [insert_cell $loads sg13g2_buf_4 [iterm_xy $iterm] slew]
-    puts $summary [format "slew: %s at %.3f ns, %s beside it for %d loads" $name $slew $cell [llength $loads]]
-    lappend buffered [$net getName]
+    set cell [insert_cell $loads sg13g2_buf_4 [iterm_xy $driver] slew]
+    puts $summary [format "slew: %s at %.3f ns, %s next to %s for %d loads" \
+        [get_full_name $pin] $slew $cell [[$driver getInst] getName] [llength $loads]]
 }
+set left [slew_misses $slew_fraction]
+puts $summary [format "slew: %d pins over %d%% of their limit after the buffers (new nets without wires)%s" \
+    [llength $left] [expr {round($slew_fraction * 100)}] [expr {[llength $left] ? ": [join $left {, }]" : ""}]]
 
 puts $summary [format "clock: %s, setup at slow %.3f ns (wires as before)" [edit_counts_text $::edit_counts] [worst_slack max]]
 close $summary
