@@ -60,6 +60,10 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
 2026-12-26 clock pull         pull,       5b17c55   +0.105 (worst)    0             +0.05  0         0            2.47
                               sign-off              +0.108 (with
                                                     fill)
+2026-12-26 closure            pull,       1d196e4   +0.070 (flow,     0             +0.036 0         0            2.46
+                              sign-off              slow alone)
+                              stopped               +0.032 (with
+                                                    fill)
 ============================  ==========  ========  ================  ============  =====  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
@@ -79,4 +83,8 @@ the fill timing run, made from a clean checkout, with the guarded fill;
 its second slack figure is setup with the fill in the extraction as
 grounded metal. The clock pull run adds a stage after the trim stage and
 rebuilds from there in the same clone; it is the first run in which
-``make signoff`` passes as a whole, the project's own scripts included.
+``make signoff`` passes as a whole, the project's own scripts included. The closure run is the first full build of the corrected RTL
+(ab23c2f). Its sign-off was stopped after the electrical check had
+failed on slew at slow, so its slack and hold are the flow's own at slow
+alone on the trim stage's extraction, and its second slack figure is the
+own fill_timing script's; the rebuild from its pull stage follows.

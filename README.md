@@ -10,12 +10,12 @@ factor. The block runs on `clk_bf` (118 MHz) with `clk_h` (59 MHz) and `clk_s`
 (29.5 MHz) divided on the block, and a register port on an asynchronous
 `clk_cfg` (25 MHz).
 
-![Routed layout of the run 2026-12-26 clock pull, metal layers in the kit's colours](runs/2026-12-26_clock_pull_routed.png)
+![Routed layout of the run 2026-12-26 closure, metal layers in the kit's colours](runs/2026-12-26_closure_routed.png)
 
-The picture is the final GDS of the run `2026-12-26 clock pull` (RTL of
-89cf04a, flow of 5b17c55), drawn before fill. The banks sit in two columns of four at the
-east and west edges, and the logic fills the centre and the lane channels
-between the banks.
+The picture is the final GDS of the run `2026-12-26 closure` (RTL of
+ab23c2f, flow of 1d196e4), drawn before fill. The banks sit in two
+columns of four at the east and west edges, and the logic fills the
+centre and the lane channels between the banks.
 
 ## Status
 
@@ -31,21 +31,28 @@ bench, coverage and mutants pass on it. The sign-off of the run
 design is not signed off yet**.
 
 Its closure run, `make signoff` from a clean checkout with an empty build
-folder, is under way in a clean clone, stage by stage, each stage taking
-main's latest commit. Synthesis to the ECO stage ended (flow of
-7b24c84, ECO at 2947ea2). The mend stage stopped in its first round with
-ODB-0373: its reroute of the clock trunk broke the Metal2 antenna ratio
-at the divider flops (249 against 200), and odb refuses a diode on a
-dont_touch net. The mend and trim stages now lift the flag while they
-route (be9bef8), and the mend stage runs again. The mend, trim and pull
-stages, the final database, the views and the sign-off remain. The stage scripts changed on
-the way: the outline is fixed as figures, the clock gates' clock pins are
-clock sinks to the tree stage, hold is repaired one corner a session at
-the tree and global-route stages, and the edit stages share one set of
-procedures, with mend judging clocks one corner a session.
+folder, ran in a clean clone, stage by stage, each stage taking main's
+latest commit (runs/2026-12-26_closure.rst). Every stage reached its end,
+and the sign-off command passed every check that had ended before it was
+stopped but one: the electrical check failed on seven bank data inputs
+over their slow slew limit (worst 0.659 against 0.595 ns), and the
+project's fill_timing script found three more pins over the limit with
+the fill in the extraction. The command was then killed by the machine
+running out of memory, because a release run and `make handoff` had been
+started beside it, and the idle-power script failed to compile while the
+hand-off built the same model in the same folder.
 
-Figures of the corrected design so far (run `2026-12-26 closure`, in
-progress):
+The pull stage now buffers every net past 90% of its slew limit at slow
+next to its driver (dcec83e), and the closure run is being rebuilt from
+its pull stage. Until that rebuild's `make signoff` passes, the three
+misses stand in signoff/pending. Three flow faults were found and fixed
+on the way: odb refused an antenna diode on the dont_touch clock trunk
+in the mend stage (be9bef8), the pull stage's unchanged copy of the trim
+database read as older than its source to make (1d196e4), and the slew
+misses above (dcec83e).
+
+Figures of the corrected design from the run `2026-12-26 closure`, before
+the rebuild from its pull stage:
 
 | Figure | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -61,6 +68,20 @@ progress):
 | Setup at global route, slow | met at sign-off | -0.234 ns (global-route estimate, before the ECO stages) | closure, grt, 7b24c84 |
 | Detailed routing | no violation | 0 violations, 0 antenna violations (5,760 s at 8 threads) | closure, drt, 7b24c84 |
 | ECO stage | setup and hold repaired on extracted wires | 0 router violations, 71 diodes, 16 + 65 hold cells (3,674 s) | closure, eco, 2947ea2 |
+| Setup at slow, after the edit stages | met | +0.070 ns (flow, slow alone, extracted); sign-off's slack check passed 39 of 39 items | closure, pull, 1d196e4 |
+| Bench, gate level | all pass | 24 of 24 items (synthesised and final netlist, 4 start states each) | sign-off, closure, 1d196e4 |
+| Equivalence, crossings, coverage, mutants | pass | pass | sign-off, closure, 1d196e4 |
+| Slew at slow | within the limits | **7 bank data inputs over**, worst 0.659 against 0.595 ns (pending) | sign-off electrical, closure, 1d196e4 |
+| Timing with the fill in the extraction | met | setup +0.032 ns at slow with **10 pins over their slew limit** (pending); hold +0.048 ns at fast | `fill_timing`, closure, 1d196e4 |
+| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.672, 2.828, 2.715 ns | `scripts/clock_tree_report.tcl`, closure, 1d196e4 |
+| Skew within a domain, slow | 0.6 ns | clk_bf 0.573, clk_h 0.441, clk_s 0.352 ns | `scripts/clock_tree_report.tcl`, closure, 1d196e4 |
+| Skew clk_bf to divided leaves, slow | 0.8 ns | 0.618 ns (clk_h to clk_bf), 0.319 (clk_bf to clk_h), clk_s pairs at most 0.407 | `scripts/clock_tree_report.tcl`, closure, 1d196e4 |
+| Clock-pin slew at typical | 150 ps | registers 133 ps, clock gates 131 ps, banks 51 ps | `scripts/clock_tree_report.tcl`, closure, 1d196e4 |
+| West and East internal paths | at most 6.55 ns | at most 3.908 ns (`w_sum_i[44]`) | `scripts/port_paths.tcl`, closure, 1d196e4 |
+| Scan shift through every chain | 16 chains | 16 of 16 (20,211 flops, longest 1,462) | `scripts/scan_shift.py`, closure, 1d196e4 |
+| No control output unknown after reset | none | none | `scripts/reset_x.py`, closure, 1d196e4 |
+| Restart | divided clocks resume in phase | `+test=restart` passes on the RTL and on both netlists (runs/2026-12-26_restart.rst) | sign-off bench and gatesim, closure, 1d196e4 |
+| Idle power | at most 15% of full load | not measured (the simulator build failed, see above) | closure, 1d196e4 |
 
 The target table below holds the figures of the last signed-off run,
 `2026-12-26 clock pull`, on the RTL of 89cf04a, before the review fixes.
@@ -96,9 +117,9 @@ Targets against measured results of the run `2026-12-26 clock pull` (RTL of 89cf
 | Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, clock pull, 5b17c55 |
 
 The runs are recorded in runs/. `.ci/run` passed on a clean clone of
-f2629f0 with an empty HOME in 1,866 s (default thread count); the later
-commits change only the documents, the trim and pull stages, which CI
-does not run, and the run records.
+ea31fe1 with an empty HOME in 1,731 s (default thread count). The later
+commits change only the pull stage, which CI does not run, the pending
+list and the documents and run records.
 
 ### RTL freeze
 The RTL is frozen at ab23c2f, the last commit that changed rtl/. The
@@ -189,12 +210,20 @@ change after it is listed below with its reason.
   so `make` resumes a stopped rebuild from the last finished stage.
 
 ### Open
-- The closure of the corrected design: `make signoff` from a clean
-  checkout has run to detailed routing; the ECO stage onward, the whole
-  sign-off and the own scripts on the corrected design remain, and
-  runs/signoff.csv still holds the record of the run `2026-12-26 clock
-  pull`. Release 1.0 is not cut, and `make handoff` has been tried only on
-  the final database of the run `2026-12-26 clock pull`.
+- The closure of the corrected design: the run `2026-12-26 closure`
+  reached the sign-off, which failed on slew at slow (signoff/pending,
+  three rows). The rebuild from its pull stage, with the slew repair of
+  dcec83e, has to pass `make signoff` as a whole. runs/signoff.csv still
+  holds the record of the run `2026-12-26 clock pull`. Release 1.0 is not
+  cut, `signoff run --release` has not run on the corrected design, and
+  `make handoff` has passed only on the final database of the run
+  `2026-12-26 clock pull`.
+- The idle-power script (`make signoff`) and the hand-off's power report
+  (`make handoff`) build their simulator in the same folder,
+  build/idle_power, so the two must not run side by side.
+- Sign-off and a release run need about 13 GB each, with their tools
+  beside them; two at once with `make handoff` ran the machine (47 GB)
+  out of memory.
 - A5 of the review (found while fixing A4, doc/design_review.rst): a
   request that has reached the `clk_h` side but is not yet carried out
   when `rst_bf_n` stops the clocks, followed by a `rst_cfg_n` pulse during
@@ -209,12 +238,15 @@ change after it is listed below with its reason.
   either reading, so no row is pending.
 - Sign-off's own timing reads the database, which holds no fill; the
   project's `fill_timing` part stands in for the filled layout.
-- The kit's extra DRC rules are not run (`decks.extra_rules = false`, as
-  a release does for a design of over 10,000 cells). A `signoff run
-  --only drc` with them, in a copy of the configuration outside the
-  repository, on the filled GDS of the run `2026-12-26 clock pull`, ran
-  the extra deck flat on one thread for over 5 h 20 min (10.6 GB) without
-  ending, and was stopped with the session; no marker count exists.
+- The kit's extra DRC rules are not part of sign-off (`decks.extra_rules
+  = false`, as a release does for a design of over 10,000 cells). Run by
+  `signoff run --only drc` with them, in a copy of the configuration
+  outside the repository, on the filled GDS of the run `2026-12-26 clock
+  pull`, the extra deck ran flat on one thread for over 5 h 20 min without
+  ending. The same deck on eight overlapping tiles of that GDS, each a job
+  of its own, found no marker inside any tile
+  (runs/2026-12-26_extra_rules.rst, information only). Neither has run on
+  the corrected design's GDS.
 - The density rules are not part of the sign-off configuration, because
   TM2.c (global TopMetal2 density of at least 25%) fails on the block
   alone: TopMetal2 is the chip's, which runs its supply straps there, and
@@ -229,28 +261,24 @@ change after it is listed below with its reason.
   found no marker on the first fill's GDS (information, not a check of
   the project's).
 - Sign-off's clock-pin slew check reads the register clock pins and not
-  the 447 clock gates' clock pins. The flow now holds the gates as clock
-  sinks (`clock_sink_pins` in flow/common.tcl, read by the tree stage and
-  the edit stages), and the own clock report lists the worst gate and bank
-  clock pin at each corner and fails above 150 ps at typical. On the run
-  `2026-12-26 clock pull` it fails, as expected
-  (u_tree_u_gate_handoff_u_cell_copy_1 at 0.191 ns, whose corridor tap the
-  tree stage now places 63 um from it); the closure run decides it for the
-  corrected design.
-- A further tree-stage step that groups far clock sinks behind buffers of
-  their own (commit baff75e on its branch) cut the estimated gate pins
-  over 0.165 ns at slow from 2 to 1 and the register pins from 34 to 2 on
-  the frozen netlist, but it changes flow/settings.tcl, which every stage
-  reads, so it is not in the closure run; it would be taken if the
-  closure run misses the clock-pin slew.
+  the 447 clock gates' clock pins. The flow holds the gates as clock
+  sinks (`clock_sink_pins` in flow/common.tcl), and the own clock report
+  holds gate and bank clock pins to 150 ps at typical. It failed on the
+  run `2026-12-26 clock pull` (0.191 ns) and passes on the closure run
+  (131 ps at the worst gate). The tree-stage grouping of far clock sinks
+  (baff75e on its branch) was kept back for that case and is not needed.
+- The mend stage's repair sessions judge slew with both corners loaded
+  and saw none of the seven slew misses that its slow-only report
+  sessions read. The pull stage now catches them (dcec83e). The cause in
+  the mend stage is not found.
 - Grounded fill bounds the real, floating fill from above; the installed
   tools have no extraction of floating fill.
-- The mend stage now judges clock leaves one corner a session, and the
-  procedures that eco.tcl, mend.tcl, trim.tcl and pull.tcl copied from
-  each other live once in flow/edit.tcl; the closure run is their first
-  full run, and its record gives the work left to the trim and pull
-  stages. drt.tcl keeps its own routing procedure, so that a change of
-  the edit procedures does not redo detailed routing.
+- The mend and trim stages each lift dont_touch from the clock trunk
+  while they route (be9bef8). The lines belong in the shared routing
+  procedure of flow/edit.tcl, which the ECO stage reads too, and were
+  kept out of it so that the closure run did not redo its ECO stage.
+  drt.tcl keeps its own routing procedure, so that a change of the edit
+  procedures does not redo detailed routing.
 - Eight antenna diodes on output nets without a load sit 71 to 262 um
   from their net's pins; the trim stage leaves them, with a warning.
 - The flow's repairs before the trim stage read the func constraints
