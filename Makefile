@@ -499,9 +499,11 @@ handoff-clock-fill:
 
 # Idle and full-load power, in the work folder of make signoff's part,
 # whose simulator build it reuses while the netlist is unchanged
+# The simulator is built in a folder of its own, apart from the one of
+# make signoff's idle-power script, so that the two can run side by side.
 handoff-power:
 	@python3 scripts/handoff_power.py --odb $(BUILD)/final.odb --spef $(HANDOFF)/mures_rbf_typ.spef \
-	    --jobs 2 --report $(HANDOFF)/reports/idle_power.rpt > $(HANDOFF_WORK)/power.log 2>&1; \
+	    --work build/idle_power_handoff --jobs 2 --report $(HANDOFF)/reports/idle_power.rpt > $(HANDOFF_WORK)/power.log 2>&1; \
 	 [ -s $(HANDOFF)/reports/idle_power.rpt ] \
 	     || { tail -5 $(HANDOFF_WORK)/power.log; echo "handoff: FAILED, idle power, see $(HANDOFF_WORK)/power.log"; exit 1; }
 	@grep '^idle power: ' $(HANDOFF)/reports/idle_power.rpt

@@ -173,8 +173,8 @@ The idle-power script failed to compile its simulator (``c++: internal
 compiler error: Bus error``, then invalid precompiled headers), because
 the hand-off's power report was building the same model in the same
 folder (build/idle_power) at the time. That failure is the run's own, not
-the design's, and the rebuild runs the script alone. The two targets
-still share the folder, which is listed as open. The shift-mode runs of
+the design's, and the rebuild runs the script alone. The hand-off's
+power report now builds its simulator in a folder of its own. The shift-mode runs of
 fill_timing did not end before the stop.
 
 The own clock report at slow, typical and fast met every target. At

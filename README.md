@@ -218,9 +218,6 @@ change after it is listed below with its reason.
   cut, `signoff run --release` has not run on the corrected design, and
   `make handoff` has passed only on the final database of the run
   `2026-12-26 clock pull`.
-- The idle-power script (`make signoff`) and the hand-off's power report
-  (`make handoff`) build their simulator in the same folder,
-  build/idle_power, so the two must not run side by side.
 - Sign-off and a release run need about 13 GB each, with their tools
   beside them; two at once with `make handoff` ran the machine (47 GB)
   out of memory.
