@@ -226,9 +226,20 @@ now takes every pin past 90% of its slew limit as a miss, and puts a
 sg13g2_buf_4 next to the driver of each such net, which takes every
 load and diode of the net (dcec83e). On the trim stage's database its
 clock session found 29 such pins on 19 nets and added 19 buffers
-(275.8 um2). The stage then routes them in its route session. The
-rebuild from the pull stage is under way, and its sign-off will be
-recorded here.
+(275.8 um2). In the rebuild from the pull stage (dcec83e), the stage
+took 3,987 s. From reports/pull.rpt:
+
+.. code-block:: text
+
+   route, before: setup 0.047, hold slow 0.074 fast 0.045 (both corners loaded)
+   route, edits: 3 hold cells (+27.2 um2), setup repair not needed
+   route: 22 cells, 44 nets, 0 router violations, 1 antenna rounds
+   report: setup at slow 0.070 ns
+   report: 1 pins over 90% of their slew limit at slow
+   stage: 19 slew cells (+275.8 um2), 3 hold cells (+27.2 um2)
+
+The final stage, the views and the sign-off of the rebuilt database
+follow, and are recorded here when they end.
 
 6 Make and the Copied Database
 ==============================
