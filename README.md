@@ -162,7 +162,8 @@ change after it is listed below with its reason.
   judges clock leaves with one corner loaded, in up to two rounds on its
   own extracted result, a pull stage that makes stronger the clock
   buffers ahead of the leaves within 0.06 ns of their domain's insertion
-  target, fill, final database, GDS and timing views (each corner's view
+  target and buffers every net past 90% of its slew limit at slow next to
+  its driver, fill, final database, GDS and timing views (each corner's view
   from its own parasitics, in a session of its own).
 - `make mend` runs in one go from the ECO database and gives the mend
   stage's database byte for byte (trim stage run).
