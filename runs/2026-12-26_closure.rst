@@ -238,8 +238,37 @@ took 3,987 s. From reports/pull.rpt:
    report: 1 pins over 90% of their slew limit at slow
    stage: 19 slew cells (+275.8 um2), 3 hold cells (+27.2 um2)
 
-The final stage, the views and the sign-off of the rebuilt database
-follow, and are recorded here when they end.
+The final stage (1,572 s) and the views then ran, and ``make signoff``
+at c3f1233 started at 01:46, alone on the machine. Before the session's
+stop ended it, these had ended:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 381 s
+   PASS  mutants      2 of 2 items passed, 669 s
+   PASS  coverage     3 of 3 items passed, 681 s
+   PASS  equiv        6 of 6 items passed, 776 s
+   PASS  crossings    13 of 13 items passed, 848 s
+   PASS  grid         7 of 7 items passed, 1065 s
+   PASS  gatesim      24 of 24 items passed, 1178 s
+   PASS  macros       7 of 7 items passed, 1231 s
+   PASS  parasitics   3 of 3 items passed, 1474 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_bank[7].u_memory.u_sram/A_DIN[13] 0.6018 ns (at most 0.5952)
+
+   clock tree: PASS
+   port paths: PASS
+   PASS every control output known after reset
+   PASS 16 chains, 20211 flops, longest 1462
+   fill_timing: FAIL, func setup at slow with fill, factor 1.0: 0.032 ns; 1 slew and 0 capacitance violations
+
+Design, size, structure, antenna and placement passed too. The pin that
+now fails read 0.52 ns before the pull stage (under 90% of its limit, so
+not buffered) and rose when the stage's route session rerouted the nets
+around it. The pull stage's report session read one pin past 90% and
+the stage ended there, because it repairs slew once. The repair must
+repeat on the stage's own routed and extracted result until no pin is
+past 90%, as the trim stage does with its rounds. That is the next
+change.
 
 6 Make and the Copied Database
 ==============================

@@ -43,13 +43,18 @@ started beside it, and the idle-power script failed to compile while the
 hand-off built the same model in the same folder.
 
 The pull stage now buffers every net past 90% of its slew limit at slow
-next to its driver (dcec83e), and the closure run is being rebuilt from
-its pull stage. Until that rebuild's `make signoff` passes, the three
-misses stand in signoff/pending. Three flow faults were found and fixed
-on the way: odb refused an antenna diode on the dont_touch clock trunk
-in the mend stage (be9bef8), the pull stage's unchanged copy of the trim
-database read as older than its source to make (1d196e4), and the slew
-misses above (dcec83e).
+next to its driver (dcec83e), and the closure run was rebuilt from its
+pull stage (19 buffers, 0 router violations). In the rebuild's sign-off,
+every check that ended before the session's stop passed but electrical,
+which still found one bank data input over the limit, u_bank[7]
+A_DIN[13] at 0.602 against 0.595 ns. That pin sat at 0.52 ns before the
+pull stage and rose when its wires were routed again, and the stage
+repairs slew only once. fill_timing found the same single pin with the
+fill. The misses stand in signoff/pending. Three flow faults were found
+and fixed on the way: odb refused an antenna diode on the dont_touch
+clock trunk in the mend stage (be9bef8), the pull stage's unchanged copy
+of the trim database read as older than its source to make (1d196e4),
+and the slew misses above (dcec83e).
 
 Figures of the corrected design from the run `2026-12-26 closure`, before
 the rebuild from its pull stage:
@@ -72,6 +77,7 @@ the rebuild from its pull stage:
 | Bench, gate level | all pass | 24 of 24 items (synthesised and final netlist, 4 start states each) | sign-off, closure, 1d196e4 |
 | Equivalence, crossings, coverage, mutants | pass | pass | sign-off, closure, 1d196e4 |
 | Slew at slow | within the limits | **7 bank data inputs over**, worst 0.659 against 0.595 ns (pending) | sign-off electrical, closure, 1d196e4 |
+| Slew at slow, after the pull stage's repair | within the limits | **1 bank data input over**, 0.602 against 0.595 ns (pending) | sign-off electrical, rebuild from pull, c3f1233 |
 | Timing with the fill in the extraction | met | setup +0.032 ns at slow with **10 pins over their slew limit** (pending); hold +0.048 ns at fast | `fill_timing`, closure, 1d196e4 |
 | Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.672, 2.828, 2.715 ns | `scripts/clock_tree_report.tcl`, closure, 1d196e4 |
 | Skew within a domain, slow | 0.6 ns | clk_bf 0.573, clk_h 0.441, clk_s 0.352 ns | `scripts/clock_tree_report.tcl`, closure, 1d196e4 |
@@ -213,8 +219,9 @@ change after it is listed below with its reason.
 ### Open
 - The closure of the corrected design: the run `2026-12-26 closure`
   reached the sign-off, which failed on slew at slow (signoff/pending,
-  three rows). The rebuild from its pull stage, with the slew repair of
-  dcec83e, has to pass `make signoff` as a whole. runs/signoff.csv still
+  three rows). Its rebuild from the pull stage with the slew repair of
+  dcec83e left one pin over the limit, so the repair must run again on
+  its own routed result, and `make signoff` has to pass as a whole. runs/signoff.csv still
   holds the record of the run `2026-12-26 clock pull`. Release 1.0 is not
   cut, `signoff run --release` has not run on the corrected design, and
   `make handoff` has passed only on the final database of the run
