@@ -20,6 +20,7 @@
     "rtl/rbf_regs.sv",
     "rtl/rbf_reset_sync.sv",
     "rtl/rbf_sram_bank.sv",
+    "rtl/rbf_stop_clear.sv",
     "rtl/rbf_sync.sv",
     "rtl/rbf_tree.sv",
     "rtl/rbf_weight.sv",

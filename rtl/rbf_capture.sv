@@ -10,6 +10,8 @@ module rbf_capture #(
   input  logic         clk_bf,
   input  logic         rst,
   input  logic         rst_bf_n,
+  input  logic         clocks_stop,
+  input  logic         test_mode,
   input  logic [223:0] s_data_i,
   input  logic         s_valid_i,
   input  logic         s_start_i,
@@ -36,6 +38,7 @@ module rbf_capture #(
 
   logic        rst_bf;
   logic        clear;
+  logic        clear_stopped;
   logic        start;
   logic [9:0]  lead;
   logic [9:0]  zero_run;
@@ -63,6 +66,14 @@ module rbf_capture #(
   always_ff @(posedge clk_bf) begin
     rst_bf <= !rst_bf_n;
   end
+
+  rbf_stop_clear u_stop_clear (
+    .clk_bf      (clk_bf),
+    .rst_bf      (rst_bf),
+    .clocks_stop (clocks_stop),
+    .test_mode   (test_mode),
+    .clear       (clear_stopped)
+  );
 
   assign clear = rst || rst_bf;
   assign start = s_start_i && !clear;
@@ -97,8 +108,11 @@ module rbf_capture #(
   assign open_next  = !clear && (start || (rx_open && !close));
   assign count_next = start ? 16'd0 : rx_open ? write_count + 16'd1 : write_count;
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
+  always_ff @(posedge clk or posedge clear_stopped) begin
+    if (clear_stopped) begin
+      rx_open  <= 1'b0;
+      rx_start <= 1'b0;
+    end else if (clear) begin
       rx_open  <= 1'b0;
       rx_start <= 1'b0;
     end else begin
@@ -107,8 +121,11 @@ module rbf_capture #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
+  always_ff @(posedge clk or posedge clear_stopped) begin
+    if (clear_stopped) begin
+      write_count <= '0;
+      zero_run    <= '0;
+    end else if (clear) begin
       write_count <= '0;
       zero_run    <= '0;
     end else if (open_next) begin
@@ -141,8 +158,16 @@ module rbf_capture #(
   assign index_next    = behind[15:0] + 16'd3;
   assign large_next    = step_next && ((index_large && !start) || (index_next[15:11] != '0));
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
+  always_ff @(posedge clk or posedge clear_stopped) begin
+    if (clear_stopped) begin
+      step_seen   <= 1'b0;
+      form_seen   <= 1'b0;
+      lane_fill   <= 1'b0;
+      lane_step   <= 1'b0;
+      index_large <= 1'b0;
+      rx_forming  <= 1'b0;
+      form_valid  <= 1'b0;
+    end else if (clear) begin
       step_seen   <= 1'b0;
       form_seen   <= 1'b0;
       lane_fill   <= 1'b0;

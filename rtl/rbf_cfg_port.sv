@@ -33,6 +33,7 @@ module rbf_cfg_port (
   logic [23:0] write_data_hold;
   logic        acknowledge_sync;
   logic        blocked_sync;
+  logic [1:0]  request_stages;
   logic        request_sync;
   logic        write_late;
   logic [15:0] address_late;
@@ -50,8 +51,11 @@ module rbf_cfg_port (
   // ------------------------------------------------------------------
 
   // Request and acknowledge
-  // A request is raised only while the returned acknowledge reads low, so
-  // that a level left high by the clk_h side is never taken for this one.
+  // A request is raised only while the returned acknowledge and blocked
+  // levels read low, so that a level left high by the clk_h side is never
+  // taken for this one. A request that rst_cfg_n dropped during a rst_bf
+  // stop can still sit in the clk_h synchroniser, and the blocked level
+  // holds the next one back until the restart has flushed it.
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       request     <= 1'b0;
@@ -73,7 +77,7 @@ module rbf_cfg_port (
           cfg_rdata_o <= read_hold;
         end
       end
-    end else if (cfg_req_i && !acknowledge_sync) begin
+    end else if (cfg_req_i && !acknowledge_sync && !blocked_sync) begin
       request <= 1'b1;
     end
   end
@@ -84,7 +88,7 @@ module rbf_cfg_port (
   // clk_h side never meets a changing address or data word. No register
   // stores write data above bit 23.
   always_ff @(posedge clk_cfg) begin
-    if (!request && !cfg_ack_o && cfg_req_i && !acknowledge_sync) begin
+    if (!request && !cfg_ack_o && cfg_req_i && !acknowledge_sync && !blocked_sync) begin
       write_hold      <= cfg_we_i;
       address_hold    <= cfg_addr_i;
       write_data_hold <= cfg_wdata_i[23:0];
@@ -120,12 +124,15 @@ module rbf_cfg_port (
   // clk_h side
   // ------------------------------------------------------------------
 
-  rbf_sync u_sync_request (
-    .clk (clk_h),
-    .rst (rst_h),
-    .d   (request),
-    .q   (request_sync)
-  );
+  // Request synchroniser and handshake state
+  // They take no reset, so that a transfer carried out just before rst_h
+  // or a rst_bf stop stays acknowledged and is not carried out again. The
+  // clk_cfg reset clears the request, which flushes them.
+  always_ff @(posedge clk_h) begin
+    request_stages <= {request_stages[0], request};
+  end
+
+  assign request_sync = request_stages[1];
 
   // Crossing delay
   // Simulation shows the transfer fields to clk_h 8 ns late, the bound that
@@ -170,9 +177,7 @@ module rbf_cfg_port (
   assign write_data = write_data_h;
 
   always_ff @(posedge clk_h) begin
-    if (rst_h) begin
-      acknowledge <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       acknowledge <= 1'b1;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;

@@ -9,6 +9,7 @@ module rbf_chain (
   input  logic        rst_h,
   input  logic        rst_bf_n,
   input  logic        clocks_stop,
+  input  logic        test_mode,
 
   input  logic [2:0]  position,
   input  logic        form_valid,
@@ -35,6 +36,7 @@ module rbf_chain (
   logic       h_second;
   logic       position_zero;
   logic       clear;
+  logic       clear_stopped;
 
   // ------------------------------------------------------------------
   // Local reset, slot and phase
@@ -62,6 +64,14 @@ module rbf_chain (
     h_second <= h_second_next;
   end
 
+  rbf_stop_clear u_stop_clear (
+    .clk_bf      (clk_bf),
+    .rst_bf      (rst_bf),
+    .clocks_stop (clocks_stop),
+    .test_mode   (test_mode),
+    .clear       (clear_stopped)
+  );
+
   assign second_half   = h_second;
   assign position_zero = position == 3'd0;
   assign clear         = rst_h || rst_bf;
@@ -72,11 +82,14 @@ module rbf_chain (
 
   // The tree loads local_sum between clk_h edges. A word whose sums a new
   // receive dropped comes marked, and it leaves not valid at any position.
+  // Sums are added only for a receive that the chain has taken since
+  // rst_h, since one open across the reset still forms outputs.
   logic [87:0] local_q;
   logic        dropped_q;
+  logic        receive_live;
 
   always_ff @(posedge clk_h_chain) begin
-    local_q   <= local_sum;
+    local_q   <= receive_live ? local_sum : '0;
     dropped_q <= local_dropped;
   end
 
@@ -101,7 +114,6 @@ module rbf_chain (
   // At position 0 an output is valid only within a receive whose start
   // the generators have taken, so that one open across rst_h stays not
   // valid until the next start.
-  logic       receive_live;
   logic [2:0] form_history;
   logic       word_valid_q;
   logic       e_valid_q;
@@ -114,16 +126,20 @@ module rbf_chain (
     end
   end
 
-  always_ff @(posedge clk_h_chain) begin
-    if (clear) begin
+  always_ff @(posedge clk_h_chain or posedge clear_stopped) begin
+    if (clear_stopped) begin
+      form_history <= 3'd0;
+    end else if (clear) begin
       form_history <= 3'd0;
     end else begin
       form_history <= {form_history[1:0], position_zero && receive_live && form_valid};
     end
   end
 
-  always_ff @(posedge clk_h_chain) begin
-    if (clear) begin
+  always_ff @(posedge clk_h_chain or posedge clear_stopped) begin
+    if (clear_stopped) begin
+      word_valid_q <= 1'b0;
+    end else if (clear) begin
       word_valid_q <= 1'b0;
     end else if (position_zero) begin
       word_valid_q <= form_history[2];
@@ -132,8 +148,10 @@ module rbf_chain (
     end
   end
 
-  always_ff @(posedge clk_h_chain) begin
-    if (clear) begin
+  always_ff @(posedge clk_h_chain or posedge clear_stopped) begin
+    if (clear_stopped) begin
+      e_valid_q <= 1'b0;
+    end else if (clear) begin
       e_valid_q <= 1'b0;
     end else begin
       e_valid_q <= word_valid_q && !dropped_q;
@@ -157,8 +175,10 @@ module rbf_chain (
   assign coherent_high  = west_q[65:44] + local_q[65:44];
   assign magnitude_high = west_q[87:66] + local_q[87:66];
 
-  always_ff @(posedge clk_h_chain) begin
-    if (word_valid_q && !dropped_q && !clear) begin
+  always_ff @(posedge clk_h_chain or posedge clear_stopped) begin
+    if (clear_stopped) begin
+      e_sum_q <= '0;
+    end else if (word_valid_q && !dropped_q && !clear) begin
       e_sum_q <= {magnitude_high, coherent_high, magnitude_low, coherent_low};
     end else begin
       e_sum_q <= '0;

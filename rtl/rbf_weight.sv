@@ -10,6 +10,7 @@ module rbf_weight (
   input  logic        rst_bf_n,
   input  logic        clocks_stop,
   input  logic        test_enable,
+  input  logic        test_mode,
 
   input  logic        last,
   input  logic [87:0] e_sum,
@@ -26,6 +27,7 @@ module rbf_weight (
   logic       h_second_next;
   logic       h_second;
   logic       clear;
+  logic       clear_stopped;
 
   // ------------------------------------------------------------------
   // Local reset, slot and phase
@@ -50,6 +52,14 @@ module rbf_weight (
     h_second <= h_second_next;
   end
 
+  rbf_stop_clear u_stop_clear (
+    .clk_bf      (clk_bf),
+    .rst_bf      (rst_bf),
+    .clocks_stop (clocks_stop),
+    .test_mode   (test_mode),
+    .clear       (clear_stopped)
+  );
+
   assign clear = rst_h || rst_bf;
 
   // ------------------------------------------------------------------
@@ -59,8 +69,11 @@ module rbf_weight (
   logic [2:0] ratio_valid;
   logic       b_valid_q;
 
-  always_ff @(posedge clk_h_chain) begin
-    if (clear) begin
+  always_ff @(posedge clk_h_chain or posedge clear_stopped) begin
+    if (clear_stopped) begin
+      ratio_valid <= 3'd0;
+      b_valid_q   <= 1'b0;
+    end else if (clear) begin
       ratio_valid <= 3'd0;
       b_valid_q   <= 1'b0;
     end else begin
@@ -163,8 +176,10 @@ module rbf_weight (
 
   logic [47:0] b_data_q;
 
-  always_ff @(posedge clk_h_chain) begin
-    if (ratio_valid[2] && !clear) begin
+  always_ff @(posedge clk_h_chain or posedge clear_stopped) begin
+    if (clear_stopped) begin
+      b_data_q <= '0;
+    end else if (ratio_valid[2] && !clear) begin
       b_data_q <= handoff;
     end else begin
       b_data_q <= '0;
