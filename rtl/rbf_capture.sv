@@ -158,16 +158,9 @@ module rbf_capture #(
   assign index_next    = behind[15:0] + 16'd3;
   assign large_next    = step_next && ((index_large && !start) || (index_next[15:11] != '0));
 
+  // The next values are low while clear holds, through open_next
   always_ff @(posedge clk or posedge clear_stopped) begin
     if (clear_stopped) begin
-      step_seen   <= 1'b0;
-      form_seen   <= 1'b0;
-      lane_fill   <= 1'b0;
-      lane_step   <= 1'b0;
-      index_large <= 1'b0;
-      rx_forming  <= 1'b0;
-      form_valid  <= 1'b0;
-    end else if (clear) begin
       step_seen   <= 1'b0;
       form_seen   <= 1'b0;
       lane_fill   <= 1'b0;
