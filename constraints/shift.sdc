@@ -15,8 +15,8 @@ create_clock -name clk_bf -period 50.0 [get_ports clk_bf]
 create_generated_clock -name clk_s_out -source $mux_s_out -master_clock clk_bf \
     -divide_by 1 [get_ports clk_s_o]
 
-# Register port clock, which the tester runs in step with clk_bf, so
-# that the scan ports also time the clk_cfg chain
+# Register port clock at the shift period, so that the scan ports also
+# time the clk_cfg chain
 create_clock -name clk_cfg -period 50.0 [get_ports clk_cfg]
 
 # Uncertainty
@@ -115,8 +115,10 @@ set_output_delay {*}$at_clk_bf -min 0.0 [get_ports b_*]
 # The register bridge still crosses between clk_cfg and clk_bf through
 # its synchronisers, and the two trees are not balanced against each
 # other. Keep the functional bound of one clk_bf period less margin and
-# drop hold across the crossing. Every clock gate sits on clk_bf in test
-# mode, and its enable counts as an endpoint. Ports keep their own
+# drop hold across the crossing. The two clocks shift in step, and a
+# capture cycle pulses only one of them, because hold between clk_cfg
+# and clk_bf registers is not timed. Every clock gate sits on clk_bf in
+# test mode, and its enable counts as an endpoint. Ports keep their own
 # budgets and are left out.
 set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter is_clock_gate *] \
     -filter "lib_pin_name == GATE"]

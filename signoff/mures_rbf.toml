@@ -199,4 +199,4 @@ reason = "tail of the clk_cfg chain on a scan output; the tester shifts clk_cfg 
 scheme = "other"
 from   = ["rst_cfg_n", "rst_h_n", "rst_s_n", "u_cfg_port.address_hold", "u_cfg_port.write_hold", "u_cfg_port.write_data_hold"]
 modes  = ["shift"]
-reason = "test mode bypasses the reset synchronisers so that the tester drives every domain reset, and the tester never pulses clk_cfg with clk_bf"
+reason = "test mode bypasses the reset synchronisers so that the tester drives every domain reset; clk_cfg and clk_bf shift in step, and a capture cycle pulses only one of them"
