@@ -429,14 +429,27 @@ proc route {name args} {
 
 # Routing, then antenna rounds, each with diodes and a second pass of
 # the router. Returns the router's violations and the rounds.
+# odb refuses a diode on a dont_touch net such as the clock trunk, so
+# the flag is lifted while the changes are routed and their antennas
+# repaired.
 proc route_changes {name antenna_limit args} {
     global reports_dir antenna_cell
+    set kept_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            lappend kept_nets $net
+            $net setDoNotTouch 0
+        }
+    }
     set violations [route $name {*}$args]
     set rounds 0
     for {} {$rounds < $antenna_limit &&
            [check_antennas -report_file $reports_dir/${name}_antennas_$rounds.rpt]} {incr rounds} {
         repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
         set violations [route $name {*}$args]
+    }
+    foreach net $kept_nets {
+        $net setDoNotTouch 1
     }
     return [list $violations $rounds]
 }

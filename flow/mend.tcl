@@ -313,18 +313,8 @@ global_route -end_incremental -congestion_report_file $reports_dir/congestion_me
 
 set violations 0
 set antenna_rounds 0
-# odb refuses a diode on a dont_touch net such as the clock trunk, so
-# the flag is lifted while the changes are routed and their antennas
-# repaired.
-set kept_nets [lmap net [$block getNets] {if {[$net isDoNotTouch]} {set net} else continue}]
-foreach net $kept_nets {
-    $net setDoNotTouch 0
-}
 if {[dict size $touched]} {
     lassign [route_changes mend_$round 2] violations antenna_rounds
-}
-foreach net $kept_nets {
-    $net setDoNotTouch 1
 }
 finish_routing mend_$round
 if {$violations != 0} {

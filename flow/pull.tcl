@@ -13,49 +13,67 @@ set ::cell_prefix pull
 # largest, with a little more.
 set pull_margin     0.06
 set pull_passes     3
+set pull_rounds     3
 
 set pull_dir $reports_dir/pull
 set report   $reports_dir/pull.rpt
 
 # ------------------------------------------------------------------
-# Stage: the three sessions
+# Stage: rounds of clock and route sessions, then the report
 # ------------------------------------------------------------------
 
+# Rerouting a round's buffers moves other wires, and one bank input went
+# from 0.52 to 0.60 ns of slew that way, so each round reads the previous
+# round's extracted result, until a clock session finds nothing to do.
 if {![info exists ::env(PULL_PHASE)]} {
     file mkdir $pull_dir
     file delete -force $report $pull_dir/trim.rpt
-    set in  $::env(STAGE_IN)
-    set out $::env(STAGE_OUT)
+    set out    $::env(STAGE_OUT)
     set script [file normalize [info script]]
+    set in     $::env(STAGE_IN)
+    set spef   $reports_dir/pull_before
     extract_to $in pull_before
-    run_session $script $reports_dir/pull_clock.log \
-        PULL_PHASE=clock PULL_IN=$in PULL_OUT=$out.clock PULL_SPEF=$reports_dir/pull_before
-    set total [read_lines $out.clock.counts]
-    if {[read_lines $out.clock.insts] eq {}} {
-        # No leaf was late: the trim stage's database goes on unchanged.
-        # file copy keeps the source's time stamp, which make would then
-        # read as older than trim.odb, so the copy is stamped anew.
-        file copy -force $in $out
-        file mtime $out [clock seconds]
-    } else {
+    set total {}
+    for {set round 1} {$round <= $pull_rounds} {incr round} {
+        run_session $script $reports_dir/pull_clock_$round.log \
+            PULL_PHASE=clock PULL_ROUND=$round PULL_IN=$in PULL_OUT=$out.clock PULL_SPEF=$spef
+        set total [add_counts $total [read_lines $out.clock.counts]]
+        if {[read_lines $out.clock.insts] eq {}} {
+            break
+        }
+
         # The trim stage's route phase reads the clock session's list of
-        # resized cells from $out.clock.insts and writes its extraction
-        # as pull_after in reports/pull.
-        run_session $::env(FLOW_DIR)/trim.tcl $reports_dir/pull_route.log \
-            TRIM_PHASE=route TRIM_ROUND=3 TRIM_IN=$out.clock TRIM_OUT=$out.route \
-            TRIM_SPEF=$reports_dir/pull_before TRIM_AFTER=pull_after REPORTS_DIR=$pull_dir
+        # resized cells from $out.clock.insts. Its rounds 1 and 2 are the
+        # trim stage's own, so the numbers, and the names of new cells,
+        # go on from 3.
+        set trim_round [expr {$round + 2}]
+        run_session $::env(FLOW_DIR)/trim.tcl $reports_dir/pull_route_$round.log \
+            TRIM_PHASE=route TRIM_ROUND=$trim_round TRIM_IN=$out.clock TRIM_OUT=$out.route \
+            TRIM_SPEF=$spef TRIM_AFTER=pull_after_$round REPORTS_DIR=$pull_dir
         set total [add_counts $total [read_lines $out.route.counts]]
         set channel [open $pull_dir/trim.rpt]
         set route_lines [read $channel]
         close $channel
+        file delete $pull_dir/trim.rpt
         set summary [open $report a]
-        puts -nonewline $summary [string map {"round 3, route" "route"} $route_lines]
+        puts -nonewline $summary [string map [list "round $trim_round, route" "round $round, route"] $route_lines]
         close $summary
-        run_session $script $reports_dir/pull_report.log \
-            PULL_PHASE=report PULL_IN=$out.route PULL_OUT=$out.report PULL_SPEF=$pull_dir/pull_after
-        file rename -force $out.route $out
+        file rename -force $out.route $out.round$round
+        set in   $out.round$round
+        set spef $pull_dir/pull_after_$round
     }
-    foreach file [glob -nocomplain $out.clock $out.clock.* $out.route.* $out.report*] {
+    if {$in eq $::env(STAGE_IN)} {
+        # No edit: the trim stage's database goes on unchanged. file copy
+        # keeps the source's time stamp, which make would then read as
+        # older than trim.odb, so the copy is stamped anew.
+        file copy -force $in $out
+        file mtime $out [clock seconds]
+    } else {
+        run_session $script $reports_dir/pull_report.log \
+            PULL_PHASE=report PULL_ROUND=$round PULL_IN=$in PULL_OUT=$out.report PULL_SPEF=$spef
+        file rename -force $in $out
+    }
+    foreach file [glob -nocomplain $out.clock $out.clock.* $out.route.* $out.report* $out.round*] {
         file delete $file
     }
     set summary [open $report a]
@@ -72,6 +90,9 @@ if {![info exists ::env(PULL_PHASE)]} {
 # ------------------------------------------------------------------
 
 set phase $::env(PULL_PHASE)
+set round $::env(PULL_ROUND)
+# New cells and nets of each round get names of their own
+set ::inserted [expr {($round - 1) * 100000}]
 read_db $::env(PULL_IN)
 set block [ord::get_db_block]
 read_timing_views
@@ -162,13 +183,13 @@ proc slew_misses {fraction} {
 set summary [open $report a]
 set leaves [leaf_pins]
 lassign [late_leaves $leaves] late latest
-puts $summary "$phase: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
-puts $summary [format "$phase: setup at slow %.3f ns" [worst_slack max]]
+puts $summary "round $round, $phase: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
+puts $summary [format "round $round, $phase: setup at slow %.3f ns" [worst_slack max]]
 # Fill adds up to a tenth to a wire's capacitance, and tipped pins at
 # 98% of their limit over it, so pins past 90% count as misses here.
 set slew_fraction 0.9
 set slow_slews [slew_misses $slew_fraction]
-puts $summary "$phase: [llength $slow_slews] pins over [expr {round($slew_fraction * 100)}]% of their slew limit at slow"
+puts $summary "round $round, $phase: [llength $slow_slews] pins over [expr {round($slew_fraction * 100)}]% of their slew limit at slow"
 
 if {$phase eq "report"} {
     close $summary
@@ -198,18 +219,18 @@ for {set pass 1} {$pass <= $pull_passes && [llength $late]} {incr pass} {
         }
     }
     if {![dict size $chosen]} {
-        puts $summary "clock, pass $pass: no buffer over the slew goal on the late leaves' paths"
+        puts $summary "round $round, clock, pass $pass: no buffer over the slew goal on the late leaves' paths"
         break
     }
     foreach name [lsort [dict keys $chosen]] {
         lassign [dict get $chosen $name] inst slew
         set master [[$inst getMaster] getName]
         set stronger [make_stronger $inst]
-        puts $summary [format "clock, pass %d: %s from %s to %s (load slew %.3f ns)" $pass $name $master $stronger $slew]
+        puts $summary [format "round $round, clock, pass %d: %s from %s to %s (load slew %.3f ns)" $pass $name $master $stronger $slew]
         utl::info FLW 140 "$name from $master to $stronger"
     }
     lassign [late_leaves $leaves] late latest
-    puts $summary "clock, pass $pass: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
+    puts $summary "round $round, clock, pass $pass: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
     flush $summary
 }
 # ------------------------------------------------------------------
@@ -230,7 +251,7 @@ set slew_nets {}
 foreach name $slow_slews {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-        puts $summary "slew: $name is a port, left to sign-off"
+        puts $summary "round $round, slew: $name is a port, left to sign-off"
         continue
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -243,7 +264,7 @@ dict for {net_name entry} $slew_nets {
     set driver [net_driver $net]
     if {$driver eq "" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK" ||
         [llength [get_property $pin clocks]]} {
-        puts $summary "slew: $net_name is a clock, fixed or undriven net, left to sign-off"
+        puts $summary "round $round, slew: $net_name is a clock, fixed or undriven net, left to sign-off"
         continue
     }
     set loads {}
@@ -254,14 +275,14 @@ dict for {net_name entry} $slew_nets {
     }
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     set cell [insert_cell $loads sg13g2_buf_4 [iterm_xy $driver] slew]
-    puts $summary [format "slew: %s at %.3f ns, %s next to %s for %d loads" \
+    puts $summary [format "round $round, slew: %s at %.3f ns, %s next to %s for %d loads" \
         [get_full_name $pin] $slew $cell [[$driver getInst] getName] [llength $loads]]
 }
 set left [slew_misses $slew_fraction]
-puts $summary [format "slew: %d pins over %d%% of their limit after the buffers (new nets without wires)%s" \
+puts $summary [format "round $round, slew: %d pins over %d%% of their limit after the buffers (new nets without wires)%s" \
     [llength $left] [expr {round($slew_fraction * 100)}] [expr {[llength $left] ? ": [join $left {, }]" : ""}]]
 
-puts $summary [format "clock: %s, setup at slow %.3f ns (wires as before)" [edit_counts_text $::edit_counts] [worst_slack max]]
+puts $summary [format "round $round, clock: %s, setup at slow %.3f ns (wires as before)" [edit_counts_text $::edit_counts] [worst_slack max]]
 close $summary
 write_db $::env(PULL_OUT).new
 write_lines $::env(PULL_OUT).insts [dict keys $::changed_insts]

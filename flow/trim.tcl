@@ -355,17 +355,7 @@ set touched [clear_changed_nets $changed]
 utl::info FLW 128 "[dict size $changed] cells added, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_trim_$round.rpt
 
-# odb refuses a diode on a dont_touch net such as the clock trunk, so
-# the flag is lifted while the changes are routed and their antennas
-# repaired.
-set kept_nets [lmap net [$block getNets] {if {[$net isDoNotTouch]} {set net} else continue}]
-foreach net $kept_nets {
-    $net setDoNotTouch 0
-}
 lassign [route_changes trim_$round 3] violations antenna_rounds
-foreach net $kept_nets {
-    $net setDoNotTouch 1
-}
 finish_routing trim_$round
 if {$violations != 0} {
     utl::error FLW 130 "the router left $violations violations in the trim"
