@@ -108,8 +108,10 @@ Each slice has 16 scan chains on ``scan_in_i`` and ``scan_out_o``.
 ``test_mode_i`` is static and high in test. It puts ``clk_bf`` on the divided
 clocks and bypasses the reset synchronisers, so the tester controls every
 domain reset. ``scan_en_i`` is a ``clk_bf`` input. Shift and capture run at
-20 MHz on ``clk_bf`` and ``clk_cfg``. In functional use ``test_mode_i`` and
-``scan_en_i`` are tied low.
+20 MHz on ``clk_bf`` and ``clk_cfg``. The two clocks shift in step, and a
+capture cycle pulses only one of them, because hold between ``clk_cfg`` and
+``clk_bf`` registers is not timed in shift mode. In functional use
+``test_mode_i`` and ``scan_en_i`` are tied low.
 
 7 Abstract and GDS
 ==================
@@ -327,8 +329,9 @@ Chains    Registers         Test clock   Flops
 In test mode (``test_mode_i`` high and static) the divided roots carry
 ``clk_bf``, the reset synchronisers are bypassed so that the tester drives
 each domain reset, and ``scan_en_i`` holds every clock gate open while the
-chains shift. The tester runs ``clk_bf`` and ``clk_cfg`` in step at 20 MHz,
-so a load of the longest chain takes about 73 us. The shift SDC gives
+chains shift. The tester shifts ``clk_bf`` and ``clk_cfg`` in step at 20 MHz
+and pulses only one of them in a capture cycle (section 6). A load of the
+longest chain takes about 73 us. The shift SDC gives
 ``scan_in_i``, ``scan_en_i`` and ``scan_out_o`` 10 ns each way, and at
 slow a chain end uses under 5 ns of it on either side (the port paths of
 ``timing_shift_slow.rpt``). The chains of neighbouring slices may

@@ -257,9 +257,10 @@ At position 0 the West inputs are ignored and taken as zero. At position 0,
 output ``k`` is valid when the receive is open at ``S_F(k)`` and
 ``z(F(k)) <= L``. At other positions, ``e_valid_o`` is ``w_valid_i`` of the
 word it carries, except in the cycles that a new receive drops
-(section 4.1). A slice at a position other than 0 compares ``w_phase_i``
-with its own phase in every ``clk_h`` cycle in which ``w_valid_i`` is high,
-and sets the ``PHASE`` flag on a mismatch.
+(section 4.1). In a cycle that carries no output that the slice forms, its
+local sums are zero, so the East sums are the West sums. A slice at a position
+other than 0 compares ``w_phase_i`` with its own phase in every ``clk_h`` cycle
+in which ``w_valid_i`` is high, and sets the ``PHASE`` flag on a mismatch.
 
 4.6 Weighting
 -------------
@@ -310,9 +311,10 @@ the reset to clear everything listed, from any start state.
 ==============  ============================================  =====================================
 Reset           Effect of this reset alone                    Minimum length
 ==============  ============================================  =====================================
-``rst_bf_n``    clk_h valids cleared, then the divider stops  12 clk_bf cycles
-                with clk_h and clk_s low; clk_bf datapath
-                cleared; open receive closed
+``rst_bf_n``    clk_h valids cleared (``e_valid_o`` and       12 clk_bf cycles
+                ``b_valid_o`` included), then the divider
+                stops with clk_h and clk_s low; clk_bf
+                datapath cleared; open receive closed
 ``rst_h_n``     generators, chain, weighting and registers    3 clk_h cycles with clk_h running,
                 cleared; West ignored; East and beam not      or any length while clk_h is stopped
                 valid
@@ -324,47 +326,70 @@ Reset           Effect of this reset alone                    Minimum length
 ``rst_bf_n`` is sampled at every ``clk_bf`` edge. When it is sampled low, the
 divider runs on until it reaches the state with both divided clocks low at
 least four ``clk_bf`` edges later, and the ``clk_h`` outputs are cleared at the
-``clk_h`` edges in between. When it is sampled high again, ``clk_h`` and
-``clk_s`` rise together on the next ``clk_bf`` edge. Every slice therefore
-releases its divider on the same edge.
+``clk_h`` edges in between. The East and beam words of the ``clk_h`` cycle that
+starts at the sampling edge may leave or be cleared. When ``rst_bf_n`` is
+sampled high again, ``clk_h`` and ``clk_s`` rise together on the next
+``clk_bf`` edge. Every slice therefore releases its divider on the same edge.
 
 ``rst_h_n`` and ``rst_s_n`` are held as requests from the moment they fall,
 even while their clock is stopped, and act on their own clock's edges: the
 domain is in reset from the third edge after the fall (or after the clock
-starts) until the fourth edge after the rise. A domain that stays out of reset
-never sees an asynchronous change. ``rst_cfg_n`` clears the register port at
-once and releases it on the second ``clk_cfg`` edge after the rise.
+starts) until the fourth edge after the rise. A pulse that comes and goes while
+the clock is stopped puts the domain in reset at the third and fourth edges
+after the clock starts. A domain that stays out of reset never sees an
+asynchronous change. ``rst_cfg_n`` clears the register port at once and
+releases it on the second ``clk_cfg`` edge after the rise.
 
 The outcome of each reset on the other interfaces is listed below.
 
 ========================================  =========================================================
 Event                                     Outcome
 ========================================  =========================================================
-``s_start_i`` during ``rst_s_n``          ignored; the first sample accepted is at the fifth clk_s
-                                          edge after ``rst_s_n`` rises
+``s_start_i`` during ``rst_s_n``          ignored, and the first sample accepted is at the fifth
+                                          clk_s edge after ``rst_s_n`` rises. After a pulse that
+                                          comes and goes while clk_s is stopped, the edges count
+                                          from the start of clk_s, and ``s_start_i`` must not be
+                                          given at the first four.
 receive open at ``rst_h_n``               its outputs stay not valid, and West words are ignored,
                                           until it closes or the next ``s_start_i``. It keeps the
                                           ``L`` and ``p`` taken at its start and closes at
-                                          ``z = L + p + 8``.
+                                          ``z = L + p + 8``, at the clk_s edge ``S_c``. The slice
+                                          adds its local sums only for a receive that the chain
+                                          has taken since the reset. West words are passed again
+                                          from the word of the clk_h cycle that starts at
+                                          ``S_c + T_h``. The flags that the receive sets until
+                                          then are not specified.
 receive open at ``rst_bf_n``              closed; the next ``s_start_i`` opens a new one
 West word during ``rst_h_n``              ignored
 register transfer meeting ``rst_h_n``     the transfer waits. It is carried out once the clk_h
                                           domain leaves reset, and acknowledged then. A transfer
                                           carried out at the first or second clk_h edge after the
                                           fall comes before the reset, which then clears what it
-                                          wrote.
+                                          wrote. It is not carried out again, and its acknowledge
+                                          answers no later transfer.
 register transfer meeting ``rst_bf_n``    the transfer waits until clk_h runs again, and is
                                           carried out from the third clk_h edge after the restart
 ``rst_h_n`` falling while ``rst_bf_n``    the reset enters the clk_h domain at the third clk_h
 holds clk_h, with a transfer in flight    edge after the restart, before any transfer is carried
                                           out. The transfer is carried out once the domain leaves
-                                          reset, and acknowledged then.
-register transfer meeting ``rst_cfg_n``   the port drops the request; after the reset it raises
-                                          none until the internal acknowledge reads low
+                                          reset, and acknowledged then. A transfer carried out at
+                                          the clk_h edges before the divider stopped comes before
+                                          the reset, which then clears what it wrote, and is
+                                          likewise acknowledged once the domain leaves reset.
+register transfer meeting ``rst_cfg_n``   the port drops the request. After the reset it raises
+                                          none until the internal acknowledge reads low and the
+                                          request has fallen in both stages of its clk_h
+                                          synchroniser. A request that is high after the
+                                          release, kept from before the reset or raised during
+                                          it, is then taken as a new transfer.
 ========================================  =========================================================
 
 ``cfg_ack_o`` is held low while the ``clk_h`` domain is in reset or its clock
-is held by ``rst_bf_n``.
+is held by ``rst_bf_n``. It goes low by the fourth ``clk_cfg`` edge after the
+first ``clk_h`` edge that sees the reset, or that follows the edge where
+``rst_bf_n`` is sampled low, also while ``cfg_req_i`` is high. A transfer
+acknowledged before that is complete, and ``cfg_ack_o`` may rise again for it
+after the reset while ``cfg_req_i`` stays high.
 
 6 Register Port
 ===============
@@ -378,7 +403,11 @@ them until ``cfg_ack_o`` is high. For a read, ``cfg_rdata_o`` is valid while
 ``cfg_ack_o`` is high. The host then lowers ``cfg_req_i`` and the slice lowers
 ``cfg_ack_o``. The next request may be raised once ``cfg_ack_o`` is low. A
 transfer takes at most 14 ``clk_cfg`` cycles from request to the fall of the
-acknowledge, so loading all 256 held-state words takes about 150 us. This is the
+acknowledge. The cycles are counted from the first ``clk_cfg`` edge that samples
+``cfg_req_i`` high to the edge at which ``cfg_ack_o`` falls, without the cycles
+that the host keeps ``cfg_req_i`` high after it has seen ``cfg_ack_o`` high.
+The bound does not apply across a ``clk_h`` reset or a ``rst_bf_n`` stop.
+At the bound, loading all 256 held-state words takes about 150 us. This is the
 shortest event period: a host writes the states of the next event while the
 current one is received.
 
@@ -419,7 +448,11 @@ Address     Name            Access  Reset       Fields
 ``STATUS`` bits are sticky: a flag sets its bit, and writing 1 clears it. A
 write of 1 to ``STATUS.SLOPE`` also clears ``SLOPE_CH``. ``STATUS.SLOPE`` is
 the OR of ``SLOPE_CH`` over enabled channels; ``SLOPE_CH`` itself records every
-channel.
+channel. A read requested after ``S_(w+4)`` shows the ``AHEAD`` or ``STALE``
+flag of a fetch in the cycle with write count ``w``, one requested after
+``S_(F(k)+3)`` the ``SPAN`` flag of output ``k``, and one requested after
+``S_(F(k)+2)`` the slope flag of the step to output ``k``. An earlier read may
+show them.
 
 The held state of channel ``c``, line ``l`` is at
 ``0x0100 + 16*c + 4*l + field``. Each field is listed below with its format

@@ -345,7 +345,8 @@ Reset          Implementation                                    Clears
                region and in the hub, which stops the divider    ``clk_h`` and ``clk_s`` low
                after at least four more edges
 ``rst_h_n``    ``u_rst_h_sync``, a request flop set at the fall  generators, chain, weighting,
-               and two flops on ``clk_h``                        registers
+               and two flops on ``clk_h``                        registers, not the bridge's
+                                                                 handshake
 ``rst_s_n``    ``u_rst_s_sync``, the same on ``clk_s``           capture and the open receive
 ``rst_cfg_n``  ``u_rst_cfg_sync``, asserted at once and          register port
                released on the second ``clk_cfg`` edge
@@ -354,12 +355,12 @@ Reset          Implementation                                    Clears
 ``rst_h_n`` and ``rst_s_n`` set their request flop at once, even while their
 clock is stopped, and act on the domain's own edges. A reset that comes and
 goes while ``rst_bf_n`` holds the divided clocks is therefore not lost, and it
-acts on the first edges after the clocks start. ``rst_bf`` is also used as a
-synchronous clear in the ``clk_h`` chain and weighting valids and in the
-``clk_s`` receive control. The divider runs for at least four ``clk_bf``
-edges after ``rst_bf`` rises, so those clears act before the divided clocks
-stop. In test mode every synchroniser is bypassed, so that the tester controls
-each domain reset directly.
+puts the domain in reset at the third and fourth edges after the clocks start.
+``rst_bf`` is also used as a synchronous clear in the ``clk_h`` chain and
+weighting valids and in the ``clk_s`` receive control. The divider runs for at
+least four ``clk_bf`` edges after ``rst_bf`` rises, so those clears act before
+the divided clocks stop. In test mode every synchroniser is bypassed, so that
+the tester controls each domain reset directly.
 
 5 Memories
 ==========
@@ -805,7 +806,9 @@ shift, and the reset synchronisers are bypassed so that the tester controls
 every domain reset. Shift and capture run at 20 MHz (50 ns) on ``clk_bf`` and
 ``clk_cfg``, and a chain of 1,456 flops loads in about 73 us. The ``shift``
 SDC holds ``test_mode_i`` high and leaves ``scan_en_i`` free, so that shift and
-capture paths are both timed.
+capture paths are both timed. The two clocks shift in step, and a capture
+cycle pulses only one of them, because hold between ``clk_cfg`` and ``clk_bf``
+registers is not timed in shift mode.
 
 11 Receive Latency Limits
 =========================
