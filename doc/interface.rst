@@ -376,9 +376,11 @@ holds clk_h, with a transfer in flight    edge after the restart, before any tra
                                           the clk_h edges before the divider stopped comes before
                                           the reset, which then clears what it wrote, and is
                                           likewise acknowledged once the domain leaves reset.
-register transfer meeting ``rst_cfg_n``   the port drops the request. After the reset it raises
-                                          none until the internal acknowledge reads low and the
-                                          request has fallen in both stages of its clk_h
+register transfer meeting ``rst_cfg_n``   the port drops the request, which may still be carried
+                                          out if it has reached the clk_h side. After the reset
+                                          the port raises none until the internal acknowledge
+                                          reads low and the clk_h domain runs out of reset, so
+                                          that the dropped request has left the clk_h
                                           synchroniser. A request that is high after the
                                           release, kept from before the reset or raised during
                                           it, is then taken as a new transfer.

@@ -359,7 +359,10 @@ puts the domain in reset at the third and fourth edges after the clocks start.
 ``rst_bf`` is also used as a synchronous clear in the ``clk_h`` chain and
 weighting valids and in the ``clk_s`` receive control. The divider runs for at
 least four ``clk_bf`` edges after ``rst_bf`` rises, so those clears act before
-the divided clocks stop. In test mode every synchroniser is bypassed, so that
+the divided clocks stop. A power-up state can stop the divider at once, so
+``rbf_stop_clear`` also clears the same registers, with the East and beam
+words, asynchronously from the ``clk_bf`` edge after the stop until ``rst_bf``
+falls, one ``clk_bf`` period before the first divided edge. In test mode every synchroniser is bypassed, so that
 the tester controls each domain reset directly.
 
 5 Memories
@@ -601,7 +604,8 @@ From         To           What crosses                                 How      
                                                                        ``cfg_rdata_o`` by the synchronised acknowledge   no hold
 ``clk_bf``   ``clk_h``,   ``rst_bf`` into the ``clk_h`` valids, the    synchronous clear. The divider runs four more     8.22
              ``clk_s``    bridge's blocked level and the receive       ``clk_bf`` edges, so the clears act before the
-                          control                                      divided clocks stop
+                          control, and the stop clear                  divided clocks stop. The stop clear acts on
+                                                                       reset pins, with recovery and removal timed
 ``clk_h``    ``clk_bf``   ``clk_h`` domain reset into the generators,  synchronous clear, level on ``clk_h``             8.22
                           the ``STATUS`` flags of the tree and the
                           enable of ``u_gate_bf``
