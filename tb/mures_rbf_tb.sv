@@ -61,7 +61,8 @@ module mures_rbf_tb;
   // The resets start asserted, except in the run that begins unreset
   function automatic logic start_level();
     string name;
-    if ($value$plusargs("test=%s", name) && name == "reset_bf")
+    if ($value$plusargs("test=%s", name) && name.len() >= 8 && name.substr(0, 7) == "reset_bf" &&
+        (name.len() == 8 || name.getc(8) == ","))
       return 1'b1;
     return 1'b0;
   endfunction
@@ -1105,14 +1106,21 @@ module mures_rbf_tb;
   // Resets
   // ------------------------------------------------------------------
 
-  // Resets at power-up are longer than the minimum, for any start state
+  // rst_bf_n at its minimum length clears the clk_h outputs from any start
+  // state, which gate-level runs and the runs that set every flop at
+  // power-up (+verilator+rand+reset) judge here. The other resets stay low
+  // past the restart.
   task automatic power_up();
-    tracking  = 1'b0;
+    tracking = 1'b0;
+    if ($realtime > 0.0)
+      @(negedge clk_bf);
     rst_bf_n  = 1'b0;
     rst_h_n   = 1'b0;
     rst_s_n   = 1'b0;
     rst_cfg_n = 1'b0;
-    repeat (24) @(posedge clk_bf);
+    repeat (12) @(posedge clk_bf);
+    #(SETTLE);
+    expect_outputs_cleared("after rst_bf_n for 12 clk_bf edges at power-up");
     @(negedge clk_bf);
     rst_bf_n = 1'b1;
     wait_s(4);
@@ -1123,6 +1131,35 @@ module mures_rbf_tb;
     wait_s(6);
     tracking = 1'b1;
     cfg_expect(ADDR_ID, ID_VALUE, "ID after power-up");
+    quiet_receive();
+  endtask
+
+  function automatic void expect_outputs_cleared(input string what);
+    if (e_valid_o !== 1'b0 || e_sum_o !== '0)
+      fail($sformatf("e_valid_o %b, e_sum_o %h %s", e_valid_o, e_sum_o, what));
+    if (b_valid_o !== 1'b0 || b_data_o !== '0)
+      fail($sformatf("b_valid_o %b, b_data_o %h %s", b_valid_o, b_data_o, what));
+  endfunction
+
+  // A receive with every channel disabled raises no flag, whatever the
+  // held states hold, so STATUS must still read its reset value after it.
+  // Its outputs are valid sums of zero and are not compared. SLOPE_CH
+  // records disabled channels too, so it is cleared before APERTURE is.
+  localparam int QUIET_DRAIN = 16;
+
+  task automatic quiet_receive();
+    int s0;
+    cfg_write(ADDR_APERTURE, 32'h0);
+    @(ev_s);
+    s0              = s_index + 2;
+    junk_start_edge = s0;
+    data_free       = 1'b1;
+    wait_s_index(s0 + int'(LATENCY_RESET) + QUIET_DRAIN);
+    junk_start_edge = -1;
+    data_free       = 1'b0;
+    cfg_expect(ADDR_STATUS, 32'h0, "STATUS after power-up and a receive with every channel disabled");
+    cfg_write(ADDR_STATUS, 32'h1);
+    cfg_write(ADDR_APERTURE, APERTURE_RESET);
   endtask
 
   // rst_bf_n is first sampled low at a clk_bf edge of the given slot and
@@ -1172,7 +1209,7 @@ module mures_rbf_tb;
     int  cycles;
     int  words;
     real span;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     power_up();
     load_case("workload");
     program_case(1'b1);
@@ -1213,7 +1250,7 @@ module mures_rbf_tb;
     logic [15:0] address;
     logic [31:0] value [0:15];
     real         start;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     south_mode  = QUIET;
     west_mode   = QUIET;
     power_up();
@@ -1264,7 +1301,7 @@ module mures_rbf_tb;
 
   task automatic idle_exits();
     int s0;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = $realtime + 2.5e6;
 
     // West words at position 7 after idle gaps of 24 to 31 clk_h cycles
     build_west_case();
@@ -1513,7 +1550,7 @@ module mures_rbf_tb;
   // runs. Every check is on clk_bf edges, so the case applies unchanged.
   task automatic test_restart();
     int s0;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     power_up();
     load_case("workload");
     program_case(1'b1);
@@ -1536,7 +1573,7 @@ module mures_rbf_tb;
   task automatic test_reset_bf();
     int          s0;
     int          restart;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = $realtime + 2.5e6;
 
     // No reset from the start: scramble the state with random inputs
     south_mode = RANDOM;
@@ -1718,6 +1755,8 @@ module mures_rbf_tb;
       end
       begin
         repeat (12) @(posedge clk_bf);
+        #(SETTLE);
+        expect_outputs_cleared($sformatf("after all resets for 12 clk_bf edges%s", mid_traffic ? " in mid-traffic" : ""));
         @(negedge clk_bf);
         rst_h_n  = 1'b1;
         rst_s_n  = 1'b1;
@@ -1737,7 +1776,7 @@ module mures_rbf_tb;
   // domain is in reset.
   task automatic test_reset_h();
     int s0;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = $realtime + 2.0e6;
     power_up();
     load_case("workload");
     program_case(1'b1);
@@ -1846,7 +1885,7 @@ module mures_rbf_tb;
     int s0;
     int fall;
     int next;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = $realtime + 2.0e6;
     power_up();
     load_case("pos0");
     program_case(1'b1);
@@ -1902,7 +1941,7 @@ module mures_rbf_tb;
     logic [31:0] old_value;
     logic [31:0] data;
     bit          first_acked;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     power_up();
     load_case("workload");
     program_case(1'b1);
@@ -1964,7 +2003,7 @@ module mures_rbf_tb;
   localparam int STOP_RESTARTS = 8;
 
   task automatic test_stop_cfg();
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     power_up();
     for (int start = 0; start < STOP_STARTS; start++)
       for (int restart = 0; restart < STOP_RESTARTS; restart++)
@@ -2050,7 +2089,7 @@ module mures_rbf_tb;
     logic [31:0] value [0:255];
     logic [15:0] unmapped [0:19];
     int          h;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = $realtime + 2.5e6;
     power_up();
     cfg_sweep = 1'b1;
 
@@ -2203,7 +2242,7 @@ module mures_rbf_tb;
   task automatic test_limits();
     string names [0:3];
     int    flags;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = $realtime + 3.0e6;
     names = '{"limits", "limits_span", "limits_slope", "limits_spread"};
     power_up();
     flags = 0;
@@ -2259,7 +2298,7 @@ module mures_rbf_tb;
   // At position 0 the West inputs carry junk, valid and out of phase
   task automatic test_pos0();
     int s0;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     power_up();
     load_case("pos0");
     if (case_position != 0)
@@ -2274,7 +2313,7 @@ module mures_rbf_tb;
 
   // Back-to-back receives at positions 0, 1 and 7 follow (review A3)
   task automatic test_gaps();
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     power_up();
     run_case("gaps", 1'b1);
     run_case("restarts_p0", 1'b1);
@@ -2302,7 +2341,7 @@ module mures_rbf_tb;
     real         boundary;
     int          trials;
     int          new_count;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = $realtime + 2.5e6;
     power_up();
     run_case("events", 1'b1);
 
@@ -2438,9 +2477,48 @@ module mures_rbf_tb;
   // Main
   // ------------------------------------------------------------------
 
+  // Inputs and checks as a test finds them at its start
+  function automatic void bench_defaults();
+    data_free       = 1'b0;
+    south_mode      = JUNK;
+    west_mode       = JUNK;
+    west_case       = 1'b1;
+    cfg_sweep       = 1'b0;
+    measure         = 1'b0;
+    check_note      = "";
+    junk_start_edge = -1;
+    test_mode_i     = 1'b0;
+    ctx_on[0]       = 1'b0;
+    ctx_on[1]       = 1'b0;
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":        test_workload();
+      "idle":            test_idle();
+      "restart":         test_restart();
+      "reset_bf":        test_reset_bf();
+      "reset_h":         test_reset_h();
+      "reset_s":         test_reset_s();
+      "reset_cfg":       test_reset_cfg();
+      "stop_cfg":        test_stop_cfg();
+      "regs":            test_regs();
+      "limits":          test_limits();
+      "pos0":            test_pos0();
+      "gaps":            test_gaps();
+      "events":          test_events();
+      default:           fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // +test= takes a comma-separated list, run in order in one simulation,
+  // each test from its own power-up.
   initial begin : main
-    int seed;
-    void'($value$plusargs("test=%s", test_name));
+    int    seed;
+    string tests;
+    int    comma;
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
     void'($value$plusargs("cases=%s", cases_folder));
     void'($value$plusargs("period_ns=%f", period_ns));
     if ($value$plusargs("seed=%d", seed))
@@ -2449,22 +2527,15 @@ module mures_rbf_tb;
       h_start_time[m] = 0.0;
       beam_seen[m]    = 1'b0;
     end
-    case (test_name)
-      "workload":  test_workload();
-      "idle":      test_idle();
-      "restart":   test_restart();
-      "reset_bf":  test_reset_bf();
-      "reset_h":   test_reset_h();
-      "reset_s":   test_reset_s();
-      "reset_cfg": test_reset_cfg();
-      "stop_cfg":  test_stop_cfg();
-      "regs":      test_regs();
-      "limits":    test_limits();
-      "pos0":      test_pos0();
-      "gaps":      test_gaps();
-      "events":    test_events();
-      default:     fail({"unknown test ", test_name});
-    endcase
+    while (tests.len() > 0) begin
+      comma = 0;
+      while (comma < tests.len() && tests.getc(comma) != ",")
+        comma++;
+      test_name = tests.substr(0, comma - 1);
+      tests     = comma < tests.len() ? tests.substr(comma + 1, tests.len() - 1) : "";
+      bench_defaults();
+      run_test(test_name);
+    end
     finish_run();
   end
 
