@@ -905,15 +905,20 @@ module mures_rbf_tb;
 
   bit cfg_sweep       = 1'b0;
   int cfg_sweep_count = 0;
+  int place_step      = -1;
 
+  // place_step, when set, places the next request alone at that step
   function automatic void place_request();
     real h_period;
     real ahead;
     real since;
-    h_period = 2.0 * period_ns;
-    ahead    = ((cfg_sweep_count * CROSSING_STRIDE) % CROSSING_STEPS + 0.5) * h_period / CROSSING_STEPS;
-    since    = $realtime - SETTLE + CFG_PERIOD - s_edge_time;
-    since    = since - h_period * $floor(since / h_period);
+    int  step;
+    h_period   = 2.0 * period_ns;
+    step       = place_step >= 0 ? place_step : (cfg_sweep_count * CROSSING_STRIDE) % CROSSING_STEPS;
+    place_step = -1;
+    ahead      = (step + 0.5) * h_period / CROSSING_STEPS;
+    since      = $realtime - SETTLE + CFG_PERIOD - s_edge_time;
+    since      = since - h_period * $floor(since / h_period);
     cfg_stretch = h_period - ahead - since;
     if (cfg_stretch < 0.0)
       cfg_stretch = cfg_stretch + h_period;
@@ -934,7 +939,7 @@ module mures_rbf_tb;
       @(posedge clk_cfg);
       #(SETTLE);
     end
-    if (cfg_sweep)
+    if (cfg_sweep || place_step >= 0)
       place_request();
     resets_before  = cfg_resets;
     disturb_before = disturbances;
@@ -1678,7 +1683,10 @@ module mures_rbf_tb;
   // raises the request after rst_h_n. A write carried out before
   // the fall may be acknowledged up to ACK_MARGIN clk_cfg cycles after it,
   // and then undone. A later acknowledge must wait for the domain to leave
-  // reset, and its write must stay.
+  // reset. A write carried out before the stop is undone by the reset
+  // however late its acknowledge, so only the write requested inside the
+  // stop must stay. Either way it is carried out once, so the read raised
+  // right after it gets ID and two reads of LATENCY agree.
   localparam int STOP_VARIANTS = 41;
 
   task automatic write_across_stop_and_rst_h(input int variant);
@@ -1723,16 +1731,20 @@ module mures_rbf_tb;
       end
     join
     acked_at = cfg_ack_time;
+    cfg_expect(ADDR_ID, ID_VALUE, $sformatf("ID read after a write across rst_bf_n and rst_h_n, variant %0d", variant));
     wait (h_fall_edges < 0);
     settled = fall_time + ACK_MARGIN * CFG_PERIOD;
     if (acked_at > settled && acked_at < h_reset_end_time)
       fail($sformatf("write acknowledged at %0.1f ns, before the clk_h domain left the reset given during rst_bf_n (%0.1f ns)",
                      acked_at, h_reset_end_time));
     cfg_read(ADDR_LATENCY, data);
-    if (acked_at < fall_time ? data !== LATENCY_RESET : acked_at > settled ? data !== value
-                             : data !== LATENCY_RESET && data !== value)
+    if (acked_at < fall_time ? data !== LATENCY_RESET
+        : variant == STOP_VARIANTS - 1 ? data !== value
+        : data !== LATENCY_RESET && data !== value)
       fail($sformatf("LATENCY %08h after a write acknowledged at %0.1f ns across rst_bf_n and rst_h_n falling at %0.1f ns",
                      data, acked_at, fall_time));
+    cfg_expect(ADDR_LATENCY, data, $sformatf("LATENCY read again after a write across rst_bf_n and rst_h_n, variant %0d",
+                                             variant));
     cfg_expect(ADDR_CONTROL, 32'h0, "CONTROL after rst_h_n given during rst_bf_n");
   endtask
 
@@ -1873,6 +1885,88 @@ module mures_rbf_tb;
     if (data[FLAG_PHASE])
       fail("STATUS.PHASE set by West words at position 0 after rst_h_n");
     expect_held_kept("after rst_h_n");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: reset_h_port
+  // ------------------------------------------------------------------
+
+  // The request of a write to LATENCY or STATUS is taken by a clk_cfg edge
+  // placed at one of PORT_PHASES steps across the clk_h period, and rst_h_n
+  // falls 2 to 17 clk_bf cycles after that edge, so that the fall meets the
+  // write's access at every clk_h phase. It stays low for 3 to 5 clk_h
+  // cycles. A write carried out at the first or second clk_h edge after
+  // the fall is cleared by the reset and a later one stays, but either way
+  // it is carried out once. The next transfer, raised as soon as the write
+  // is acknowledged, reads ID, then a held word, and two reads of the
+  // register must agree.
+  localparam int PORT_PHASES  = 8;
+  localparam int PORT_OFFSETS = 16;
+
+  logic [15:0] probe_address = 16'h0;
+  logic [31:0] probe_value   = 32'h0;
+
+  task automatic test_reset_h_port();
+    watchdog_ns = $realtime + 1.5e6;
+    power_up();
+    probe_address = held_address(6, 2, 1);
+    probe_value   = held_readback(probe_address, junk32());
+    cfg_write(probe_address, probe_value);
+    for (int phase = 0; phase < PORT_PHASES; phase++)
+      for (int offset = 2; offset < PORT_OFFSETS + 2; offset++) begin
+        write_meets_rst_h(ADDR_LATENCY, phase, offset);
+        write_meets_rst_h(ADDR_STATUS, phase, offset);
+      end
+  endtask
+
+  task automatic write_meets_rst_h(input logic [15:0] address, input int phase, input int offset);
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] cleared;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] unused;
+    bit          acked;
+    real         fall_time;
+    real         acked_at;
+    string       what;
+    value   = address == ADDR_LATENCY ? (junk32() & 32'hFFFF_FE00) | 32'(9'h0C0 + 9'(offset)) : 32'h1F;
+    written = address == ADDR_LATENCY ? value & 32'h1FF : 32'h0;
+    cleared = address == ADDR_LATENCY ? LATENCY_RESET : 32'h0;
+    what    = {$sformatf("a write of %08h to %04h with rst_h_n falling %0d clk_bf cycles", value, address, offset),
+               $sformatf(" after the clk_cfg edge that takes its request, phase %0d", phase)};
+    wait_s(2);
+    fall_time  = 0.0;
+    place_step = phase * CROSSING_STEPS / PORT_PHASES;
+    fork
+      cfg_transfer(1'b1, address, value, unused, acked);
+      begin
+        wait (cfg_req_i);
+        @(posedge clk_cfg);
+        repeat (offset) @(posedge clk_bf);
+        @(negedge clk_bf);
+        rst_h_n   = 1'b0;
+        fall_time = $realtime;
+        repeat (6 + offset % 5) @(posedge clk_bf);
+        @(negedge clk_bf);
+        rst_h_n = 1'b1;
+      end
+    join
+    acked_at = cfg_ack_time;
+    if (!acked)
+      fail($sformatf("no acknowledge for %s", what));
+
+    // Each transfer after it at its own address
+    cfg_expect(ADDR_ID, ID_VALUE, $sformatf("ID read after %s", what));
+    cfg_expect(probe_address, probe_value, $sformatf("held word read after %s", what));
+    cfg_read(address, first);
+    cfg_read(address, second);
+    if (first !== second)
+      fail($sformatf("%04h read %08h, then %08h, after %s", address, first, second, what));
+    else if (acked_at < fall_time && first !== cleared)
+      fail($sformatf("%04h is %08h after %s, acknowledged before the fall", address, first, what));
+    else if (first !== cleared && first !== written)
+      fail($sformatf("%04h is %08h after %s", address, first, what));
   endtask
 
   // ------------------------------------------------------------------
@@ -2499,6 +2593,7 @@ module mures_rbf_tb;
       "restart":         test_restart();
       "reset_bf":        test_reset_bf();
       "reset_h":         test_reset_h();
+      "reset_h_port":    test_reset_h_port();
       "reset_s":         test_reset_s();
       "reset_cfg":       test_reset_cfg();
       "stop_cfg":        test_stop_cfg();
