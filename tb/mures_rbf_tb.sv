@@ -53,6 +53,7 @@ module mures_rbf_tb;
   localparam int JUNK_START  = 3;
   localparam int RANDOM      = 4;
   localparam int JUNK_PHASED = 5;
+  localparam int SUMS_PHASED = 6;
 
   // ------------------------------------------------------------------
   // Design under test
@@ -359,6 +360,18 @@ module mures_rbf_tb;
   logic [91:0] exp_east = '0;
   logic [51:0] exp_beam = '0;
 
+  // Pass-through check, outside the cases. Outputs are not compared before
+  // clk_h index pass_idle_h, must be idle from there, and from pass_from_h
+  // the East word is the West word of two cycles before alone, weighted
+  // four cycles later when pass_last is set.
+  localparam int WEST_RING = 64;
+
+  logic [89:0] west_sent [0:WEST_RING-1];
+  bit pass_on     = 1'b0;
+  bit pass_last   = 1'b0;
+  int pass_idle_h = 0;
+  int pass_from_h = 0;
+
   int south_mode  = JUNK;
   int west_mode   = JUNK;
   bit west_case   = 1'b1;
@@ -567,10 +580,36 @@ module mures_rbf_tb;
         exp_beam      = case_beam[m];
       end
     end
+    if (pass_on)
+      expect_pass(h);
     m = h - 2 * ctx_s0[0];
     if (measure && ctx_on[0] && m >= 0 && m < MAX_CYCLES) begin
       h_start_time[m] = $realtime - SETTLE;
       beam_seen[m]    = b_valid_o;
+    end
+  endfunction
+
+  function automatic logic [89:0] west_at(input int h);
+    return west_sent[((h % WEST_RING) + WEST_RING) % WEST_RING];
+  endfunction
+
+  function automatic void expect_pass(input int h);
+    logic [89:0] word;
+    bit          weighted;
+    exp_east_kind = h < pass_idle_h ? ANY : IDLE;
+    exp_beam_kind = exp_east_kind;
+    exp_east      = '0;
+    exp_beam      = '0;
+    if (h >= pass_from_h) begin
+      word          = west_at(h - 2);
+      exp_east_kind = MATCH;
+      exp_east      = {2'b0, word[89], half, word[89] ? word[87:0] : 88'h0};
+    end
+    if (h >= pass_from_h + 4) begin
+      word          = west_at(h - 6);
+      weighted      = word[89] && pass_last;
+      exp_beam_kind = MATCH;
+      exp_beam      = {2'b0, weighted, half, weighted ? {beam_line(word[87:44]), beam_line(word[43:0])} : 48'h0};
     end
   endfunction
 
@@ -639,8 +678,13 @@ module mures_rbf_tb;
 
   function automatic void drive_west();
     int h;
-    int m;
     h = h_now();
+    drive_west_word(h);
+    west_sent[((h % WEST_RING) + WEST_RING) % WEST_RING] = {w_valid_i, w_phase_i, w_sum_i};
+  endfunction
+
+  function automatic void drive_west_word(input int h);
+    int m;
     m = h - 2 * ctx_s0[0];
     if (ctx_on[0] && west_case && m >= 0 && m < case_cycles && !west_cut(h, m)) begin
       {w_valid_i, w_phase_i, w_sum_i} = case_west[m][89:0];
@@ -661,6 +705,11 @@ module mures_rbf_tb;
         w_valid_i = 1'b1;
         w_phase_i = half;
         w_sum_i   = junk88();
+      end
+      SUMS_PHASED: begin
+        w_valid_i = 1'b1;
+        w_phase_i = half;
+        w_sum_i   = west_word(h);
       end
       default: begin
         w_valid_i = 1'b0;
@@ -1970,6 +2019,131 @@ module mures_rbf_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: reset_h_receive
+  // ------------------------------------------------------------------
+
+  // rst_h_n for 3 to 5 clk_h cycles in mid-receive at position 2 and
+  // L = 152, with a valid West word in every clk_h cycle and CONTROL
+  // written again after the reset. The receive keeps its outputs not valid
+  // until it closes, after L + p + 8 invalid samples or at a rst_s_n pulse,
+  // and from the West word of the clk_h cycle that starts at S_c + T_h the
+  // East word is that West word alone. Every line reads 20 samples back, so
+  // the outputs formed last before the close carry sums of valid samples.
+  localparam int RECEIVE_POSITION = 2;
+  localparam int RECEIVE_LATENCY  = 152;
+  localparam int RECEIVE_DEPTH    = 100;
+  localparam int RECEIVE_LAG      = 20;
+  localparam int RECEIVE_VARIANTS = 4;
+  localparam int PASS_CYCLES      = 48;
+
+  task automatic test_reset_h_receive();
+    watchdog_ns = $realtime + 1.5e6;
+    power_up();
+    write_fixed_delays();
+    for (int variant = 0; variant < RECEIVE_VARIANTS; variant++)
+      receive_meets_rst_h(variant);
+  endtask
+
+  // A line whose origin lies at the element (x = 0) keeps its delay: with
+  // r = rho the state is q = q_off, T = 16 rho + 1, A = 256 (2 rho + 1) and
+  // E = -32 rho - 1, which stays settled at every step.
+  task automatic write_fixed_delays();
+    int q;
+    for (int channel = 0; channel < 16; channel++)
+      for (int line = 0; line < 4; line++) begin
+        q = -16 * RECEIVE_LAG + (channel + 5 * line) % 16;
+        cfg_write(held_address(channel, line, 0), 32'(q));
+        cfg_write(held_address(channel, line, 1), 32'(16 * RECEIVE_DEPTH + 1));
+        cfg_write(held_address(channel, line, 2), 32'(-32 * RECEIVE_DEPTH - 1));
+        cfg_write(held_address(channel, line, 3), 32'(256 * (2 * RECEIVE_DEPTH + 1)));
+      end
+  endtask
+
+  // Variants 0 and 1 close by invalid samples, 2 and 3 by rst_s_n, in the
+  // drain and while valid samples still come. LAST is set in odd variants.
+  task automatic receive_meets_rst_h(input int variant);
+    int          s0;
+    int          samples;
+    int          fall;
+    int          close;
+    int          s_fall;
+    logic [31:0] control;
+    samples = 200 + 100 * variant;
+    control = 32'((variant % 2) * 8 + RECEIVE_POSITION);
+    cfg_write(ADDR_CONTROL, control);
+    cfg_write(ADDR_LATENCY, 32'(RECEIVE_LATENCY));
+    cfg_write(ADDR_APERTURE, APERTURE_RESET);
+    west_mode   = SUMS_PHASED;
+    pass_last   = variant % 2;
+    pass_idle_h = 1 << 30;
+    pass_from_h = 1 << 30;
+    pass_on     = 1'b1;
+
+    // Valid samples from S_0, which also numbers the clk_h cycles in messages
+    @(ev_s);
+    s0              = s_index + 2;
+    junk_start_edge = s0;
+    south_mode      = JUNK_VALID;
+    ctx_s0[0]       = s0;
+    case_name       = $sformatf("rst_h_n receive %0d", variant);
+    note($sformatf("receive of %0d samples at position %0d, LAST %0d, L %0d", samples, RECEIVE_POSITION,
+                   variant % 2, RECEIVE_LATENCY));
+
+    // rst_h_n in mid-receive, from a slot that moves with the variant
+    wait_s_index(s0 + samples / 2);
+    wait_slot((variant + 3) % 4);
+    @(negedge clk_bf);
+    rst_h_n     = 1'b0;
+    fall        = h_now();
+    pass_idle_h = fall + 3;
+    repeat (6 + 2 * (variant % 3)) @(posedge clk_bf);
+    @(negedge clk_bf);
+    rst_h_n = 1'b1;
+    wait (h_fall_edges < 0);
+    cfg_write(ADDR_CONTROL, control);
+
+    // Close by L + p + 8 invalid samples, or by rst_s_n
+    if (variant < 2) begin
+      wait_s_index(s0 + samples - 2);
+      south_mode  = JUNK;
+      close       = s0 + samples - 1 + RECEIVE_LATENCY + RECEIVE_POSITION + 8;
+      pass_from_h = 2 * close + 3;
+    end else begin
+      if (variant == 2) begin
+        wait_s_index(s0 + samples - 2);
+        south_mode = JUNK;
+        wait_s_index(s0 + samples + RECEIVE_LAG);
+      end else begin
+        wait_s_index(s0 + samples - 40);
+      end
+      wait_slot(variant % 4);
+      @(negedge clk_bf);
+      rst_s_n = 1'b0;
+      s_fall  = s_index;
+      repeat (12) @(posedge clk_bf);
+      @(negedge clk_bf);
+      rst_s_n     = 1'b1;
+      close       = s_fall + 3;
+      pass_from_h = 2 * close + 3;
+      wait_s_index(s0 + samples);
+      south_mode = JUNK;
+    end
+    note($sformatf("rst_h_n at clk_h %0d, close at clk_s %0d, West words pass from clk_h %0d", fall - 2 * s0,
+                   close - s0, pass_from_h - 2 - 2 * s0));
+
+    // West words pass, then stop
+    wait_h_index(pass_from_h + PASS_CYCLES);
+    west_mode = JUNK;
+    wait_h_index(h_now() + 12);
+    pass_on         = 1'b0;
+    junk_start_edge = -1;
+
+    // The flags of a receive open at rst_h_n are not specified
+    cfg_write(ADDR_STATUS, 32'h1F);
+    cfg_write(ADDR_SLOPE_CH, 32'hFFFF);
+  endtask
+
+  // ------------------------------------------------------------------
   // Test: reset_s
   // ------------------------------------------------------------------
 
@@ -2579,6 +2753,7 @@ module mures_rbf_tb;
     west_case       = 1'b1;
     cfg_sweep       = 1'b0;
     measure         = 1'b0;
+    pass_on         = 1'b0;
     check_note      = "";
     junk_start_edge = -1;
     test_mode_i     = 1'b0;
@@ -2594,6 +2769,7 @@ module mures_rbf_tb;
       "reset_bf":        test_reset_bf();
       "reset_h":         test_reset_h();
       "reset_h_port":    test_reset_h_port();
+      "reset_h_receive": test_reset_h_receive();
       "reset_s":         test_reset_s();
       "reset_cfg":       test_reset_cfg();
       "stop_cfg":        test_stop_cfg();
