@@ -260,36 +260,6 @@ ci-early: $(STAGES)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGES)/place.odb --out build/signoff/ci_early
 
 # ------------------------------------------------------------------
-# Listed misses
-# ------------------------------------------------------------------
-
-# These runs fail on the frozen RTL, so they stay out of the sign-off bench
-# and of CI: the rst_cfg_n stop of review A5, transfers and a receive that
-# meet rst_h_n, and power-up from every flop at one and at random. The bench
-# check builds the binary and the runs start from it. The target fails while
-# any of them fails.
-MISS_OUT   = build/signoff/bench_miss
-MISS_CORES ?= 4
-MISS_RUNS  = "+test=stop_cfg" \
-             "+test=reset_h_port" \
-             "+test=reset_h_receive" \
-             "+test=pos0 +verilator+rand+reset+1" \
-             "+test=pos0 +verilator+rand+reset+2 +verilator+seed+2"
-
-.PHONY: bench-miss
-bench-miss:
-	signoff run $(SIGNOFF_CONFIG) -j $(MISS_CORES) --only design,bench --out $(MISS_OUT)
-	@status=0; \
-	 for run in $(MISS_RUNS); do \
-	     log=$(MISS_OUT)/$$(echo $$run | sed 's/^+//; s/ +/,/g; s/[=+]/-/g').log; \
-	     $(MISS_OUT)/bench/obj/bench +verilator+seed+1 $$run +period_ns=8.474 > $$log 2>&1; \
-	     echo "$$run"; \
-	     grep -E '^(ERROR|BENCH) ' $$log; \
-	     grep -q '^BENCH PASS$$' $$log || status=1; \
-	 done; \
-	 exit $$status
-
-# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 

@@ -76,14 +76,14 @@
       "+test=idle",
       "+test=restart",
       "+test=reset_bf",
-      "+test=reset_h",
-      "+test=reset_s",
-      "+test=reset_cfg",
+      "+test=reset_h,reset_h_port",
+      "+test=reset_s,reset_h_receive",
+      "+test=reset_cfg,stop_cfg",
       "+test=regs",
       "+test=limits",
-      "+test=pos0",
+      "+test=pos0 +verilator+rand+reset+1",
       "+test=gaps",
-      "+test=events"
+      "+test=events +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/specification.rst",

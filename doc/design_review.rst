@@ -345,8 +345,8 @@ idle. The findings are listed below.
        phase of ``clk_cfg``. Both words are read back. Fails on the RTL of
        ab23c2f in 9 of the 96 stops, first at 73174.7 ns (``write after
        rst_cfg_n during rst_bf_n, start 5, restart 3: read 000ac4ff from
-       014d, expected 000e6b64``). Listed miss, not in the sign-off bench
-       while A5 is open (``make bench-miss``).
+       014d, expected 000e6b64``). Runs in the sign-off run
+       ``+test=reset_cfg,stop_cfg``.
 
 Two decisions were taken with this review. The generators stay on ``clk_bf``
 as a written departure from the requirements' clock list (*Mures-RBF

@@ -234,19 +234,19 @@ change after it is listed below with its reason.
   when `rst_bf_n` stops the clocks, followed by a `rst_cfg_n` pulse during
   the stop, lets the next request be carried out with the previous
   request's address and data. It is not fixed. Its bench case
-  `+test=stop_cfg` fails on the frozen RTL (9 of 96 stops) and is left out
-  of the sign-off bench and CI while A5 is open.
-- Three more reset faults of the frozen RTL are open, each with bench runs
-  that stay out of the sign-off bench and CI while it fails. A write that
-  meets `rst_h_n` is carried out twice, and its late acknowledge answers
-  the next transfer (`+test=reset_h_port`). A receive open at `rst_h_n`
-  adds the local sums of its last output to the first West word that it
-  passes on after its close (`+test=reset_h_receive`). From some power-up
-  states `rst_bf_n` at its minimum length leaves the `clk_h` valids high,
-  which the check after 12 `clk_bf` edges in the power-up of every run
-  shows from every flop at one (`+test=pos0 +verilator+rand+reset+1`) and
-  from `+verilator+rand+reset+2 +verilator+seed+2`. `make bench-miss` runs
-  these and the A5 case, prints their results and fails while any fails.
+  `+test=stop_cfg` fails on the frozen RTL (9 of 96 stops) and runs in the
+  sign-off run `+test=reset_cfg,stop_cfg`.
+- Three more reset faults of the frozen RTL are open, each with a case in
+  a sign-off run. A write that meets `rst_h_n` is carried out twice, and
+  its late acknowledge answers the next transfer (`+test=reset_h_port`, in
+  `+test=reset_h,reset_h_port`). A receive open at `rst_h_n` adds the
+  local sums of its last output to the first West word that it passes on
+  after its close (`+test=reset_h_receive`, in
+  `+test=reset_s,reset_h_receive`). From some power-up states `rst_bf_n`
+  at its minimum length leaves the `clk_h` valids high, which the check
+  after 12 `clk_bf` edges in the power-up of every run shows from every
+  flop at one (`+test=pos0 +verilator+rand+reset+1`) and from random flops
+  (`+test=events +verilator+rand+reset+2 +verilator+seed+2`).
 - The specification's limit `cells = 190000` is called a ceiling of twice
   the planned size in its comment, but sign-off reads it as the planned
   size and allows 1.5 times it (285,000). The design's 95,092 cells meet
@@ -366,10 +366,9 @@ reports and a manifest in `build/handoff`, without running a flow stage;
 compares the slack with sign-off's (scripts/README.rst, section 7).
 
 Other targets: `make synth`, `make cell-count`, `make floorplan scan pdn place`,
-`make cts grt drt eco mend trim pull final views`, `make check` and
-`make bench-miss`. Flow stages run on 8
-threads, and `THREADS=N` names another count for a trial beside other work
-(results repeat exactly only at one count). Build output goes to `build/`,
+`make cts grt drt eco mend trim pull final views` and `make check`. Flow
+stages run on 8 threads, and `THREADS=N` names another count for a trial
+beside other work (results repeat exactly only at one count). Build output goes to `build/`,
 which may be a link to a folder outside the checkout.
 
 ## Layout
