@@ -53,6 +53,7 @@ module mures_rbf_tb;
   localparam int JUNK_START  = 3;
   localparam int RANDOM      = 4;
   localparam int JUNK_PHASED = 5;
+  localparam int SUMS_PHASED = 6;
 
   // ------------------------------------------------------------------
   // Design under test
@@ -61,7 +62,8 @@ module mures_rbf_tb;
   // The resets start asserted, except in the run that begins unreset
   function automatic logic start_level();
     string name;
-    if ($value$plusargs("test=%s", name) && name == "reset_bf")
+    if ($value$plusargs("test=%s", name) && name.len() >= 8 && name.substr(0, 7) == "reset_bf" &&
+        (name.len() == 8 || name.getc(8) == ","))
       return 1'b1;
     return 1'b0;
   endfunction
@@ -358,6 +360,18 @@ module mures_rbf_tb;
   logic [91:0] exp_east = '0;
   logic [51:0] exp_beam = '0;
 
+  // Pass-through check, outside the cases. Outputs are not compared before
+  // clk_h index pass_idle_h, must be idle from there, and from pass_from_h
+  // the East word is the West word of two cycles before alone, weighted
+  // four cycles later when pass_last is set.
+  localparam int WEST_RING = 64;
+
+  logic [89:0] west_sent [0:WEST_RING-1];
+  bit pass_on     = 1'b0;
+  bit pass_last   = 1'b0;
+  int pass_idle_h = 0;
+  int pass_from_h = 0;
+
   int south_mode  = JUNK;
   int west_mode   = JUNK;
   bit west_case   = 1'b1;
@@ -566,10 +580,36 @@ module mures_rbf_tb;
         exp_beam      = case_beam[m];
       end
     end
+    if (pass_on)
+      expect_pass(h);
     m = h - 2 * ctx_s0[0];
     if (measure && ctx_on[0] && m >= 0 && m < MAX_CYCLES) begin
       h_start_time[m] = $realtime - SETTLE;
       beam_seen[m]    = b_valid_o;
+    end
+  endfunction
+
+  function automatic logic [89:0] west_at(input int h);
+    return west_sent[((h % WEST_RING) + WEST_RING) % WEST_RING];
+  endfunction
+
+  function automatic void expect_pass(input int h);
+    logic [89:0] word;
+    bit          weighted;
+    exp_east_kind = h < pass_idle_h ? ANY : IDLE;
+    exp_beam_kind = exp_east_kind;
+    exp_east      = '0;
+    exp_beam      = '0;
+    if (h >= pass_from_h) begin
+      word          = west_at(h - 2);
+      exp_east_kind = MATCH;
+      exp_east      = {2'b0, word[89], half, word[89] ? word[87:0] : 88'h0};
+    end
+    if (h >= pass_from_h + 4) begin
+      word          = west_at(h - 6);
+      weighted      = word[89] && pass_last;
+      exp_beam_kind = MATCH;
+      exp_beam      = {2'b0, weighted, half, weighted ? {beam_line(word[87:44]), beam_line(word[43:0])} : 48'h0};
     end
   endfunction
 
@@ -638,8 +678,13 @@ module mures_rbf_tb;
 
   function automatic void drive_west();
     int h;
-    int m;
     h = h_now();
+    drive_west_word(h);
+    west_sent[((h % WEST_RING) + WEST_RING) % WEST_RING] = {w_valid_i, w_phase_i, w_sum_i};
+  endfunction
+
+  function automatic void drive_west_word(input int h);
+    int m;
     m = h - 2 * ctx_s0[0];
     if (ctx_on[0] && west_case && m >= 0 && m < case_cycles && !west_cut(h, m)) begin
       {w_valid_i, w_phase_i, w_sum_i} = case_west[m][89:0];
@@ -660,6 +705,11 @@ module mures_rbf_tb;
         w_valid_i = 1'b1;
         w_phase_i = half;
         w_sum_i   = junk88();
+      end
+      SUMS_PHASED: begin
+        w_valid_i = 1'b1;
+        w_phase_i = half;
+        w_sum_i   = west_word(h);
       end
       default: begin
         w_valid_i = 1'b0;
@@ -904,15 +954,20 @@ module mures_rbf_tb;
 
   bit cfg_sweep       = 1'b0;
   int cfg_sweep_count = 0;
+  int place_step      = -1;
 
+  // place_step, when set, places the next request alone at that step
   function automatic void place_request();
     real h_period;
     real ahead;
     real since;
-    h_period = 2.0 * period_ns;
-    ahead    = ((cfg_sweep_count * CROSSING_STRIDE) % CROSSING_STEPS + 0.5) * h_period / CROSSING_STEPS;
-    since    = $realtime - SETTLE + CFG_PERIOD - s_edge_time;
-    since    = since - h_period * $floor(since / h_period);
+    int  step;
+    h_period   = 2.0 * period_ns;
+    step       = place_step >= 0 ? place_step : (cfg_sweep_count * CROSSING_STRIDE) % CROSSING_STEPS;
+    place_step = -1;
+    ahead      = (step + 0.5) * h_period / CROSSING_STEPS;
+    since      = $realtime - SETTLE + CFG_PERIOD - s_edge_time;
+    since      = since - h_period * $floor(since / h_period);
     cfg_stretch = h_period - ahead - since;
     if (cfg_stretch < 0.0)
       cfg_stretch = cfg_stretch + h_period;
@@ -933,7 +988,7 @@ module mures_rbf_tb;
       @(posedge clk_cfg);
       #(SETTLE);
     end
-    if (cfg_sweep)
+    if (cfg_sweep || place_step >= 0)
       place_request();
     resets_before  = cfg_resets;
     disturb_before = disturbances;
@@ -1105,14 +1160,21 @@ module mures_rbf_tb;
   // Resets
   // ------------------------------------------------------------------
 
-  // Resets at power-up are longer than the minimum, for any start state
+  // rst_bf_n at its minimum length clears the clk_h outputs from any start
+  // state, which gate-level runs and the runs that set every flop at
+  // power-up (+verilator+rand+reset) judge here. The other resets stay low
+  // past the restart.
   task automatic power_up();
-    tracking  = 1'b0;
+    tracking = 1'b0;
+    if ($realtime > 0.0)
+      @(negedge clk_bf);
     rst_bf_n  = 1'b0;
     rst_h_n   = 1'b0;
     rst_s_n   = 1'b0;
     rst_cfg_n = 1'b0;
-    repeat (24) @(posedge clk_bf);
+    repeat (12) @(posedge clk_bf);
+    #(SETTLE);
+    expect_outputs_cleared("after rst_bf_n for 12 clk_bf edges at power-up");
     @(negedge clk_bf);
     rst_bf_n = 1'b1;
     wait_s(4);
@@ -1123,6 +1185,35 @@ module mures_rbf_tb;
     wait_s(6);
     tracking = 1'b1;
     cfg_expect(ADDR_ID, ID_VALUE, "ID after power-up");
+    quiet_receive();
+  endtask
+
+  function automatic void expect_outputs_cleared(input string what);
+    if (e_valid_o !== 1'b0 || e_sum_o !== '0)
+      fail($sformatf("e_valid_o %b, e_sum_o %h %s", e_valid_o, e_sum_o, what));
+    if (b_valid_o !== 1'b0 || b_data_o !== '0)
+      fail($sformatf("b_valid_o %b, b_data_o %h %s", b_valid_o, b_data_o, what));
+  endfunction
+
+  // A receive with every channel disabled raises no flag, whatever the
+  // held states hold, so STATUS must still read its reset value after it.
+  // Its outputs are valid sums of zero and are not compared. SLOPE_CH
+  // records disabled channels too, so it is cleared before APERTURE is.
+  localparam int QUIET_DRAIN = 16;
+
+  task automatic quiet_receive();
+    int s0;
+    cfg_write(ADDR_APERTURE, 32'h0);
+    @(ev_s);
+    s0              = s_index + 2;
+    junk_start_edge = s0;
+    data_free       = 1'b1;
+    wait_s_index(s0 + int'(LATENCY_RESET) + QUIET_DRAIN);
+    junk_start_edge = -1;
+    data_free       = 1'b0;
+    cfg_expect(ADDR_STATUS, 32'h0, "STATUS after power-up and a receive with every channel disabled");
+    cfg_write(ADDR_STATUS, 32'h1);
+    cfg_write(ADDR_APERTURE, APERTURE_RESET);
   endtask
 
   // rst_bf_n is first sampled low at a clk_bf edge of the given slot and
@@ -1172,7 +1263,7 @@ module mures_rbf_tb;
     int  cycles;
     int  words;
     real span;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     power_up();
     load_case("workload");
     program_case(1'b1);
@@ -1213,7 +1304,7 @@ module mures_rbf_tb;
     logic [15:0] address;
     logic [31:0] value [0:15];
     real         start;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     south_mode  = QUIET;
     west_mode   = QUIET;
     power_up();
@@ -1264,7 +1355,7 @@ module mures_rbf_tb;
 
   task automatic idle_exits();
     int s0;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = $realtime + 2.5e6;
 
     // West words at position 7 after idle gaps of 24 to 31 clk_h cycles
     build_west_case();
@@ -1513,7 +1604,7 @@ module mures_rbf_tb;
   // runs. Every check is on clk_bf edges, so the case applies unchanged.
   task automatic test_restart();
     int s0;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     power_up();
     load_case("workload");
     program_case(1'b1);
@@ -1536,7 +1627,7 @@ module mures_rbf_tb;
   task automatic test_reset_bf();
     int          s0;
     int          restart;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = $realtime + 2.5e6;
 
     // No reset from the start: scramble the state with random inputs
     south_mode = RANDOM;
@@ -1641,7 +1732,10 @@ module mures_rbf_tb;
   // raises the request after rst_h_n. A write carried out before
   // the fall may be acknowledged up to ACK_MARGIN clk_cfg cycles after it,
   // and then undone. A later acknowledge must wait for the domain to leave
-  // reset, and its write must stay.
+  // reset. A write carried out before the stop is undone by the reset
+  // however late its acknowledge, so only the write requested inside the
+  // stop must stay. Either way it is carried out once, so the read raised
+  // right after it gets ID and two reads of LATENCY agree.
   localparam int STOP_VARIANTS = 41;
 
   task automatic write_across_stop_and_rst_h(input int variant);
@@ -1686,16 +1780,20 @@ module mures_rbf_tb;
       end
     join
     acked_at = cfg_ack_time;
+    cfg_expect(ADDR_ID, ID_VALUE, $sformatf("ID read after a write across rst_bf_n and rst_h_n, variant %0d", variant));
     wait (h_fall_edges < 0);
     settled = fall_time + ACK_MARGIN * CFG_PERIOD;
     if (acked_at > settled && acked_at < h_reset_end_time)
       fail($sformatf("write acknowledged at %0.1f ns, before the clk_h domain left the reset given during rst_bf_n (%0.1f ns)",
                      acked_at, h_reset_end_time));
     cfg_read(ADDR_LATENCY, data);
-    if (acked_at < fall_time ? data !== LATENCY_RESET : acked_at > settled ? data !== value
-                             : data !== LATENCY_RESET && data !== value)
+    if (acked_at < fall_time ? data !== LATENCY_RESET
+        : variant == STOP_VARIANTS - 1 ? data !== value
+        : data !== LATENCY_RESET && data !== value)
       fail($sformatf("LATENCY %08h after a write acknowledged at %0.1f ns across rst_bf_n and rst_h_n falling at %0.1f ns",
                      data, acked_at, fall_time));
+    cfg_expect(ADDR_LATENCY, data, $sformatf("LATENCY read again after a write across rst_bf_n and rst_h_n, variant %0d",
+                                             variant));
     cfg_expect(ADDR_CONTROL, 32'h0, "CONTROL after rst_h_n given during rst_bf_n");
   endtask
 
@@ -1718,6 +1816,8 @@ module mures_rbf_tb;
       end
       begin
         repeat (12) @(posedge clk_bf);
+        #(SETTLE);
+        expect_outputs_cleared($sformatf("after all resets for 12 clk_bf edges%s", mid_traffic ? " in mid-traffic" : ""));
         @(negedge clk_bf);
         rst_h_n  = 1'b1;
         rst_s_n  = 1'b1;
@@ -1737,7 +1837,7 @@ module mures_rbf_tb;
   // domain is in reset.
   task automatic test_reset_h();
     int s0;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = $realtime + 2.0e6;
     power_up();
     load_case("workload");
     program_case(1'b1);
@@ -1837,6 +1937,213 @@ module mures_rbf_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: reset_h_port
+  // ------------------------------------------------------------------
+
+  // The request of a write to LATENCY or STATUS is taken by a clk_cfg edge
+  // placed at one of PORT_PHASES steps across the clk_h period, and rst_h_n
+  // falls 2 to 17 clk_bf cycles after that edge, so that the fall meets the
+  // write's access at every clk_h phase. It stays low for 3 to 5 clk_h
+  // cycles. A write carried out at the first or second clk_h edge after
+  // the fall is cleared by the reset and a later one stays, but either way
+  // it is carried out once. The next transfer, raised as soon as the write
+  // is acknowledged, reads ID, then a held word, and two reads of the
+  // register must agree.
+  localparam int PORT_PHASES  = 8;
+  localparam int PORT_OFFSETS = 16;
+
+  logic [15:0] probe_address = 16'h0;
+  logic [31:0] probe_value   = 32'h0;
+
+  task automatic test_reset_h_port();
+    watchdog_ns = $realtime + 1.5e6;
+    power_up();
+    probe_address = held_address(6, 2, 1);
+    probe_value   = held_readback(probe_address, junk32());
+    cfg_write(probe_address, probe_value);
+    for (int phase = 0; phase < PORT_PHASES; phase++)
+      for (int offset = 2; offset < PORT_OFFSETS + 2; offset++) begin
+        write_meets_rst_h(ADDR_LATENCY, phase, offset);
+        write_meets_rst_h(ADDR_STATUS, phase, offset);
+      end
+  endtask
+
+  task automatic write_meets_rst_h(input logic [15:0] address, input int phase, input int offset);
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] cleared;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] unused;
+    bit          acked;
+    real         fall_time;
+    real         acked_at;
+    string       what;
+    value   = address == ADDR_LATENCY ? (junk32() & 32'hFFFF_FE00) | 32'(9'h0C0 + 9'(offset)) : 32'h1F;
+    written = address == ADDR_LATENCY ? value & 32'h1FF : 32'h0;
+    cleared = address == ADDR_LATENCY ? LATENCY_RESET : 32'h0;
+    what    = {$sformatf("a write of %08h to %04h with rst_h_n falling %0d clk_bf cycles", value, address, offset),
+               $sformatf(" after the clk_cfg edge that takes its request, phase %0d", phase)};
+    wait_s(2);
+    fall_time  = 0.0;
+    place_step = phase * CROSSING_STEPS / PORT_PHASES;
+    fork
+      cfg_transfer(1'b1, address, value, unused, acked);
+      begin
+        wait (cfg_req_i);
+        @(posedge clk_cfg);
+        repeat (offset) @(posedge clk_bf);
+        @(negedge clk_bf);
+        rst_h_n   = 1'b0;
+        fall_time = $realtime;
+        repeat (6 + offset % 5) @(posedge clk_bf);
+        @(negedge clk_bf);
+        rst_h_n = 1'b1;
+      end
+    join
+    acked_at = cfg_ack_time;
+    if (!acked)
+      fail($sformatf("no acknowledge for %s", what));
+
+    // Each transfer after it at its own address
+    cfg_expect(ADDR_ID, ID_VALUE, $sformatf("ID read after %s", what));
+    cfg_expect(probe_address, probe_value, $sformatf("held word read after %s", what));
+    cfg_read(address, first);
+    cfg_read(address, second);
+    if (first !== second)
+      fail($sformatf("%04h read %08h, then %08h, after %s", address, first, second, what));
+    else if (acked_at < fall_time && first !== cleared)
+      fail($sformatf("%04h is %08h after %s, acknowledged before the fall", address, first, what));
+    else if (first !== cleared && first !== written)
+      fail($sformatf("%04h is %08h after %s", address, first, what));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: reset_h_receive
+  // ------------------------------------------------------------------
+
+  // rst_h_n for 3 to 5 clk_h cycles in mid-receive at position 2 and
+  // L = 152, with a valid West word in every clk_h cycle and CONTROL
+  // written again after the reset. The receive keeps its outputs not valid
+  // until it closes, after L + p + 8 invalid samples or at a rst_s_n pulse,
+  // and from the West word of the clk_h cycle that starts at S_c + T_h the
+  // East word is that West word alone. Every line reads 20 samples back, so
+  // the outputs formed last before the close carry sums of valid samples.
+  localparam int RECEIVE_POSITION = 2;
+  localparam int RECEIVE_LATENCY  = 152;
+  localparam int RECEIVE_DEPTH    = 100;
+  localparam int RECEIVE_LAG      = 20;
+  localparam int RECEIVE_VARIANTS = 4;
+  localparam int PASS_CYCLES      = 48;
+
+  task automatic test_reset_h_receive();
+    watchdog_ns = $realtime + 1.5e6;
+    power_up();
+    write_fixed_delays();
+    for (int variant = 0; variant < RECEIVE_VARIANTS; variant++)
+      receive_meets_rst_h(variant);
+  endtask
+
+  // A line whose origin lies at the element (x = 0) keeps its delay: with
+  // r = rho the state is q = q_off, T = 16 rho + 1, A = 256 (2 rho + 1) and
+  // E = -32 rho - 1, which stays settled at every step.
+  task automatic write_fixed_delays();
+    int q;
+    for (int channel = 0; channel < 16; channel++)
+      for (int line = 0; line < 4; line++) begin
+        q = -16 * RECEIVE_LAG + (channel + 5 * line) % 16;
+        cfg_write(held_address(channel, line, 0), 32'(q));
+        cfg_write(held_address(channel, line, 1), 32'(16 * RECEIVE_DEPTH + 1));
+        cfg_write(held_address(channel, line, 2), 32'(-32 * RECEIVE_DEPTH - 1));
+        cfg_write(held_address(channel, line, 3), 32'(256 * (2 * RECEIVE_DEPTH + 1)));
+      end
+  endtask
+
+  // Variants 0 and 1 close by invalid samples, 2 and 3 by rst_s_n, in the
+  // drain and while valid samples still come. LAST is set in odd variants.
+  task automatic receive_meets_rst_h(input int variant);
+    int          s0;
+    int          samples;
+    int          fall;
+    int          close;
+    int          s_fall;
+    logic [31:0] control;
+    samples = 200 + 100 * variant;
+    control = 32'((variant % 2) * 8 + RECEIVE_POSITION);
+    cfg_write(ADDR_CONTROL, control);
+    cfg_write(ADDR_LATENCY, 32'(RECEIVE_LATENCY));
+    cfg_write(ADDR_APERTURE, APERTURE_RESET);
+    west_mode   = SUMS_PHASED;
+    pass_last   = variant % 2;
+    pass_idle_h = 1 << 30;
+    pass_from_h = 1 << 30;
+    pass_on     = 1'b1;
+
+    // Valid samples from S_0, which also numbers the clk_h cycles in messages
+    @(ev_s);
+    s0              = s_index + 2;
+    junk_start_edge = s0;
+    south_mode      = JUNK_VALID;
+    ctx_s0[0]       = s0;
+    case_name       = $sformatf("rst_h_n receive %0d", variant);
+    note($sformatf("receive of %0d samples at position %0d, LAST %0d, L %0d", samples, RECEIVE_POSITION,
+                   variant % 2, RECEIVE_LATENCY));
+
+    // rst_h_n in mid-receive, from a slot that moves with the variant
+    wait_s_index(s0 + samples / 2);
+    wait_slot((variant + 3) % 4);
+    @(negedge clk_bf);
+    rst_h_n     = 1'b0;
+    fall        = h_now();
+    pass_idle_h = fall + 3;
+    repeat (6 + 2 * (variant % 3)) @(posedge clk_bf);
+    @(negedge clk_bf);
+    rst_h_n = 1'b1;
+    wait (h_fall_edges < 0);
+    cfg_write(ADDR_CONTROL, control);
+
+    // Close by L + p + 8 invalid samples, or by rst_s_n
+    if (variant < 2) begin
+      wait_s_index(s0 + samples - 2);
+      south_mode  = JUNK;
+      close       = s0 + samples - 1 + RECEIVE_LATENCY + RECEIVE_POSITION + 8;
+      pass_from_h = 2 * close + 3;
+    end else begin
+      if (variant == 2) begin
+        wait_s_index(s0 + samples - 2);
+        south_mode = JUNK;
+        wait_s_index(s0 + samples + RECEIVE_LAG);
+      end else begin
+        wait_s_index(s0 + samples - 40);
+      end
+      wait_slot(variant % 4);
+      @(negedge clk_bf);
+      rst_s_n = 1'b0;
+      s_fall  = s_index;
+      repeat (12) @(posedge clk_bf);
+      @(negedge clk_bf);
+      rst_s_n     = 1'b1;
+      close       = s_fall + 3;
+      pass_from_h = 2 * close + 3;
+      wait_s_index(s0 + samples);
+      south_mode = JUNK;
+    end
+    note($sformatf("rst_h_n at clk_h %0d, close at clk_s %0d, West words pass from clk_h %0d", fall - 2 * s0,
+                   close - s0, pass_from_h - 2 - 2 * s0));
+
+    // West words pass, then stop
+    wait_h_index(pass_from_h + PASS_CYCLES);
+    west_mode = JUNK;
+    wait_h_index(h_now() + 12);
+    pass_on         = 1'b0;
+    junk_start_edge = -1;
+
+    // The flags of a receive open at rst_h_n are not specified
+    cfg_write(ADDR_STATUS, 32'h1F);
+    cfg_write(ADDR_SLOPE_CH, 32'hFFFF);
+  endtask
+
+  // ------------------------------------------------------------------
   // Test: reset_s
   // ------------------------------------------------------------------
 
@@ -1846,7 +2153,7 @@ module mures_rbf_tb;
     int s0;
     int fall;
     int next;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = $realtime + 2.0e6;
     power_up();
     load_case("pos0");
     program_case(1'b1);
@@ -1902,7 +2209,7 @@ module mures_rbf_tb;
     logic [31:0] old_value;
     logic [31:0] data;
     bit          first_acked;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     power_up();
     load_case("workload");
     program_case(1'b1);
@@ -1964,7 +2271,7 @@ module mures_rbf_tb;
   localparam int STOP_RESTARTS = 8;
 
   task automatic test_stop_cfg();
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     power_up();
     for (int start = 0; start < STOP_STARTS; start++)
       for (int restart = 0; restart < STOP_RESTARTS; restart++)
@@ -2050,7 +2357,7 @@ module mures_rbf_tb;
     logic [31:0] value [0:255];
     logic [15:0] unmapped [0:19];
     int          h;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = $realtime + 2.5e6;
     power_up();
     cfg_sweep = 1'b1;
 
@@ -2203,7 +2510,7 @@ module mures_rbf_tb;
   task automatic test_limits();
     string names [0:3];
     int    flags;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = $realtime + 3.0e6;
     names = '{"limits", "limits_span", "limits_slope", "limits_spread"};
     power_up();
     flags = 0;
@@ -2259,7 +2566,7 @@ module mures_rbf_tb;
   // At position 0 the West inputs carry junk, valid and out of phase
   task automatic test_pos0();
     int s0;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     power_up();
     load_case("pos0");
     if (case_position != 0)
@@ -2274,7 +2581,7 @@ module mures_rbf_tb;
 
   // Back-to-back receives at positions 0, 1 and 7 follow (review A3)
   task automatic test_gaps();
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     power_up();
     run_case("gaps", 1'b1);
     run_case("restarts_p0", 1'b1);
@@ -2302,7 +2609,7 @@ module mures_rbf_tb;
     real         boundary;
     int          trials;
     int          new_count;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = $realtime + 2.5e6;
     power_up();
     run_case("events", 1'b1);
 
@@ -2438,9 +2745,51 @@ module mures_rbf_tb;
   // Main
   // ------------------------------------------------------------------
 
+  // Inputs and checks as a test finds them at its start
+  function automatic void bench_defaults();
+    data_free       = 1'b0;
+    south_mode      = JUNK;
+    west_mode       = JUNK;
+    west_case       = 1'b1;
+    cfg_sweep       = 1'b0;
+    measure         = 1'b0;
+    pass_on         = 1'b0;
+    check_note      = "";
+    junk_start_edge = -1;
+    test_mode_i     = 1'b0;
+    ctx_on[0]       = 1'b0;
+    ctx_on[1]       = 1'b0;
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":        test_workload();
+      "idle":            test_idle();
+      "restart":         test_restart();
+      "reset_bf":        test_reset_bf();
+      "reset_h":         test_reset_h();
+      "reset_h_port":    test_reset_h_port();
+      "reset_h_receive": test_reset_h_receive();
+      "reset_s":         test_reset_s();
+      "reset_cfg":       test_reset_cfg();
+      "stop_cfg":        test_stop_cfg();
+      "regs":            test_regs();
+      "limits":          test_limits();
+      "pos0":            test_pos0();
+      "gaps":            test_gaps();
+      "events":          test_events();
+      default:           fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // +test= takes a comma-separated list, run in order in one simulation,
+  // each test from its own power-up.
   initial begin : main
-    int seed;
-    void'($value$plusargs("test=%s", test_name));
+    int    seed;
+    string tests;
+    int    comma;
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
     void'($value$plusargs("cases=%s", cases_folder));
     void'($value$plusargs("period_ns=%f", period_ns));
     if ($value$plusargs("seed=%d", seed))
@@ -2449,22 +2798,15 @@ module mures_rbf_tb;
       h_start_time[m] = 0.0;
       beam_seen[m]    = 1'b0;
     end
-    case (test_name)
-      "workload":  test_workload();
-      "idle":      test_idle();
-      "restart":   test_restart();
-      "reset_bf":  test_reset_bf();
-      "reset_h":   test_reset_h();
-      "reset_s":   test_reset_s();
-      "reset_cfg": test_reset_cfg();
-      "stop_cfg":  test_stop_cfg();
-      "regs":      test_regs();
-      "limits":    test_limits();
-      "pos0":      test_pos0();
-      "gaps":      test_gaps();
-      "events":    test_events();
-      default:     fail({"unknown test ", test_name});
-    endcase
+    while (tests.len() > 0) begin
+      comma = 0;
+      while (comma < tests.len() && tests.getc(comma) != ",")
+        comma++;
+      test_name = tests.substr(0, comma - 1);
+      tests     = comma < tests.len() ? tests.substr(comma + 1, tests.len() - 1) : "";
+      bench_defaults();
+      run_test(test_name);
+    end
     finish_run();
   end
 
