@@ -10,18 +10,22 @@ module rbf_stop_clear (
   output logic clear
 );
 
-  logic stopped;
+  logic pulse;
 
   // The divided registers are cleared synchronously before the divider
   // stops, but a power-up state can stop it before any divided edge. The
-  // clear follows the stop by one clk_bf edge, so that it never cuts a
+  // clear starts one clk_bf edge after the stop, so that it never cuts a
   // word short, and it ends with rst_bf, one clk_bf period before the
   // first divided edge. Test mode leaves the registers to the scan reset.
+  // It pulses at every other clk_bf edge while the divider is stopped:
+  // a level held from power-up gives the registers no edge, and an
+  // event-driven simulation, gate-level sign-off's among them, would
+  // leave them at their power-up value.
   (* keep *)
   always_ff @(posedge clk_bf) begin
-    stopped <= clocks_stop;
+    pulse <= clocks_stop && !pulse;
   end
 
-  assign clear = rst_bf && stopped && !test_mode;
+  assign clear = rst_bf && pulse && !test_mode;
 
 endmodule
