@@ -331,13 +331,11 @@ idle. The findings are listed below.
        ``rst_cfg_n`` pulse during the stop: the next request is carried out
        with the previous request's frozen address and data, and
        acknowledged.
-     - Open. A fix needs the ``clk_cfg`` side to wait, after its reset,
-       until the ``clk_h`` side's request has fallen in both synchroniser
-       stages. The window is the request reaching the first or the second
-       stage on the last ``clk_h`` edge before the stop. A trial copy of
-       the port outside the repository that waited for the second stage
-       alone still failed one stop of the case; one that waited for both
-       passed it.
+     - The ``clk_cfg`` side raises a request only while the returned
+       blocked level reads low, so a request that the reset dropped, and
+       that still sits in the ``clk_h`` synchroniser at the stop, is
+       flushed by the restart before the next one is raised (*Mures-RBF
+       Interface*, section 5).
      - ``+test=stop_cfg``: 96 stops that begin 0 to 11 ``clk_bf`` cycles
        after a write's request, each with ``rst_cfg_n`` at its minimum
        length and then a write to another word inside the stop. The restart
@@ -345,8 +343,8 @@ idle. The findings are listed below.
        phase of ``clk_cfg``. Both words are read back. Fails on the RTL of
        ab23c2f in 9 of the 96 stops, first at 73174.7 ns (``write after
        rst_cfg_n during rst_bf_n, start 5, restart 3: read 000ac4ff from
-       014d, expected 000e6b64``). Runs in the sign-off run
-       ``+test=reset_cfg,stop_cfg``.
+       014d, expected 000e6b64``), passes on the fixed RTL. Runs in the
+       sign-off run ``+test=reset_cfg,stop_cfg``.
 
 Two decisions were taken with this review. The generators stay on ``clk_bf``
 as a written departure from the requirements' clock list (*Mures-RBF
