@@ -350,10 +350,11 @@ module mures_rbf_tb;
   int s_residue        = -1;
 
   // clk_h domain reset request, counted on clk_h edges
-  int  h_fall_edges     = -1;
-  int  h_rise_edges     = -1;
-  bit  h_in_reset       = 1'b0;
-  real h_reset_end_time = 0.0;
+  int  h_fall_edges       = -1;
+  int  h_rise_edges       = -1;
+  bit  h_in_reset         = 1'b0;
+  real h_second_edge_time = 0.0;
+  real h_reset_end_time   = 0.0;
 
   int exp_east_kind = IDLE;
   int exp_beam_kind = IDLE;
@@ -510,6 +511,8 @@ module mures_rbf_tb;
     if (h_fall_edges < 0)
       return;
     h_fall_edges++;
+    if (h_fall_edges == 2)
+      h_second_edge_time = $realtime - SETTLE;
     if (h_rise_edges >= 0)
       h_rise_edges++;
     h_in_reset = h_fall_edges >= 3;
@@ -1787,7 +1790,7 @@ module mures_rbf_tb;
       fail($sformatf("write acknowledged at %0.1f ns, before the clk_h domain left the reset given during rst_bf_n (%0.1f ns)",
                      acked_at, h_reset_end_time));
     cfg_read(ADDR_LATENCY, data);
-    if (acked_at < fall_time ? data !== LATENCY_RESET
+    if (acked_at < h_reset_end_time ? data !== LATENCY_RESET
         : variant == STOP_VARIANTS - 1 ? data !== value
         : data !== LATENCY_RESET && data !== value)
       fail($sformatf("LATENCY %08h after a write acknowledged at %0.1f ns across rst_bf_n and rst_h_n falling at %0.1f ns",
@@ -1856,9 +1859,9 @@ module mures_rbf_tb;
   task automatic reset_h_once(input int at_slot, input int transfer, input int length, input int delay);
     int          fall;
     int          rise;
-    real         fall_time;
     real         clear_time;
     real         ack_time;
+    real         taken_time;
     logic [31:0] control;
     logic [31:0] data;
     control = 32'(case_last * 8 + case_position);
@@ -1877,9 +1880,8 @@ module mures_rbf_tb;
 
     wait_slot((at_slot + 3) % 4);
     @(negedge clk_bf);
-    rst_h_n   = 1'b0;
-    fall      = h_now();
-    fall_time = $realtime;
+    rst_h_n      = 1'b0;
+    fall         = h_now();
     ctx_cut_h[0] = fall + 3;
     ctx_cut_s[0] = s_index + 1;
     south_mode   = JUNK_VALID;
@@ -1910,14 +1912,22 @@ module mures_rbf_tb;
     wait_h_index(rise + 4);
     clear_time = $realtime;
     wait (!host_claimed);
-    ack_time = cfg_ack_time;
+    ack_time   = cfg_ack_time;
+    taken_time = cfg_raise_time + CFG_PERIOD;
     if (transfer >= 2 && ack_time < clear_time)
       fail("a write raised during rst_h_n was acknowledged before the clk_h domain left reset");
+
+    // A write carried out at the first or second clk_h edge after the fall
+    // is cleared by the reset and not carried out again (Mures-RBF
+    // Interface, section 5). The ports do not show that edge, so a write
+    // acknowledged after the reset may leave either value when the clk_cfg
+    // edge that took its request came by the second edge, and must stay
+    // when it came later. An earlier acknowledge means a cleared write.
     cfg_read(ADDR_CONTROL, data);
-    if (transfer == 0 || (transfer == 1 && ack_time < fall_time)) begin
+    if (transfer == 0 || (transfer == 1 && ack_time < clear_time)) begin
       if (data !== 32'h0)
         fail($sformatf("CONTROL %08h after rst_h_n, expected the reset value", data));
-    end else if (transfer == 1 && ack_time < clear_time) begin
+    end else if (transfer == 1 && taken_time <= h_second_edge_time) begin
       if (data !== 32'h0 && data !== control)
         fail($sformatf("CONTROL %08h after a write across rst_h_n", data));
     end else if (data !== control) begin
@@ -1946,9 +1956,10 @@ module mures_rbf_tb;
   // write's access at every clk_h phase. It stays low for 3 to 5 clk_h
   // cycles. A write carried out at the first or second clk_h edge after
   // the fall is cleared by the reset and a later one stays, but either way
-  // it is carried out once. The next transfer, raised as soon as the write
-  // is acknowledged, reads ID, then a held word, and two reads of the
-  // register must agree.
+  // it is carried out once, so a write acknowledged before the domain
+  // leaves reset must read the reset value. The next transfer, raised as
+  // soon as the write is acknowledged, reads ID, then a held word, and two
+  // reads of the register must agree.
   localparam int PORT_PHASES  = 8;
   localparam int PORT_OFFSETS = 16;
 
@@ -1976,7 +1987,6 @@ module mures_rbf_tb;
     logic [31:0] second;
     logic [31:0] unused;
     bit          acked;
-    real         fall_time;
     real         acked_at;
     string       what;
     value   = address == ADDR_LATENCY ? (junk32() & 32'hFFFF_FE00) | 32'(9'h0C0 + 9'(offset)) : 32'h1F;
@@ -1985,7 +1995,6 @@ module mures_rbf_tb;
     what    = {$sformatf("a write of %08h to %04h with rst_h_n falling %0d clk_bf cycles", value, address, offset),
                $sformatf(" after the clk_cfg edge that takes its request, phase %0d", phase)};
     wait_s(2);
-    fall_time  = 0.0;
     place_step = phase * CROSSING_STEPS / PORT_PHASES;
     fork
       cfg_transfer(1'b1, address, value, unused, acked);
@@ -1994,8 +2003,7 @@ module mures_rbf_tb;
         @(posedge clk_cfg);
         repeat (offset) @(posedge clk_bf);
         @(negedge clk_bf);
-        rst_h_n   = 1'b0;
-        fall_time = $realtime;
+        rst_h_n = 1'b0;
         repeat (6 + offset % 5) @(posedge clk_bf);
         @(negedge clk_bf);
         rst_h_n = 1'b1;
@@ -2010,10 +2018,11 @@ module mures_rbf_tb;
     cfg_expect(probe_address, probe_value, $sformatf("held word read after %s", what));
     cfg_read(address, first);
     cfg_read(address, second);
+    wait (h_fall_edges < 0);
     if (first !== second)
       fail($sformatf("%04h read %08h, then %08h, after %s", address, first, second, what));
-    else if (acked_at < fall_time && first !== cleared)
-      fail($sformatf("%04h is %08h after %s, acknowledged before the fall", address, first, what));
+    else if (acked_at < h_reset_end_time && first !== cleared)
+      fail($sformatf("%04h is %08h after %s, acknowledged before the clk_h domain left reset", address, first, what));
     else if (first !== cleared && first !== written)
       fail($sformatf("%04h is %08h after %s", address, first, what));
   endtask
