@@ -19,44 +19,46 @@ centre and the lane channels between the banks.
 
 ## Status
 
-The RTL changed after the last signed-off run, to fix four findings of
-the review of the changed architecture (A1 to A4 in doc/design_review.rst,
-section 2): a held-state write that could land in the previous transfer's
-word, per-event registers read live during a receive, partial sums that a
-new receive let leave marked valid, and a transfer acknowledged and then
-undone by a reset held through a `rst_bf_n` stop. Each has a bench case
-that fails on the RTL of 89cf04a and passes on the fixed RTL, and the
-bench, coverage and mutants pass on it. The sign-off of the run
-`2026-12-26 clock pull` covers the RTL of 89cf04a only, so **the corrected
-design is not signed off yet**.
+The RTL changed again after the closure run, to mend four reset faults
+seen at the ports (runs/2026-12-27_reset_faults.rst): a write after a
+`rst_cfg_n` pulse inside a `rst_bf_n` stop carried out with the dropped
+request's address and data (A5 of the review, now fixed), a write that
+met `rst_h_n` carried out twice with its late acknowledge answering the
+next transfer, the last output of a receive open across `rst_h_n` added
+to the first West word passed on after its close, and power-up states
+from which `rst_bf_n` at its minimum length left the `clk_h` valids and
+the East and beam words as they powered up. Each has a case in the
+bench's sign-off runs that fails on the RTL of 3fb28cf and passes on the
+RTL of 4a25342. Bench, coverage and mutants pass on it, and so does the
+gate-level bench on its synthesised netlist from three random starts and
+from all ones.
 
-Its closure run, `make signoff` from a clean checkout with an empty build
-folder, ran in a clean clone, stage by stage, each stage taking main's
-latest commit (runs/2026-12-26_closure.rst). Every stage reached its end,
-and the sign-off command passed every check that had ended before it was
-stopped but one: the electrical check failed on seven bank data inputs
-over their slow slew limit (worst 0.659 against 0.595 ns), and the
-project's fill_timing script found three more pins over the limit with
-the fill in the extraction. The command was then killed by the machine
-running out of memory, because a release run and `make handoff` had been
-started beside it, and the idle-power script failed to compile while the
-hand-off built the same model in the same folder.
+**The design of 4a25342 is not signed off.** Its layout is being rebuilt
+from a clean checkout, `make` stage by stage in a clean clone at 8
+threads (run `2026-12-27 reset rebuild`), and it has not reached the
+sign-off yet. The figures below are those of the run `2026-12-26
+closure` and its rebuild from the pull stage, on the RTL of ab23c2f,
+whose sign-off failed on slew at slow (one bank data input, u_bank[7]
+A_DIN[13] at 0.602 against 0.595 ns, the row in signoff/pending). The
+pull stage now repeats its slew repair on each round's routed and
+extracted result (de2f76f), which that miss called for; the rebuild is
+the first run with it.
 
-The pull stage now buffers every net past 90% of its slew limit at slow
-next to its driver (dcec83e), and the closure run was rebuilt from its
-pull stage (19 buffers, 0 router violations). In the rebuild's sign-off,
-every check that ended before the session's stop passed but electrical,
-which still found one bank data input over the limit, u_bank[7]
-A_DIN[13] at 0.602 against 0.595 ns. That pin sat at 0.52 ns before the
-pull stage and rose when its wires were routed again, and the stage
-repairs slew only once. fill_timing found the same single pin with the
-fill. The misses stand in signoff/pending. Three flow faults were found
-and fixed on the way: odb refused an antenna diode on the dont_touch
-clock trunk in the mend stage (be9bef8), the pull stage's unchanged copy
-of the trim database read as older than its source to make (1d196e4),
-and the slew misses above (dcec83e).
+Figures of the new RTL, before layout:
 
-Figures of the corrected design from the run `2026-12-26 closure`, before
+| Figure | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Bench runs | all pass | 12 of 12 runs, 16 of 16 items | `signoff run --only lock,design,bench,coverage,mutants`, b3276a9 |
+| Coverage, lines and branches | 90% | 99.75% and 99.31% | as above, b3276a9 |
+| Mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 | as above, b3276a9 |
+| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, b3276a9 |
+| Bench, gate level, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and from all ones | `signoff run --only gatesim`, reset rebuild's netlist, b3276a9 |
+| Cells (synthesised, logic) | at most 285,000 (1.5 x 190,000) | 95,264 (20,214 registers) | `signoff run --only size`, reset rebuild, 4a25342 |
+| Utilization at floorplan | 52% | 52.26% (core fixed at 3072.48 x 1920.24 um) | reset rebuild, floorplan, 4a25342 |
+| No control output unknown after reset | none | none on the RTL and on the synthesised netlist | `scripts/reset_x.py`, 4a25342 |
+| Constraints on the placed database | pass | sdc, constrained, exceptions pass | `signoff run --early`, reset rebuild, place, 4a25342 |
+
+Figures of the RTL of ab23c2f from the run `2026-12-26 closure`, before
 the rebuild from its pull stage:
 
 | Figure | Specification | Measured | Run, commit |
@@ -128,9 +130,10 @@ commits change only the pull stage, which CI does not run, the pending
 list and the documents and run records.
 
 ### RTL freeze
-The RTL is frozen at ab23c2f, the last commit that changed rtl/. The
-freeze of 89cf04a was reopened for the review's findings alone, and each
-change after it is listed below with its reason.
+The RTL is frozen at 4a25342, the last commit that changed rtl/. The
+freeze of 89cf04a was reopened for the review's findings, and that of
+ab23c2f for the reset faults seen at the ports, and for nothing else.
+Each change after 89cf04a is listed below with its reason.
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -139,8 +142,19 @@ change after it is listed below with its reason.
 | 60c42f1 | Register port blocked for two `clk_h` edges after a `rst_bf_n` stop | A4 |
 | 4c58553 | `LATENCY`, `CONTROL` and `APERTURE` copied at the held-state copy and kept while the receive is open | A2 |
 | ab23c2f | Handoff words whose sums a new receive drops are marked and leave not valid at every position | A3 |
+| 9f39058 | Register port: the request synchroniser and the acknowledge take no `rst_h`, and a request is raised only while the blocked level reads low | a write meeting `rst_h_n` carried out twice; A5 |
+| 9f39058 | Chain: local sums added only for a receive taken since `rst_h` | a receive open across `rst_h_n` added its last output to a West word |
+| 9f39058, 4a25342 | `rbf_stop_clear`: the chain and weighting valids, the East and beam words and the receive control cleared asynchronously while the divider is stopped in `rst_bf`, pulsing at every other `clk_bf` edge | power-up states that stop the divider before any divided edge |
+| 86a95ec | The read schedule's registers take their synchronous clear through `open_next` alone (no change of behaviour) | the stop clear's branch in the same process |
 
 ### Closed
+- The reset faults seen at the ports on the RTL of 3fb28cf, A5 of the
+  review among them: each is mended at its cause, with a case in the
+  bench's sign-off runs that fails on 3fb28cf and passes on 4a25342
+  (runs/2026-12-27_reset_faults.rst), and the behaviour is stated in
+  *Mures-RBF Interface*, sections 4.5, 5, 6.1 and 6.2. The shift
+  constraints and the crossing entry say that `clk_cfg` and `clk_bf`
+  shift in step and a capture cycle pulses only one of them.
 - The review of the changed architecture: A1 to A4 are fixed at their
   cause, each with a bench case in the run that doc/design_review.rst
   names, which fails on the RTL of 89cf04a and passes on the fixed RTL;
@@ -169,7 +183,8 @@ change after it is listed below with its reason.
   own extracted result, a pull stage that makes stronger the clock
   buffers ahead of the leaves within 0.06 ns of their domain's insertion
   target and buffers every net past 90% of its slew limit at slow next to
-  its driver, fill, final database, GDS and timing views (each corner's view
+  its driver, in up to three rounds on its own routed and extracted
+  result, fill, final database, GDS and timing views (each corner's view
   from its own parasitics, in a session of its own).
 - `make mend` runs in one go from the ECO database and gives the mend
   stage's database byte for byte (trim stage run).
@@ -217,36 +232,37 @@ change after it is listed below with its reason.
   so `make` resumes a stopped rebuild from the last finished stage.
 
 ### Open
-- The closure of the corrected design: the run `2026-12-26 closure`
-  reached the sign-off, which failed on slew at slow (signoff/pending,
-  three rows). Its rebuild from the pull stage with the slew repair of
-  dcec83e left one pin over the limit, so the repair must run again on
-  its own routed result, and `make signoff` has to pass as a whole. runs/signoff.csv still
-  holds the record of the run `2026-12-26 clock pull`. Release 1.0 is not
-  cut, `signoff run --release` has not run on the corrected design, and
-  `make handoff` has passed only on the final database of the run
-  `2026-12-26 clock pull`.
+- Layout and sign-off of the RTL of 4a25342: the run `2026-12-27 reset
+  rebuild` (`make` from a clean checkout, stage by stage in a clean
+  clone) has not reached the sign-off. Until `make signoff` passes as a
+  whole on it, signoff/pending keeps the three misses of the last
+  sign-off, on the RTL of ab23c2f: slew at slow on one bank data input
+  (the row names the one item that failed, `slew/func/slow_1p08V_125C`,
+  so a slew miss in shift mode fails rather than stands open),
+  `fill_timing` on the same pin, and `idle_power`, which has not been
+  measured on the corrected design. runs/signoff.csv still holds the
+  record of the run `2026-12-26 clock pull`. Release 1.0 is not cut,
+  `signoff run --release` has not run on the corrected design, and `make
+  handoff` has passed only on the final database of the run `2026-12-26
+  clock pull`.
 - Sign-off and a release run need about 13 GB each, with their tools
   beside them; two at once with `make handoff` ran the machine (47 GB)
   out of memory.
-- A5 of the review (found while fixing A4, doc/design_review.rst): a
-  request that has reached the `clk_h` side but is not yet carried out
-  when `rst_bf_n` stops the clocks, followed by a `rst_cfg_n` pulse during
-  the stop, lets the next request be carried out with the previous
-  request's address and data. It is not fixed. Its bench case
-  `+test=stop_cfg` fails on the frozen RTL (9 of 96 stops) and runs in the
-  sign-off run `+test=reset_cfg,stop_cfg`.
-- Three more reset faults of the frozen RTL are open, each with a case in
-  a sign-off run. A write that meets `rst_h_n` is carried out twice, and
-  its late acknowledge answers the next transfer (`+test=reset_h_port`, in
-  `+test=reset_h,reset_h_port`). A receive open at `rst_h_n` adds the
-  local sums of its last output to the first West word that it passes on
-  after its close (`+test=reset_h_receive`, in
-  `+test=reset_s,reset_h_receive`). From some power-up states `rst_bf_n`
-  at its minimum length leaves the `clk_h` valids high, which the check
-  after 12 `clk_bf` edges in the power-up of every run shows from every
-  flop at one (`+test=pos0 +verilator+rand+reset+1`) and from random flops
-  (`+test=events +verilator+rand+reset+2 +verilator+seed+2`).
+- In the four-state reset simulation the stop clear's pulse flop starts
+  unknown and stays so while the divider is stopped, so the simulation
+  clears the divided registers only at the domain resets; it passes, with
+  `e_valid_o` known from the 16th `clk_bf` edge and `b_valid_o` from the
+  18th. The two-state bench shows the stop clear from every flop at one
+  and from random states.
+- The bench reaches neither line of the port's branch that drops
+  `cfg_ack_o` for the blocked level while the host still holds its
+  request (rtl/rbf_cfg_port.sv, the two lines below `blocked_sync`), since
+  the bench's host lowers the request as soon as it sees the acknowledge.
+- The stop variant of `+test=reset_bf` accepts either outcome for a write
+  acknowledged after the stop, except one requested inside it. Where the
+  request reached the `clk_h` side only after the last edge before the
+  stop, only the written value is legal, and the bench does not record
+  that edge's time to require it.
 - The specification's limit `cells = 190000` is called a ceiling of twice
   the planned size in its comment, but sign-off reads it as the planned
   size and allows 1.5 times it (285,000). The design's 95,092 cells meet
@@ -288,12 +304,6 @@ change after it is listed below with its reason.
   the mend stage is not found.
 - Grounded fill bounds the real, floating fill from above; the installed
   tools have no extraction of floating fill.
-- The mend and trim stages each lift dont_touch from the clock trunk
-  while they route (be9bef8). The lines belong in the shared routing
-  procedure of flow/edit.tcl, which the ECO stage reads too, and were
-  kept out of it so that the closure run did not redo its ECO stage.
-  drt.tcl keeps its own routing procedure, so that a change of the edit
-  procedures does not redo detailed routing.
 - Eight antenna diodes on output nets without a load sit 71 to 262 um
   from their net's pins; the trim stage leaves them, with a warning.
 - The flow's repairs before the trim stage read the func constraints
