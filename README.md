@@ -35,8 +35,8 @@ from all ones.
 
 **The design of 4a25342 is not signed off.** Its layout is being rebuilt
 from a clean checkout, `make` stage by stage in a clean clone at 8
-threads (run `2026-12-27 reset rebuild`), and it has not reached the
-sign-off yet. The figures below are those of the run `2026-12-26
+threads (run `2026-12-27 reset rebuild`, runs/2026-12-27_reset_rebuild.rst),
+and it has not reached the sign-off yet. The figures below are those of the run `2026-12-26
 closure` and its rebuild from the pull stage, on the RTL of ab23c2f,
 whose sign-off failed on slew at slow (one bank data input, u_bank[7]
 A_DIN[13] at 0.602 against 0.595 ns, the row in signoff/pending). The
