@@ -44,6 +44,14 @@ and global routing 110, against 92. Setup at global route is -0.003 ns,
 against -0.234 ns in the closure run. The routed layout and its
 sign-off are the work that follows.
 
+A copy of the global-route database, with its nets renamed apart from
+its instances as the final stage does, was read as the final layout by
+``signoff run --only crossings,structure,equiv``: crossings 13 of 13,
+structure 7 of 7 and equivalence 6 of 6 items pass. This shows that the
+new stop clear and the register port's unreset synchroniser raise no
+crossing or structure item; it stands in for no check of the final
+netlist.
+
 The picture shows the global-route database, cells coloured by unit.
 
 .. image:: 2026-12-27_reset_rebuild_grt.png
