@@ -37,11 +37,13 @@ cts        f96ae15  1,628     setup +0.060 ns, hold +0.050 ns; 929 hold cells
 grt        b3276a9  2,069     setup -0.003 ns (clk_bf, global-route estimate), hold
                               -0.049 ns at fast after repair; 110 hold cells
                               (1,796 um2); overflow 0
+drt        d55cf7a  3,891     0 router violations after 2 antenna repair rounds
 =========  =======  ========  ======================================================
 
 The tree stage added 929 hold cells, against 1,078 in the closure run,
 and global routing 110, against 92. Setup at global route is -0.003 ns,
-against -0.234 ns in the closure run. The routed layout and its
+against -0.234 ns in the closure run. Detailed routing took 3,891 s,
+against 5,760, and ended with no violation. The edit stages and the
 sign-off are the work that follows.
 
 A copy of the global-route database, with its nets renamed apart from
@@ -59,7 +61,7 @@ The picture shows the global-route database, cells coloured by unit.
 2 Not Run
 =========
 
-Detailed routing and the later stages had not ended when this record was
+The ECO stage and the later stages had not ended when this record was
 written, so the run has no sign-off, no own clock report and no idle
 power. signoff/pending keeps the misses of the last sign-off, on the
 RTL of ab23c2f, until one of this run passes or fails.
