@@ -35,16 +35,18 @@ from all ones.
 
 **The design of 4a25342 is not signed off.** Its layout is being rebuilt
 from a clean checkout, `make` stage by stage in a clean clone at 8
-threads (run `2026-12-27 reset rebuild`, runs/2026-12-27_reset_rebuild.rst),
-and it has not reached the sign-off yet. The figures below are those of the run `2026-12-26
-closure` and its rebuild from the pull stage, on the RTL of ab23c2f,
+threads (run `2026-12-27 reset rebuild`,
+runs/2026-12-27_reset_rebuild.rst). It has reached the edit stages and
+not the sign-off. The second table below holds the figures of the run
+`2026-12-26 closure` and its rebuild from the pull stage, on the RTL of
+ab23c2f,
 whose sign-off failed on slew at slow (one bank data input, u_bank[7]
 A_DIN[13] at 0.602 against 0.595 ns, the row in signoff/pending). The
 pull stage now repeats its slew repair on each round's routed and
 extracted result (de2f76f), which that miss called for; the rebuild is
 the first run with it.
 
-Figures of the new RTL, before layout:
+Figures of the RTL of 4a25342 and of its layout run so far:
 
 | Figure | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -57,6 +59,10 @@ Figures of the new RTL, before layout:
 | Utilization at floorplan | 52% | 52.26% (core fixed at 3072.48 x 1920.24 um) | reset rebuild, floorplan, 4a25342 |
 | No control output unknown after reset | none | none on the RTL and on the synthesised netlist | `scripts/reset_x.py`, 4a25342 |
 | Constraints on the placed database | pass | sdc, constrained, exceptions pass | `signoff run --early`, reset rebuild, place, 4a25342 |
+| Hold cells, tree stage and global route | none set | 929 (15,170 um2) and 110 (1,796 um2) | reset rebuild, cts and grt, f96ae15 and b3276a9 |
+| Setup at global route, slow | met at sign-off | -0.003 ns (global-route estimate, before the ECO stages) | reset rebuild, grt, b3276a9 |
+| Detailed routing | no violation | 0 violations after 2 antenna repair rounds (3,891 s at 8 threads) | reset rebuild, drt, d55cf7a |
+| Crossings, structure, equivalence | pass | 13 of 13, 7 of 7, 6 of 6 items, on a copy of the global-route database read as the final layout (information, not the final netlist) | `signoff run --only crossings,structure,equiv`, reset rebuild, b3276a9 |
 
 Figures of the RTL of ab23c2f from the run `2026-12-26 closure`, before
 the rebuild from its pull stage:
