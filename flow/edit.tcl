@@ -301,7 +301,14 @@ proc mend_hold {kind {located 1}} {
     global hold_margin delay_cells
     set mended 0
     dict for {name slack} [hold_misses $hold_margin] {
-        set pin   [get_pins $name]
+        # An output port takes no located delay cell. Its hold is met
+        # when repair_timing leaves it at zero or more, and sign-off
+        # reads it against the port budget.
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            utl::warn FLW 158 "hold at port $name left at [format %.3f $slack] ns"
+            continue
+        }
         set need  [expr {2.0 * ($hold_margin - $slack)}]
         set setup [setup_slack $pin]
         set cell  ""
