@@ -54,6 +54,14 @@ new stop clear and the register port's unreset synchroniser raise no
 crossing or structure item; it stands in for no check of the final
 netlist.
 
+The ECO stage stopped on its first start, 14 minutes in, with
+``STA-0511`` (``pin 'b_data_o[42]' not found``). Its hold mend inserts a
+delay cell at each endpoint within the flow's 0.05 ns margin, and took
+the output port ``b_data_o[42]``, at +0.031 ns of hold at fast after
+``repair_timing``, for a pin. The mend now leaves ports with a warning,
+since a port takes no located delay cell and sign-off reads its hold
+against the port budget (87c43a8), and the stage was started again.
+
 The picture shows the global-route database, cells coloured by unit.
 
 .. image:: 2026-12-27_reset_rebuild_grt.png
