@@ -38,13 +38,23 @@ grt        b3276a9  2,069     setup -0.003 ns (clk_bf, global-route estimate), h
                               -0.049 ns at fast after repair; 110 hold cells
                               (1,796 um2); overflow 0
 drt        d55cf7a  3,891     0 router violations after 2 antenna repair rounds
+eco        87c43a8  3,287     extracted, before: setup clk_bf -1.339 ns, hold clk_h
+                              -0.473 ns at fast; after: setup clk_bf -0.006, clk_h
+                              -0.275 ns (TNS -0.677), hold clk_h -0.046 ns at fast
+                              (1 endpoint); 174 delay cells, 795 cells added or
+                              resized, 1,549 nets routed again, 66 diodes, 0 router
+                              violations
 =========  =======  ========  ======================================================
 
 The tree stage added 929 hold cells, against 1,078 in the closure run,
 and global routing 110, against 92. Setup at global route is -0.003 ns,
 against -0.234 ns in the closure run. Detailed routing took 3,891 s,
-against 5,760, and ended with no violation. The edit stages and the
-sign-off are the work that follows.
+against 5,760, and ended with no violation. The ECO stage's figures are
+the flow's own on the extracted wires before and after its repair; it
+leaves setup 0.275 ns short on clk_h and one hold endpoint 0.046 ns
+short at fast, which the mend stage's rounds take up next. The closure
+run's ECO stage had ended at a similar point and its mend stage at
++0.070 ns.
 
 A copy of the global-route database, with its nets renamed apart from
 its instances as the final stage does, was read as the final layout by
@@ -69,7 +79,7 @@ The picture shows the global-route database, cells coloured by unit.
 2 Not Run
 =========
 
-The ECO stage and the later stages had not ended when this record was
+The mend stage and the later stages had not ended when this record was
 written, so the run has no sign-off, no own clock report and no idle
 power. signoff/pending keeps the misses of the last sign-off, on the
 RTL of ab23c2f, until one of this run passes or fails.

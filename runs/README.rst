@@ -64,8 +64,8 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
                               sign-off              slow alone)
                               stopped               +0.032 (with
                                                     fill)
-2026-12-27 reset rebuild      detailed    d55cf7a   -0.003 (global-   --            -0.049  0         0            --
-                              route                 route estimate)
+2026-12-27 reset rebuild      ECO         87c43a8   -0.275 (clk_h,    -0.677        -0.046  0         0            --
+                                                    extracted)
 ============================  ==========  ========  ================  ============  ======  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
@@ -90,6 +90,6 @@ rebuilds from there in the same clone; it is the first run in which
 failed on slew at slow, so its slack and hold are the flow's own at slow
 alone on the trim stage's extraction, and its second slack figure is the
 own fill_timing script's; the rebuild from its pull stage follows. The reset rebuild is the first full build of the RTL of 4a25342; its
-row gives the flow's own figures at global route, the last stage that
-reports timing, with hold at fast after the stage's repair, and the
-router's markers after detailed routing.
+row gives the flow's own figures on the extracted wires after its ECO
+stage, the last stage that had ended when the record was written, with
+hold at fast.

@@ -62,6 +62,7 @@ Figures of the RTL of 4a25342 and of its layout run so far:
 | Hold cells, tree stage and global route | none set | 929 (15,170 um2) and 110 (1,796 um2) | reset rebuild, cts and grt, f96ae15 and b3276a9 |
 | Setup at global route, slow | met at sign-off | -0.003 ns (global-route estimate, before the ECO stages) | reset rebuild, grt, b3276a9 |
 | Detailed routing | no violation | 0 violations after 2 antenna repair rounds (3,891 s at 8 threads) | reset rebuild, drt, d55cf7a |
+| ECO stage | setup and hold repaired on extracted wires | setup -0.275 ns (clk_h, slow), hold -0.046 ns (one endpoint, fast); 174 delay cells, 66 diodes, 0 router violations (3,287 s) | reset rebuild, eco, 87c43a8 |
 | Crossings, structure, equivalence | pass | 13 of 13, 7 of 7, 6 of 6 items, on a copy of the global-route database read as the final layout (information, not the final netlist) | `signoff run --only crossings,structure,equiv`, reset rebuild, b3276a9 |
 
 Figures of the RTL of ab23c2f from the run `2026-12-26 closure`, before
@@ -131,9 +132,9 @@ Targets against measured results of the run `2026-12-26 clock pull` (RTL of 89cf
 | Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, clock pull, 5b17c55 |
 
 The runs are recorded in runs/. `.ci/run` passed on a clean clone of
-ea31fe1 with an empty HOME in 1,731 s (default thread count). The later
-commits change only the pull stage, which CI does not run, the pending
-list and the documents and run records.
+d55cf7a with an empty HOME in 1,447 s (default thread count). The later
+commits change only the ECO stage's hold mend (flow/edit.tcl), which CI
+does not run, and the documents and run records.
 
 ### RTL freeze
 The RTL is frozen at 4a25342, the last commit that changed rtl/. The
