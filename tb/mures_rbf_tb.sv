@@ -1732,13 +1732,15 @@ module mures_rbf_tb;
   // raised, so that it meets every step of the transfer, and the restart
   // comes at each clk_bf phase of clk_cfg. rst_h_n is given inside the
   // stop, and held past the restart in odd variants. The last variant
-  // raises the request after rst_h_n. A write carried out before
-  // the fall may be acknowledged up to ACK_MARGIN clk_cfg cycles after it,
-  // and then undone. A later acknowledge must wait for the domain to leave
-  // reset. A write carried out before the stop is undone by the reset
-  // however late its acknowledge, so only the write requested inside the
-  // stop must stay. Either way it is carried out once, so the read raised
-  // right after it gets ID and two reads of LATENCY agree.
+  // raises the request after rst_h_n falls. An acknowledge later than
+  // ACK_MARGIN clk_cfg cycles after the fall, but before the clk_h domain
+  // leaves reset, fails. A write acknowledged before the domain leaves
+  // reset must read the reset value of LATENCY, and the last variant must
+  // read the written value. The other variants may read either value,
+  // because a request that reaches clk_h after the last clk_h edge before
+  // the stop is carried out only after the reset. The ID read raised right
+  // after the write and a second read of LATENCY show that the write was
+  // carried out once.
   localparam int STOP_VARIANTS = 41;
 
   task automatic write_across_stop_and_rst_h(input int variant);
