@@ -196,6 +196,93 @@ if {$phase eq "report"} {
     exit 0
 }
 
+# ------------------------------------------------------------------
+# Root buffers on late paths
+# ------------------------------------------------------------------
+
+# The edit stages put a buffer after any clock driver that is not a
+# buffer once one of its sinks is over the slew goal. After the hub's
+# multiplexer that buffer delays every leaf of the domain: in the reset
+# rebuild it put clk_h's latest leaf 0.08 ns later, over its target,
+# for the sake of one clock gate at 0.135 ns. On a late path it is taken
+# out again, and put back if a pin it drove then reads over
+# root_slew_limit at slow. Sign-off holds clock sinks to 150 ps at
+# typical, which reads lower than slow.
+set root_slew_limit 0.15
+
+proc root_buffer {pin} {
+    set buffers [clock_path_buffers $pin]
+    if {![llength $buffers]} {
+        return ""
+    }
+    set inst [lindex $buffers end]
+    if {![regexp {^(eco|mend|trim|pull)_clock_} [$inst getName]] || [$inst isDoNotTouch]} {
+        return ""
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set driver [net_driver $in_net]
+    if {$driver eq "" || [$in_net isDoNotTouch] || [llength [net_loads $in_net]] != 1} {
+        return ""
+    }
+    return $inst
+}
+
+proc remove_root_buffer {inst} {
+    set block    [ord::get_db_block]
+    set in_net   [[$inst findITerm A] getNet]
+    set out_net  [[$inst findITerm X] getNet]
+    set driver   [[net_driver $in_net] getInst]
+    set master   [[$inst getMaster] getName]
+    set moved    {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend moved $iterm
+        }
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    note_inst [$driver getName]
+    count_edit "root buffers removed" [expr {-[master_area $master]}]
+    return [list $driver $master $moved]
+}
+
+set roots {}
+foreach pin $late {
+    set inst [root_buffer $pin]
+    if {$inst ne ""} {
+        dict set roots [$inst getName] $inst
+    }
+}
+foreach name [lsort [dict keys $roots]] {
+    set inst [dict get $roots $name]
+    lassign [remove_root_buffer $inst] driver master moved
+    set worst 0.0
+    set loads {}
+    foreach iterm $moved {
+        if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
+            set pin [iterm_pin $iterm]
+            lappend loads $pin
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    if {$worst > $root_slew_limit} {
+        set cell [insert_cell $loads $master [inst_xy $driver] clock]
+        puts $summary [format "round $round, clock: %s kept as %s, its loads read %.3f ns at slow without it" $name $cell $worst]
+    } else {
+        puts $summary [format "round $round, clock: %s (%s) removed after %s, its %d loads at %.3f ns at slow" \
+            $name $master [$driver getName] [llength $loads] $worst]
+    }
+}
+if {[dict size $roots]} {
+    lassign [late_leaves $leaves] late latest
+    puts $summary "round $round, clock: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
+    flush $summary
+}
+
 for {set pass 1} {$pass <= $pull_passes && [llength $late]} {incr pass} {
     # One buffer per late path: the one whose loads see the most slew
     set chosen {}
