@@ -166,14 +166,14 @@ proc clock_path_buffers {pin} {
     return $buffers
 }
 
-# Pins within slew_fraction of their slew limit, from the timer's own
-# check report, worst first
-proc slew_misses {fraction} {
-    tee -variable text -quiet {report_check_types -max_slew -max_count 5000 -digits 4}
+# Pins within a fraction of their slew or capacitance limit, from the
+# timer's own check report, worst first in each
+proc limit_misses {fraction} {
+    tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4}
     set pins {}
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name limit slew] &&
-            $slew > $fraction * $limit} {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name limit value] &&
+            $value > $fraction * $limit && $name ni $pins} {
             lappend pins $name
         }
     }
@@ -187,100 +187,15 @@ puts $summary "round $round, $phase: latest leaves at slow, [llength $late] late
 puts $summary [format "round $round, $phase: setup at slow %.3f ns" [worst_slack max]]
 # Fill adds up to a tenth to a wire's capacitance, and tipped pins at
 # 98% of their limit over it, so pins past 90% count as misses here.
+# The fill put two register outputs of the reset rebuild over their
+# 0.3 pF limit, so capacitance counts as well as slew.
 set slew_fraction 0.9
-set slow_slews [slew_misses $slew_fraction]
-puts $summary "round $round, $phase: [llength $slow_slews] pins over [expr {round($slew_fraction * 100)}]% of their slew limit at slow"
+set slow_slews [limit_misses $slew_fraction]
+puts $summary "round $round, $phase: [llength $slow_slews] pins over [expr {round($slew_fraction * 100)}]% of their slew or capacitance limit at slow"
 
 if {$phase eq "report"} {
     close $summary
     exit 0
-}
-
-# ------------------------------------------------------------------
-# Root buffers on late paths
-# ------------------------------------------------------------------
-
-# The edit stages put a buffer after any clock driver that is not a
-# buffer once one of its sinks is over the slew goal. After the hub's
-# multiplexer that buffer delays every leaf of the domain: in the reset
-# rebuild it put clk_h's latest leaf 0.08 ns later, over its target,
-# for the sake of one clock gate at 0.135 ns. On a late path it is taken
-# out again, and put back if a pin it drove then reads over
-# root_slew_limit at slow. Sign-off holds clock sinks to 150 ps at
-# typical, which reads lower than slow.
-set root_slew_limit 0.15
-
-proc root_buffer {pin} {
-    set buffers [clock_path_buffers $pin]
-    if {![llength $buffers]} {
-        return ""
-    }
-    set inst [lindex $buffers end]
-    if {![regexp {^(eco|mend|trim|pull)_clock_} [$inst getName]] || [$inst isDoNotTouch]} {
-        return ""
-    }
-    set in_net [[$inst findITerm A] getNet]
-    set driver [net_driver $in_net]
-    if {$driver eq "" || [$in_net isDoNotTouch] || [llength [net_loads $in_net]] != 1} {
-        return ""
-    }
-    return $inst
-}
-
-proc remove_root_buffer {inst} {
-    set block    [ord::get_db_block]
-    set in_net   [[$inst findITerm A] getNet]
-    set out_net  [[$inst findITerm X] getNet]
-    set driver   [[net_driver $in_net] getInst]
-    set master   [[$inst getMaster] getName]
-    set moved    {}
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            lappend moved $iterm
-        }
-    }
-    foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $in_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    note_inst [$driver getName]
-    count_edit "root buffers removed" [expr {-[master_area $master]}]
-    return [list $driver $master $moved]
-}
-
-set roots {}
-foreach pin $late {
-    set inst [root_buffer $pin]
-    if {$inst ne ""} {
-        dict set roots [$inst getName] $inst
-    }
-}
-foreach name [lsort [dict keys $roots]] {
-    set inst [dict get $roots $name]
-    lassign [remove_root_buffer $inst] driver master moved
-    set worst 0.0
-    set loads {}
-    foreach iterm $moved {
-        if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
-            set pin [iterm_pin $iterm]
-            lappend loads $pin
-            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        }
-    }
-    if {$worst > $root_slew_limit} {
-        set cell [insert_cell $loads $master [inst_xy $driver] clock]
-        puts $summary [format "round $round, clock: %s kept as %s, its loads read %.3f ns at slow without it" $name $cell $worst]
-    } else {
-        puts $summary [format "round $round, clock: %s (%s) removed after %s, its %d loads at %.3f ns at slow" \
-            $name $master [$driver getName] [llength $loads] $worst]
-    }
-}
-if {[dict size $roots]} {
-    lassign [late_leaves $leaves] late latest
-    puts $summary "round $round, clock: latest leaves at slow, [llength $late] later than target less $pull_margin ns: [latest_text $latest]"
-    flush $summary
 }
 
 for {set pass 1} {$pass <= $pull_passes && [llength $late]} {incr pass} {
@@ -321,14 +236,15 @@ for {set pass 1} {$pass <= $pull_passes && [llength $late]} {incr pass} {
     flush $summary
 }
 # ------------------------------------------------------------------
-# Data slew at slow
+# Data slew and capacitance at slow
 # ------------------------------------------------------------------
 
 # The mend stage repairs slew with both corners loaded, and left bank
 # data inputs over their slow limit (0.595 ns) behind a buf_1 or a delay
 # cell at the end of a long wire, and logic nets near the 2.51 ns limit
 # that the fill then tipped over. A buffer next to the driver of each
-# such net takes every load, diodes too.
+# such net takes every load, diodes too, and the driver then sees only
+# the buffer's input.
 if {[llength $slow_slews]} {
     check_legal pull_clock_in
     remove_fillers
@@ -365,7 +281,39 @@ dict for {net_name entry} $slew_nets {
     puts $summary [format "round $round, slew: %s at %.3f ns, %s next to %s for %d loads" \
         [get_full_name $pin] $slew $cell [[$driver getInst] getName] [llength $loads]]
 }
-set left [slew_misses $slew_fraction]
+
+# ------------------------------------------------------------------
+# Hub buffers on the trunk
+# ------------------------------------------------------------------
+
+# An edit stage that resizes a hub buffer on the trunk legalises it away
+# from the hub, and the whole trunk is routed again to its new pin. In
+# the reset rebuild the mend stage made clk_bf_free_buffer a buf_16,
+# 35 um west of its place, and the trunk's slew at the divider flops
+# rose from 0.132 to 0.198 ns at slow (167 ps at typical, over sign-off's
+# 150). The buffer serves 17 registers, so the tree stage's hub_buffer
+# beside the datapath gate is strong enough. The route phase legalises
+# it with the other new cells.
+set trunk_net [$block findNet clk_bf_trunk]
+set gate_bf   [$block findInst u_clock_hub.u_gate_bf.u_cell]
+foreach iterm [$trunk_net getITerms] {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* $master] || $master eq $hub_buffer} {
+        continue
+    }
+    set from [lmap value [$inst getLocation] {um $value}]
+    swap_cell [$inst getName] $hub_buffer "hub buffers"
+    set box    [$gate_bf getBBox]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [$gate_bf getOrient]
+    $inst setLocation [$box xMax] [$box yMin]
+    $inst setPlacementStatus $status
+    puts $summary "round $round, clock: [$inst getName] from $master at $from um to $hub_buffer beside [$gate_bf getName]"
+}
+
+set left [limit_misses $slew_fraction]
 puts $summary [format "round $round, slew: %d pins over %d%% of their limit after the buffers (new nets without wires)%s" \
     [llength $left] [expr {round($slew_fraction * 100)}] [expr {[llength $left] ? ": [join $left {, }]" : ""}]]
 
