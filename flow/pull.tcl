@@ -35,8 +35,11 @@ if {![info exists ::env(PULL_PHASE)]} {
     extract_to $in pull_before
     set total {}
     for {set round 1} {$round <= $pull_rounds} {incr round} {
+        run_session $script $reports_dir/pull_shift_$round.log \
+            PULL_PHASE=shift PULL_ROUND=$round PULL_IN=$in PULL_OUT=$out.shift PULL_SPEF=$spef
         run_session $script $reports_dir/pull_clock_$round.log \
-            PULL_PHASE=clock PULL_ROUND=$round PULL_IN=$in PULL_OUT=$out.clock PULL_SPEF=$spef
+            PULL_PHASE=clock PULL_ROUND=$round PULL_IN=$in PULL_OUT=$out.clock PULL_SPEF=$spef \
+            PULL_SHIFT=$out.shift
         set total [add_counts $total [read_lines $out.clock.counts]]
         if {[read_lines $out.clock.insts] eq {}} {
             break
@@ -69,11 +72,13 @@ if {![info exists ::env(PULL_PHASE)]} {
         file copy -force $in $out
         file mtime $out [clock seconds]
     } else {
+        run_session $script $reports_dir/pull_shift_report.log \
+            PULL_PHASE=shift PULL_ROUND=$round PULL_IN=$in PULL_OUT=$out.shift PULL_SPEF=$spef
         run_session $script $reports_dir/pull_report.log \
             PULL_PHASE=report PULL_ROUND=$round PULL_IN=$in PULL_OUT=$out.report PULL_SPEF=$spef
         file rename -force $in $out
     }
-    foreach file [glob -nocomplain $out.clock $out.clock.* $out.route.* $out.report* $out.round*] {
+    foreach file [glob -nocomplain $out.clock $out.clock.* $out.route.* $out.report* $out.round* $out.shift] {
         file delete $file
     }
     set summary [open $report a]
@@ -86,11 +91,46 @@ if {![info exists ::env(PULL_PHASE)]} {
 }
 
 # ------------------------------------------------------------------
+# Shift session: hold in the shift mode at fast alone, as sign-off reads it
+# ------------------------------------------------------------------
+
+# The edit stages repair hold in the func mode. In the shift mode
+# clk_h and clk_s leave the hub's multiplexers from the trunk, without
+# the divider's clock-to-output delay, so a capture cycle's paths from
+# clk_h registers into clk_bf registers have less hold there. The reset
+# rebuild missed by up to 0.037 ns at fast on 39 of them and at one scan
+# output. The session lists the misses within route_hold_margin, the
+# margin of the repairs on routed wires, and the clock session mends
+# them with the func mode's setup in view.
+set phase $::env(PULL_PHASE)
+set round $::env(PULL_ROUND)
+if {$phase eq "shift"} {
+    read_db $::env(PULL_IN)
+    read_liberty $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib
+    set ::clock_tree_built 1
+    read_constraints $::env(PROJECT_DIR)/constraints/shift.sdc
+    read_spef $::env(PULL_SPEF)_fast.spef
+    set lines {}
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay min -slack_max $route_hold_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        lappend lines "[get_full_name [get_property $path endpoint]] $slack"
+        set worst [expr {min($worst, $slack)}]
+    }
+    write_lines $::env(PULL_OUT) $lines
+    set summary [open $report a]
+    puts $summary [format "round $round, shift: %d endpoints within %.2f ns of hold in the shift mode%s" \
+        [llength $lines] $route_hold_margin [expr {[llength $lines] ? [format ", worst %.3f ns" $worst] : ""}]]
+    close $summary
+    exit 0
+}
+
+# ------------------------------------------------------------------
 # Clock and report sessions: slow corner alone, as sign-off reads clocks
 # ------------------------------------------------------------------
 
-set phase $::env(PULL_PHASE)
-set round $::env(PULL_ROUND)
 # New cells and nets of each round get names of their own
 set ::inserted [expr {($round - 1) * 100000}]
 read_db $::env(PULL_IN)
@@ -280,6 +320,59 @@ dict for {net_name entry} $slew_nets {
     set cell [insert_cell $loads sg13g2_buf_4 [iterm_xy $driver] slew]
     puts $summary [format "round $round, slew: %s at %.3f ns, %s next to %s for %d loads" \
         [get_full_name $pin] $slew $cell [[$driver getInst] getName] [llength $loads]]
+}
+
+# ------------------------------------------------------------------
+# Shift-mode hold
+# ------------------------------------------------------------------
+
+# A delay cell goes in front of each pin that the shift session listed,
+# sized as the edit stages size theirs, where the func mode's setup at
+# slow leaves room for it. A scan output takes a delay gate, never the
+# buffer, in front of its port buffer: its budget counts from a register
+# that each session picks by its own mean arrival, and sign-off read
+# scan_out_o[12] at -0.016 ns where this session read +0.008.
+set shift_misses {}
+if {[file exists $::env(PULL_SHIFT)]} {
+    foreach line [read_lines $::env(PULL_SHIFT)] {
+        if {$line ne ""} {
+            lassign $line name slack
+            dict set shift_misses $name $slack
+        }
+    }
+}
+if {[dict size $shift_misses] && ![llength $slow_slews]} {
+    check_legal pull_shift_in
+    remove_fillers
+}
+dict for {name slack} $shift_misses {
+    set pin  [get_pins -quiet $name]
+    set port [expr {$pin eq ""}]
+    if {$port} {
+        set bterm  [$block findBTerm $name]
+        set driver [expr {$bterm eq "NULL" ? "" : [net_driver [$bterm getNet]]}]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            puts $summary "round $round, shift: $name has no port buffer, left to sign-off"
+            continue
+        }
+        set pin [iterm_pin [[$driver getInst] findITerm A]]
+    }
+    set need  [expr {2.0 * ($route_hold_margin - $slack)}]
+    set setup [get_property $pin slack_max]
+    set cell  ""
+    foreach entry [lsort -real -index 1 $delay_cells] {
+        lassign $entry master delay
+        if {$delay >= $need && $setup > $delay + 0.2 && !($port && ![string match sg13g2_dlygate* $master])} {
+            set cell $master
+            break
+        }
+    }
+    if {$cell eq ""} {
+        puts $summary [format "round $round, shift: no delay cell fits %s (hold %.3f, func setup %.3f ns)" $name $slack $setup]
+        continue
+    }
+    insert_cell $pin $cell "" shift_hold
+    puts $summary [format "round $round, shift: %s at %s (hold %.3f, func setup %.3f ns)" $cell [get_full_name $pin] $slack $setup]
 }
 
 # ------------------------------------------------------------------
