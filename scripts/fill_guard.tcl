@@ -10,8 +10,8 @@
 #   - setup: every net that fails setup at the slow corner of the mode
 #     when every wire's capacitance is GUARD_FACTOR (1.5) times sign-off's
 #     slow value;
-#   - limit: every net with a pin over its slew or capacitance limit with
-#     that capacitance, whatever its other class.
+#   - limit: every net with a pin past LIMIT_FRACTION (0.9) of its slew or
+#     capacitance limit with that capacitance, whatever its other class.
 # These are the nets whose timing hangs on their wire capacitance, which
 # fill raises. The mode matters: the func mode holds the scan enable, so
 # only the shift mode sees its buffer tree.
@@ -23,6 +23,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set bank         RM_IHPSG13_2P_512x32_c2_bm_bist
 set factor       [expr {[info exists ::env(GUARD_FACTOR)] ? $::env(GUARD_FACTOR) : 1.5}]
+set fraction     [expr {[info exists ::env(LIMIT_FRACTION)] ? $::env(LIMIT_FRACTION) : 0.9}]
 set spread       1.12
 set metals       {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set mode         [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
@@ -90,6 +91,25 @@ foreach net [get_nets *] {
     }
 }
 
+# The net of a pin named in a check report. An instance name's brackets
+# are literal, a port's index a bus bit.
+proc guard_pin_net {pin_name report} {
+    set slash [string last / $pin_name]
+    if {$slash < 0} {
+        set pin [get_ports -quiet $pin_name]
+    } else {
+        set instance [string map {[ \\[ ] \\] * \\* ? \\?} [string range $pin_name 0 [expr {$slash - 1}]]]
+        set pin [get_pins -quiet $instance/[string range $pin_name [expr {$slash + 1}] end]]
+    }
+    if {[llength $pin] > 1} {
+        fail "$report names '$pin_name', which matches [llength $pin] pins"
+    }
+    if {$pin eq ""} {
+        fail "$report names '$pin_name', which is no pin or port"
+    }
+    return [get_nets -quiet -of_objects $pin]
+}
+
 # Slew and capacitance: every net with a violating pin, read from the report
 set report [file rootname $out_path]_limits.txt
 report_check_types -max_slew -max_capacitance -violators > $report
@@ -107,23 +127,7 @@ while {[gets $channel line] >= 0} {
         fail "cannot read the line '$line' of $report"
     }
     incr read_pins
-    # An instance name's brackets are literal, a port's index a bus bit
-    set slash [string last / $pin_name]
-    if {$slash < 0} {
-        set pin [get_ports -quiet $pin_name]
-    } else {
-        set instance [string map {[ \\[ ] \\] * \\* ? \\?} [string range $pin_name 0 [expr {$slash - 1}]]]
-        set pin [get_pins -quiet $instance/[string range $pin_name [expr {$slash + 1}] end]]
-    }
-    if {[llength $pin] > 1} {
-        close $channel
-        fail "$report names '$pin_name', which matches [llength $pin] pins"
-    }
-    if {$pin eq ""} {
-        close $channel
-        fail "$report names '$pin_name', which is no pin or port"
-    }
-    set net [get_nets -quiet -of_objects $pin]
+    set net [guard_pin_net $pin_name $report]
     if {$net eq ""} {
         continue
     }
@@ -137,6 +141,37 @@ close $channel
 if {$read_pins != $expected} {
     fail "$report lists $read_pins violations, the timer counts $expected"
 }
+
+# Pins within the fraction of their limit count too. The fill of the
+# reset rebuild raised one bank read register's load from 0.198 to
+# 0.320 pF, 1.62 times, where this extraction read 0.294 against 0.3.
+set near_report [file rootname $out_path]_near.txt
+report_check_types -max_slew -max_capacitance -max_count 1000000 -digits 4 > $near_report
+set channel [open $near_report]
+while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|max capacitance|Pin |-+$)} $line]} {
+        continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+ \((VIOLATED|MET)\)$} $line -> pin_name limit value]} {
+        close $channel
+        fail "cannot read the line '$line' of $near_report"
+    }
+    if {$value <= $fraction * $limit} {
+        continue
+    }
+    set net [guard_pin_net $pin_name $near_report]
+    if {$net eq ""} {
+        continue
+    }
+    set name [[sta::sta_to_db_net $net] getName]
+    if {![dict exists $guarded $name] || [dict get $guarded $name] ne "limit"} {
+        dict set guarded $name limit
+        incr limit_nets
+    }
+}
+close $channel
+file delete $near_report
 
 # Wires of the guarded nets
 set itr   [odb::dbWirePathItr]
@@ -187,6 +222,6 @@ set classes [dict create clock 0 setup 0 limit 0]
 foreach class [dict values $guarded] {
     dict incr classes $class
 }
-puts [format "fill guard: %s mode, %d nets (%d clock, %d setup, %d limit), %d wires, %.1f mm, at %.2f times sign-off's slow capacitance" \
+puts [format "fill guard: %s mode, %d nets (%d clock, %d setup, %d limit), %d wires, %.1f mm, at %.2f times sign-off's slow capacitance, limits from %.0f%%" \
     $mode [dict size $guarded] [dict get $classes clock] [dict get $classes setup] [dict get $classes limit] \
-    $rectangles [expr {$length / 1e6}] $factor]
+    $rectangles [expr {$length / 1e6}] $factor [expr {100.0 * $fraction}]]
