@@ -110,6 +110,18 @@ proc guard_pin_net {pin_name report} {
     return [get_nets -quiet -of_objects $pin]
 }
 
+proc guard_limit {net} {
+    global guarded limit_nets
+    if {$net eq ""} {
+        return
+    }
+    set name [[sta::sta_to_db_net $net] getName]
+    if {![dict exists $guarded $name] || [dict get $guarded $name] ne "limit"} {
+        dict set guarded $name limit
+        incr limit_nets
+    }
+}
+
 # Slew and capacitance: every net with a violating pin, read from the report
 set report [file rootname $out_path]_limits.txt
 report_check_types -max_slew -max_capacitance -violators > $report
@@ -127,15 +139,7 @@ while {[gets $channel line] >= 0} {
         fail "cannot read the line '$line' of $report"
     }
     incr read_pins
-    set net [guard_pin_net $pin_name $report]
-    if {$net eq ""} {
-        continue
-    }
-    set name [[sta::sta_to_db_net $net] getName]
-    if {![dict exists $guarded $name] || [dict get $guarded $name] ne "limit"} {
-        dict set guarded $name limit
-        incr limit_nets
-    }
+    guard_limit [guard_pin_net $pin_name $report]
 }
 close $channel
 if {$read_pins != $expected} {
@@ -160,15 +164,7 @@ while {[gets $channel line] >= 0} {
     if {$value <= $fraction * $limit} {
         continue
     }
-    set net [guard_pin_net $pin_name $near_report]
-    if {$net eq ""} {
-        continue
-    }
-    set name [[sta::sta_to_db_net $net] getName]
-    if {![dict exists $guarded $name] || [dict get $guarded $name] ne "limit"} {
-        dict set guarded $name limit
-        incr limit_nets
-    }
+    guard_limit [guard_pin_net $pin_name $near_report]
 }
 close $channel
 file delete $near_report
