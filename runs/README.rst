@@ -66,6 +66,9 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
                                                     fill)
 2026-12-27 reset rebuild      ECO         87c43a8   -0.275 (clk_h,    -0.677        -0.046  0         0            --
                                                     extracted)
+2026-12-27 reset rebuild      pull,       f88e0d4   +0.221 (worst)    0             +0.028  0         0            2.48
+                              sign-off              +0.138 (with
+                                                    fill)
 ============================  ==========  ========  ================  ============  ======  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
@@ -89,7 +92,8 @@ rebuilds from there in the same clone; it is the first run in which
 (ab23c2f). Its sign-off was stopped after the electrical check had
 failed on slew at slow, so its slack and hold are the flow's own at slow
 alone on the trim stage's extraction, and its second slack figure is the
-own fill_timing script's; the rebuild from its pull stage follows. The reset rebuild is the first full build of the RTL of 4a25342; its
-row gives the flow's own figures on the extracted wires after its ECO
-stage, the last stage that had ended when the record was written, with
-hold at fast.
+own fill_timing script's; the rebuild from its pull stage follows. The reset rebuild is the first full build of the RTL of 4a25342. Its
+ECO row gives the flow's own figures on the extracted wires after that
+stage, with hold at fast; its sign-off row is that of the whole sign-off
+on the pull stage's fourth start, which passed, with hold in the shift
+mode at fast.

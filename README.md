@@ -10,131 +10,68 @@ factor. The block runs on `clk_bf` (118 MHz) with `clk_h` (59 MHz) and `clk_s`
 (29.5 MHz) divided on the block, and a register port on an asynchronous
 `clk_cfg` (25 MHz).
 
-![Routed layout of the run 2026-12-26 closure, metal layers in the kit's colours](runs/2026-12-26_closure_routed.png)
+![Routed layout of the run 2026-12-27 reset rebuild, metal layers in the kit's colours](runs/2026-12-27_reset_rebuild_routed.png)
 
-The picture is the final GDS of the run `2026-12-26 closure` (RTL of
-ab23c2f, flow of 1d196e4), drawn before fill. The banks sit in two
+The picture is the final GDS of the run `2026-12-27 reset rebuild` (RTL of
+4a25342, flow of f88e0d4), drawn before fill. The banks sit in two
 columns of four at the east and west edges, and the logic fills the
 centre and the lane channels between the banks.
 
 ## Status
 
-The RTL changed again after the closure run, to mend four reset faults
-seen at the ports (runs/2026-12-27_reset_faults.rst): a write after a
-`rst_cfg_n` pulse inside a `rst_bf_n` stop carried out with the dropped
-request's address and data (A5 of the review, now fixed), a write that
-met `rst_h_n` carried out twice with its late acknowledge answering the
-next transfer, the last output of a receive open across `rst_h_n` added
-to the first West word passed on after its close, and power-up states
-from which `rst_bf_n` at its minimum length left the `clk_h` valids and
-the East and beam words as they powered up. Each has a case in the
-bench's sign-off runs that fails on the RTL of 3fb28cf and passes on the
-RTL of 4a25342. Bench, coverage and mutants pass on it, and so does the
-gate-level bench on its synthesised netlist from three random starts and
-from all ones.
+**The design of 4a25342 is signed off.** `make signoff
+SIGNOFF_FLAGS=--record` on the run `2026-12-27 reset rebuild` ended in
+`SIGNOFF PASS mures_rbf: 28 passed`, and every one of the project's own
+scripts passed on the same database (flow of f88e0d4,
+runs/2026-12-27_reset_rebuild.rst). The pending list is empty.
 
-**The design of 4a25342 is not signed off.** Its layout is being rebuilt
-from a clean checkout, `make` stage by stage in a clean clone at 8
-threads (run `2026-12-27 reset rebuild`,
-runs/2026-12-27_reset_rebuild.rst). It has reached the edit stages and
-not the sign-off. The second table below holds the figures of the run
-`2026-12-26 closure` and its rebuild from the pull stage, on the RTL of
-ab23c2f,
-whose sign-off failed on slew at slow (one bank data input, u_bank[7]
-A_DIN[13] at 0.602 against 0.595 ns, the row in signoff/pending). The
-pull stage now repeats its slew repair on each round's routed and
-extracted result (de2f76f), which that miss called for; the rebuild is
-the first run with it.
+The run rebuilt the layout from a clean checkout, `make` stage by stage
+in a clean clone at 8 threads, after the RTL changed to mend four reset
+faults seen at the ports (runs/2026-12-27_reset_faults.rst). Its pull
+stage was started four times from the trim stage's database, each time
+with the fix that the previous figures called for: the trunk's hub
+buffer set back to its tree-stage size at the hub, a buffer for every
+net near its capacitance limit, and delay cells for hold in the shift
+mode. The fill guard now also keeps fill clear of nets near a limit.
+`signoff run --release` and `make handoff` have not run on this
+database, and release 1.0 is not cut.
 
-Figures of the RTL of 4a25342 and of its layout run so far:
-
-| Figure | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Bench runs | all pass | 12 of 12 runs, 16 of 16 items | `signoff run --only lock,design,bench,coverage,mutants`, b3276a9 |
-| Coverage, lines and branches | 90% | 99.75% and 99.31% | as above, b3276a9 |
-| Mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 | as above, b3276a9 |
-| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, b3276a9 |
-| Bench, gate level, synthesised netlist | all pass | 12 of 12 runs, each from three random starts and from all ones | `signoff run --only gatesim`, reset rebuild's netlist, b3276a9 |
-| Cells (synthesised, logic) | at most 285,000 (1.5 x 190,000) | 95,264 (20,214 registers) | `signoff run --only size`, reset rebuild, 4a25342 |
-| Utilization at floorplan | 52% | 52.26% (core fixed at 3072.48 x 1920.24 um) | reset rebuild, floorplan, 4a25342 |
-| No control output unknown after reset | none | none on the RTL and on the synthesised netlist | `scripts/reset_x.py`, 4a25342 |
-| Constraints on the placed database | pass | sdc, constrained, exceptions pass | `signoff run --early`, reset rebuild, place, 4a25342 |
-| Hold cells, tree stage and global route | none set | 929 (15,170 um2) and 110 (1,796 um2) | reset rebuild, cts and grt, f96ae15 and b3276a9 |
-| Setup at global route, slow | met at sign-off | -0.003 ns (global-route estimate, before the ECO stages) | reset rebuild, grt, b3276a9 |
-| Detailed routing | no violation | 0 violations after 2 antenna repair rounds (3,891 s at 8 threads) | reset rebuild, drt, d55cf7a |
-| ECO stage | setup and hold repaired on extracted wires | setup -0.275 ns (clk_h, slow), hold -0.046 ns (one endpoint, fast); 174 delay cells, 66 diodes, 0 router violations (3,287 s) | reset rebuild, eco, 87c43a8 |
-| Crossings, structure, equivalence | pass | 13 of 13, 7 of 7, 6 of 6 items, on a copy of the global-route database read as the final layout (information, not the final netlist) | `signoff run --only crossings,structure,equiv`, reset rebuild, b3276a9 |
-
-Figures of the RTL of ab23c2f from the run `2026-12-26 closure`, before
-the rebuild from its pull stage:
-
-| Figure | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Bench runs | all pass | 12 of 12 runs, 16 of 16 items | `make ci` in a clean clone, f2629f0 |
-| Coverage, lines and branches | 90% | 99.24% and 98.58% | `make ci` in a clean clone, f2629f0 |
-| Mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 | `make ci` in a clean clone, f2629f0 |
-| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, `make ci`, f2629f0 |
-| Cells (synthesised, logic) | at most 285,000 (1.5 x 190,000) | 95,092 (20,211 registers) | `signoff run --only size`, closure, f930116 |
-| Utilization at floorplan | 52% | 52.09% (core fixed at 3072.48 x 1920.24 um) | closure, floorplan, ad958be |
-| Die area | at most 6,000,000 um2 | 5,992,804 um2 (3096.48 x 1935.36 um) | closure, floorplan, ad958be |
-| Hold cells, tree stage | none set | 1,078 (17,603 um2) | closure, cts, ad958be |
-| Hold cells, global route | none set | 92 (1,502 um2) | closure, grt, 7b24c84 |
-| Setup at global route, slow | met at sign-off | -0.234 ns (global-route estimate, before the ECO stages) | closure, grt, 7b24c84 |
-| Detailed routing | no violation | 0 violations, 0 antenna violations (5,760 s at 8 threads) | closure, drt, 7b24c84 |
-| ECO stage | setup and hold repaired on extracted wires | 0 router violations, 71 diodes, 16 + 65 hold cells (3,674 s) | closure, eco, 2947ea2 |
-| Setup at slow, after the edit stages | met | +0.070 ns (flow, slow alone, extracted); sign-off's slack check passed 39 of 39 items | closure, pull, 1d196e4 |
-| Bench, gate level | all pass | 24 of 24 items (synthesised and final netlist, 4 start states each) | sign-off, closure, 1d196e4 |
-| Equivalence, crossings, coverage, mutants | pass | pass | sign-off, closure, 1d196e4 |
-| Slew at slow | within the limits | **7 bank data inputs over**, worst 0.659 against 0.595 ns (pending) | sign-off electrical, closure, 1d196e4 |
-| Slew at slow, after the pull stage's repair | within the limits | **1 bank data input over**, 0.602 against 0.595 ns (pending) | sign-off electrical, rebuild from pull, c3f1233 |
-| Timing with the fill in the extraction | met | setup +0.032 ns at slow with **10 pins over their slew limit** (pending); hold +0.048 ns at fast | `fill_timing`, closure, 1d196e4 |
-| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.672, 2.828, 2.715 ns | `scripts/clock_tree_report.tcl`, closure, 1d196e4 |
-| Skew within a domain, slow | 0.6 ns | clk_bf 0.573, clk_h 0.441, clk_s 0.352 ns | `scripts/clock_tree_report.tcl`, closure, 1d196e4 |
-| Skew clk_bf to divided leaves, slow | 0.8 ns | 0.618 ns (clk_h to clk_bf), 0.319 (clk_bf to clk_h), clk_s pairs at most 0.407 | `scripts/clock_tree_report.tcl`, closure, 1d196e4 |
-| Clock-pin slew at typical | 150 ps | registers 133 ps, clock gates 131 ps, banks 51 ps | `scripts/clock_tree_report.tcl`, closure, 1d196e4 |
-| West and East internal paths | at most 6.55 ns | at most 3.908 ns (`w_sum_i[44]`) | `scripts/port_paths.tcl`, closure, 1d196e4 |
-| Scan shift through every chain | 16 chains | 16 of 16 (20,211 flops, longest 1,462) | `scripts/scan_shift.py`, closure, 1d196e4 |
-| No control output unknown after reset | none | none | `scripts/reset_x.py`, closure, 1d196e4 |
-| Restart | divided clocks resume in phase | `+test=restart` passes on the RTL and on both netlists (runs/2026-12-26_restart.rst) | sign-off bench and gatesim, closure, 1d196e4 |
-| Idle power | at most 15% of full load | not measured (the simulator build failed, see above) | closure, 1d196e4 |
-
-The target table below holds the figures of the last signed-off run,
-`2026-12-26 clock pull`, on the RTL of 89cf04a, before the review fixes.
-It stays as that run's record until the closure run replaces it.
-
-Targets against measured results of the run `2026-12-26 clock pull` (RTL of 89cf04a), with the run that gave each:
+Targets against measured results of the run `2026-12-27 reset rebuild`
+(RTL of 4a25342, flow of f88e0d4), with the run that gave each:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, whole sign-off, clock pull, 5b17c55 |
-| Bench runs | all pass | 16 of 16 items | whole sign-off, clock pull, 5b17c55 |
-| Coverage, lines and branches | 90% | passes | whole sign-off, clock pull, 5b17c55 |
-| Mutants, all / control | 85% / 70% | pass | whole sign-off, clock pull, 5b17c55 |
-| Cells (synthesised, logic) | at most 96,000 (1.5 x 64,000) | 94,868 (20,182 registers) | `signoff --only size`, fifth place, 89cf04a |
-| Utilization at floorplan | 52% | 52.05% (62.29% with the repair cells and the banks, final) | fifth place, 89cf04a; `scripts/utilization.py`, clock pull, 5b17c55 |
-| Aspect | 1.6:1, long side east-west | 1.600, 3072.5 x 1920.2 um core | fifth place, 89cf04a |
-| Placed WNS, slow, every clock | within 5% (clk_bf -0.42 ns) | 0.00 ns on every clock | fifth place, 89cf04a |
-| Routed setup, slow | met | +0.105 ns, every clock, both modes | whole sign-off, clock pull, 5b17c55 |
-| Routed hold, every corner | met | +0.050 ns (fast), slow, typical and fast, both modes | whole sign-off, clock pull, 5b17c55 |
-| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.594, 2.931, 2.764 ns (slow wire spread); with the fill in the extraction as grounded metal 2.615, 2.942, 2.790 | `scripts/clock_tree_report.tcl` and `fill_timing`, clock pull, 5b17c55 |
-| Skew within a domain, slow | 0.6 ns | clk_bf 0.550, clk_h 0.495, clk_s 0.426 ns | `scripts/clock_tree_report.tcl`, clock pull, 5b17c55 |
-| Skew clk_bf to divided leaves, slow | 0.8 ns | 0.750 ns (clk_h to clk_bf), 0.583 (clk_bf to clk_h), clk_s pairs at most 0.377 | `scripts/clock_tree_report.tcl`, clock pull, 5b17c55 |
-| Insertion and skew, typical and fast | as at slow | met in every row, with and without the fill | `scripts/clock_tree_report.tcl` and `fill_timing`, clock pull, 5b17c55 |
-| Detailed routing | no violation | no marker | whole sign-off, clock pull, 5b17c55 |
-| Timing with the fill in the extraction (grounded) | met | setup +0.108 ns (slow), hold +0.050 ns (fast), both modes; no slew or capacitance violation; clock tree as above | `fill_timing` in `make signoff`, clock pull, 5b17c55 |
-| DRC (the kit's main rules) | no marker | no marker on the filled GDS (extra rules not run) | whole sign-off, clock pull, 5b17c55 |
-| Density (the kit's rules, not in the configuration) | every rule | every rule but TM2.c (TopMetal2, the chip's); least margin Metal3's central window, 25.95% against 25% (a window count outside the repository) | `signoff run --only drc` with `density = true`, clock pull, 5b17c55 |
-| LVS | clean | clean on the filled GDS (banks as the kit's black boxes) | whole sign-off, clock pull, 5b17c55 |
-| West and East internal paths | at most 6.55 ns | at most 4.096 ns (`w_valid_i`, slow wire spread) | `scripts/port_paths.tcl`, clock pull, 5b17c55 |
-| Idle power | at most 15% of full load | 4.7% | `scripts/idle_power.py`, typical, SPEF, clock pull, 5b17c55 |
-| Static IR drop | 2% per rail | 0.056% VDD, 0.040% VSS | whole sign-off, clock pull, 5b17c55 |
-| No control output unknown after reset | none | none on the routed netlist | `scripts/reset_x.py`, clock pull, 5b17c55 |
-| Scan shift through every chain | 16 chains | 16 of 16 (20,182 flops, longest 1,456) on the routed netlist | `scripts/scan_shift.py`, clock pull, 5b17c55 |
+| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, whole sign-off, reset rebuild, f88e0d4 |
+| Bench runs | all pass | 12 of 12 runs, 16 of 16 items | whole sign-off, reset rebuild, f88e0d4 |
+| Coverage, lines and branches | 90% | 99.75% and 99.31% (passes in the whole sign-off) | `signoff run --only lock,design,bench,coverage,mutants`, b3276a9 (RTL of 4a25342) |
+| Mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 (passes in the whole sign-off) | as above, b3276a9 |
+| Bench, gate level | all pass | 24 of 24 items (synthesised and final netlist, 4 start states each) | whole sign-off, reset rebuild, f88e0d4 |
+| Cells (synthesised, logic) | at most 285,000 (1.5 x 190,000) | 95,264 (20,214 registers) | `signoff run --only size`, reset rebuild, 4a25342 |
+| Utilization at floorplan | 52% | 52.26% (62.46% with the repair cells and the banks, final) | reset rebuild, floorplan, 4a25342; `scripts/utilization.py`, reset rebuild, f88e0d4 |
+| Die area | at most 6,000,000 um2 | 5,992,804 um2 (3096.48 x 1935.36 um) | reset rebuild, floorplan, 4a25342 |
+| Aspect | 1.6:1, long side east-west | 1.600, 3072.5 x 1920.2 um core | reset rebuild, floorplan, 4a25342 |
+| Placed WNS, slow, every clock | within 5% (clk_bf -0.42 ns) | 0.00 ns on every clock | reset rebuild, place, f96ae15 |
+| Routed setup, slow | met | +0.221 ns, every clock, both modes | whole sign-off, reset rebuild, f88e0d4 |
+| Routed hold, every corner | met | +0.028 ns (shift mode, fast), slow, typical and fast, both modes | whole sign-off, reset rebuild, f88e0d4 |
+| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.560, 2.964, 2.618 ns (slow wire spread); with the fill in the extraction as grounded metal 2.581, 2.974, 2.666 | `scripts/clock_tree_report.tcl` and `fill_timing`, reset rebuild, f88e0d4 |
+| Skew within a domain, slow | 0.6 ns | clk_bf 0.584, clk_h 0.544, clk_s 0.305 ns | `scripts/clock_tree_report.tcl`, reset rebuild, f88e0d4 |
+| Skew clk_bf to divided leaves, slow | 0.8 ns | 0.677 ns (clk_h to clk_bf), 0.552 (clk_bf to clk_h), clk_s pairs at most 0.472 | `scripts/clock_tree_report.tcl`, reset rebuild, f88e0d4 |
+| Clock-pin slew at typical | 150 ps | registers 101 ps, clock gates 100 ps, banks 46 ps; sign-off's clock checks 22 of 22 items | sign-off clocks and `scripts/clock_tree_report.tcl`, reset rebuild, f88e0d4 |
+| Insertion and skew, typical and fast | as at slow | met in every row, with and without the fill | `scripts/clock_tree_report.tcl` and `fill_timing`, reset rebuild, f88e0d4 |
+| Detailed routing | no violation | no marker | whole sign-off, reset rebuild, f88e0d4 |
+| Timing with the fill in the extraction (grounded) | met | setup +0.138 ns (slow), hold +0.035 ns (func) and +0.028 ns (shift) at fast; no slew or capacitance violation; clock tree as above | `fill_timing` in `make signoff`, reset rebuild, f88e0d4 |
+| DRC (the kit's main rules) | no marker | no marker on the filled GDS (extra rules not run) | whole sign-off, reset rebuild, f88e0d4 |
+| LVS | clean | clean on the filled GDS (banks as the kit's black boxes) | whole sign-off, reset rebuild, f88e0d4 |
+| West and East internal paths | at most 6.55 ns | at most 3.699 ns (`w_sum_i[24]`, slow wire spread) | `scripts/port_paths.tcl`, reset rebuild, f88e0d4 |
+| Idle power | at most 15% of full load | 4.6% (6.472 against 139.420 mW) | `scripts/idle_power.py`, typical, SPEF, reset rebuild, f88e0d4 |
+| Static IR drop | 2% per rail | 0.05% VDD, 0.05% VSS | whole sign-off, reset rebuild, f88e0d4 |
+| No control output unknown after reset | none | none on the routed netlist | `scripts/reset_x.py`, reset rebuild, f88e0d4 |
+| Scan shift through every chain | 16 chains | 16 of 16 (20,214 flops, longest 1,462) on the routed netlist | `scripts/scan_shift.py`, reset rebuild, f88e0d4 |
 
-The runs are recorded in runs/. `.ci/run` passed on a clean clone of
-d55cf7a with an empty HOME in 1,447 s (default thread count). The later
-commits change only the ECO stage's hold mend (flow/edit.tcl), which CI
-does not run, and the documents and run records.
+The runs are recorded in runs/, and runs/signoff.csv holds the figures of
+the last whole sign-off. CI passed on 48fc6fc, the last landing, in 1,426 s; the later commits
+change the pull stage, the fill guard, the bench's comment, the pending
+list and the documents.
 
 ### RTL freeze
 The RTL is frozen at 4a25342, the last commit that changed rtl/. The
@@ -187,47 +124,47 @@ Each change after 89cf04a is listed below with its reason.
   the routed database on extracted parasitics with the sign-off corners'
   spread, a mend stage of named repairs in rounds, a trim stage that
   judges clock leaves with one corner loaded, in up to two rounds on its
-  own extracted result, a pull stage that makes stronger the clock
-  buffers ahead of the leaves within 0.06 ns of their domain's insertion
-  target and buffers every net past 90% of its slew limit at slow next to
-  its driver, in up to three rounds on its own routed and extracted
-  result, fill, final database, GDS and timing views (each corner's view
-  from its own parasitics, in a session of its own).
+  own extracted result, a pull stage in up to three rounds on its own
+  routed and extracted result, fill, final database, GDS and timing views
+  (each corner's view from its own parasitics, in a session of its own).
+  The pull stage makes stronger the clock buffers ahead of the leaves
+  within 0.06 ns of their domain's insertion target, sets the trunk's hub
+  buffers back to their tree-stage size at the hub, buffers every net
+  past 90% of its slew or capacitance limit at slow next to its driver,
+  and puts a delay cell in front of every endpoint within 0.03 ns of
+  hold in the shift mode at fast.
 - `make mend` runs in one go from the ECO database and gives the mend
   stage's database byte for byte (trim stage run).
-- Whole sign-off runs on the routed design of the current RTL, and the
-  project's own scripts on the same database. Crossings, antennas, DRC of
-  the kit's main rules and LVS pass.
-- Routed setup and hold at every corner in both modes (setup +0.105 ns,
-  hold +0.050 ns), every slew, capacitance and fanout limit in both
-  modes, including the scan enable's buffer tree in shift mode, which
-  the func constraints hold constant (whole sign-off, clock pull).
+- Layout and sign-off of the RTL of 4a25342 (run `2026-12-27 reset
+  rebuild`, flow of f88e0d4): `SIGNOFF PASS` of the whole `signoff run`
+  with nothing pending, and every one of the project's own scripts
+  passing on the same database, so that `make signoff` passes as a whole.
+  Crossings, antennas, DRC of the kit's main rules and LVS pass on the
+  filled GDS.
+- Routed setup and hold at every corner in both modes (setup +0.221 ns,
+  hold +0.028 ns), every slew, capacitance and fanout limit in both
+  modes, including the scan enable's buffer tree in shift mode, which the
+  func constraints hold constant.
 - Sign-off's clock checks: clock-pin slew at typical on every register
-  clock pin (at most 127.3 ps against 150), and port skew in both modes
-  at every corner, with the two divider flops listed as clocked apart
+  clock pin (at most 101 ps against 150), and port skew in both modes at
+  every corner, with the two divider flops listed as clocked apart
   (`[[timing.offset]]` in signoff/mures_rbf.toml, as the specification's
-  section 3.1 sets them); 22 of 22 items (clock pull).
+  section 3.1 sets them); 22 of 22 items.
 - The own clock report at every corner: every latest leaf, skew within
   each domain and every crossing between clk_bf and the divided clocks
-  (at slow 0.750 ns at most, against 0.8), read with sign-off's spread
-  of wire capacitance, and read again with the fill in the extraction
-  (clk_h's latest leaf 2.942 ns at slow against 3.0) (clock pull).
-- The internal West and East paths (at most 4.096 ns, `w_valid_i`).
-- `SIGNOFF PASS` of the whole `signoff run`, with nothing pending, and
-  of `signoff run --release` on the same database, and every one of the
-  project's own scripts passing on it, so that `make signoff` passes as
-  a whole (clock pull).
+  (at slow 0.677 ns at most, against 0.8), read with sign-off's spread of
+  wire capacitance, and read again with the fill in the extraction
+  (clk_h's latest leaf 2.974 ns at slow against 3.0).
+- The internal West and East paths (at most 3.699 ns, `w_sum_i[24]`).
+- Idle power at 4.6% of full load, measured on the corrected design.
 - Metal and Activ fill in the final GDS (`scripts/fill.py`, run by `make
-  final`), clear of the clock nets and of the nets that fail setup, slew
-  or capacitance with 1.5 times their wire capacitance
-  (`scripts/fill_guard.tcl`): the kit's density rules pass on the block
-  except TM2.c, which the chip meets with its own TopMetal2, and the whole
-  sign-off and `signoff run --release` pass on the filled GDS (fill
-  timing).
-- The timing of the filled layout, read by `make signoff` with the fill
-  in the extraction as grounded metal: setup, hold, slew and capacitance
-  limits met in both modes at slow and fast, and every target of the
-  clock report (clock pull).
+  final`), clear of the clock nets, of the nets that fail setup with 1.5
+  times their wire capacitance and of the nets with a pin past 90% of a
+  slew or capacitance limit with it (`scripts/fill_guard.tcl`). The
+  timing of the filled layout, read by `make signoff` with the fill in
+  the extraction as grounded metal, meets setup, hold, slew and
+  capacitance limits in both modes at slow and fast, and every target of
+  the clock report.
 - `make signoff` from a clean checkout, run to its end in a clean clone
   across sessions (fill timing): the stage databases, the netlist, the
   DEF, the abstract and the unfilled GDS equal those of the signed-off
@@ -239,19 +176,26 @@ Each change after 89cf04a is listed below with its reason.
   so `make` resumes a stopped rebuild from the last finished stage.
 
 ### Open
-- Layout and sign-off of the RTL of 4a25342: the run `2026-12-27 reset
-  rebuild` (`make` from a clean checkout, stage by stage in a clean
-  clone) has not reached the sign-off. Until `make signoff` passes as a
-  whole on it, signoff/pending keeps the three misses of the last
-  sign-off, on the RTL of ab23c2f: slew at slow on one bank data input
-  (the row names the one item that failed, `slew/func/slow_1p08V_125C`,
-  so a slew miss in shift mode fails rather than stands open),
-  `fill_timing` on the same pin, and `idle_power`, which has not been
-  measured on the corrected design. runs/signoff.csv still holds the
-  record of the run `2026-12-26 clock pull`. Release 1.0 is not cut,
-  `signoff run --release` has not run on the corrected design, and `make
-  handoff` has passed only on the final database of the run `2026-12-26
-  clock pull`.
+- Release 1.0 is not cut: `signoff run --release` has not run on the
+  signed-off database, and `make handoff` with `make handoff-check` has
+  passed only on the final database of the run `2026-12-26 clock pull`.
+- The `clk_bf` trunk is routed on Metal2 and Metal3 (984 um of Metal2 in
+  the detailed routing), where the specification plans Metal4 at double
+  width (section 3.2). The global router gave it Metal2 guides, while the
+  other clock nets lie on Metal3 to Metal5, and the trunk reaches the
+  divider flops' clock pins. OpenROAD's global router holds to the clock
+  layers only clock nets that reach no register, which is the likely
+  cause and is not checked here. On Metal4 every clock would start
+  earlier at the hub and the port budgets would move with it, so the
+  change waits for a run from global routing.
+- The edit stages still make the trunk's hub buffers stronger and put a
+  buffer after the hub's clk_h and clk_s multiplexers for one clock gate
+  over the slew goal. The pull stage sets the hub buffer back, but the
+  multiplexers' buffers stay, and clk_h's latest leaf is 2.964 ns
+  against 3.0 (2.974 with the fill). The rule belongs in the edit stages
+  (flow/edit.tcl), which a run from the ECO stage would take.
+- clk_bf's skew is 0.584 ns at slow against 0.6, and the shift-mode hold
+  margin +0.028 ns at fast, the least margins of the signed-off database.
 - Sign-off and a release run need about 13 GB each, with their tools
   beside them; two at once with `make handoff` ran the machine (47 GB)
   out of memory.
@@ -272,7 +216,7 @@ Each change after 89cf04a is listed below with its reason.
   that edge's time to require it.
 - The specification's limit `cells = 190000` is called a ceiling of twice
   the planned size in its comment, but sign-off reads it as the planned
-  size and allows 1.5 times it (285,000). The design's 95,092 cells meet
+  size and allows 1.5 times it (285,000). The design's 95,264 cells meet
   either reading, so no row is pending.
 - Sign-off's own timing reads the database, which holds no fill; the
   project's `fill_timing` part stands in for the filled layout.
@@ -289,9 +233,10 @@ Each change after 89cf04a is listed below with its reason.
   TM2.c (global TopMetal2 density of at least 25%) fails on the block
   alone: TopMetal2 is the chip's, which runs its supply straps there, and
   the block draws no TopMetal2 fill. A `signoff run --only drc` with
-  `density = true` in a copy of the configuration passes every other
-  density rule on the guarded fill, with 0.95 points of margin in
-  Metal3's central window (run `2026-12-26 clock pull`).
+  `density = true` in a copy of the configuration passed every other
+  density rule on the guarded fill of the run `2026-12-26 clock pull`,
+  with 0.95 points of margin in Metal3's central window. It has not run
+  on the signed-off GDS, whose fill guard keeps more nets clear.
 - The antenna figures on the abstract's pins have not been read by a
   chip-level antenna check; the installed OpenROAD reads one gate and one
   diffusion figure a pin, without their layers. The kit's antenna deck
@@ -301,22 +246,21 @@ Each change after 89cf04a is listed below with its reason.
 - Sign-off's clock-pin slew check reads the register clock pins and not
   the 447 clock gates' clock pins. The flow holds the gates as clock
   sinks (`clock_sink_pins` in flow/common.tcl), and the own clock report
-  holds gate and bank clock pins to 150 ps at typical. It failed on the
-  run `2026-12-26 clock pull` (0.191 ns) and passes on the closure run
-  (131 ps at the worst gate). The tree-stage grouping of far clock sinks
-  (baff75e on its branch) was kept back for that case and is not needed.
+  holds gate and bank clock pins to 150 ps at typical (100 ps at the
+  worst gate).
 - The mend stage's repair sessions judge slew with both corners loaded
   and saw none of the seven slew misses that its slow-only report
-  sessions read. The pull stage now catches them (dcec83e). The cause in
-  the mend stage is not found.
+  sessions read. The pull stage catches them. The cause in the mend
+  stage is not found.
 - Grounded fill bounds the real, floating fill from above; the installed
   tools have no extraction of floating fill.
 - Eight antenna diodes on output nets without a load sit 71 to 262 um
   from their net's pins; the trim stage leaves them, with a warning.
-- The flow's repairs before the trim stage read the func constraints
-  only; the trim stage checks capacitance with the scan enable free, but
-  slew and fanout in shift mode rest on sign-off alone (both pass).
-- The scan chains hold up to 1,456 flops against the plan's 600, since 16
+- The flow's repairs before the pull stage read the func constraints
+  only. The trim stage checks capacitance with the scan enable free, the
+  pull stage mends shift-mode hold, and slew and fanout in shift mode
+  rest on sign-off alone (both pass).
+- The scan chains hold up to 1,462 flops against the plan's 600, since 16
   chains must hold about 20,000 flops.
 - The timing models for slow and fast list the two timing groups of
   `clk_s_o` in an order that can change from run to run; their content
@@ -330,7 +274,7 @@ Each change after 89cf04a is listed below with its reason.
   about three times the requirements' estimate, and every crossing between
   the divided clocks and `clk_bf` that the requirements name as a risk is
   still present and timed (*Mures-RBF Specification*, section 3.4).
-- The block holds 95,092 logic cells against the requirements' estimate of
+- The block holds 95,264 logic cells against the requirements' estimate of
   about 32,000; the specification's planned size is corrected to the
   measured count (*Mures-RBF Specification*, sections 1, 2 and 13).
 - The window depth stays at the planned 4 rather than the depth nearest
@@ -361,7 +305,8 @@ beside the project's own scripts (scan shift, four-state reset simulation,
 clock insertion and skew, West and East paths, utilization and idle power,
 and the timing of the filled layout, described in scripts/README.rst),
 `SIGNOFF_JOBS` at a time (4). It fails if any of them fails. From a clean
-checkout it takes about nine hours at 8 threads, across
+checkout it takes about six hours at 8 threads (5.8 h in the run
+`2026-12-27 reset rebuild`, the sign-off 24 minutes of it), across
 sessions if need be, since `make` resumes from the last finished stage,
 and it is not part of CI.
 `SIGNOFF_FLAGS=--record` makes the command renew runs/signoff.csv, which is
