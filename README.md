@@ -69,9 +69,9 @@ Targets against measured results of the run `2026-12-27 reset rebuild`
 | Scan shift through every chain | 16 chains | 16 of 16 (20,214 flops, longest 1,462) on the routed netlist | `scripts/scan_shift.py`, reset rebuild, f88e0d4 |
 
 The runs are recorded in runs/, and runs/signoff.csv holds the figures of
-the last whole sign-off. CI passed on 48fc6fc, the last landing, in 1,426 s; the later commits
-change the pull stage, the fill guard, the bench's comment, the pending
-list and the documents.
+the last whole sign-off. `.ci/run` passed on a clean clone of b7c558c with an empty HOME in
+1,024 s (default thread count). The later commits change only the
+documents and run records.
 
 ### RTL freeze
 The RTL is frozen at 4a25342, the last commit that changed rtl/. The
