@@ -19,6 +19,9 @@ module rbf_cfg_port (
   input  logic        clk_h,
   input  logic        rst_h,
   input  logic        rst_bf,
+  input  logic        clk_bf,
+  input  logic        clocks_stop,
+  input  logic        test_mode,
   output logic        access,
   output logic        write,
   output logic [15:0] address,
@@ -33,8 +36,10 @@ module rbf_cfg_port (
   logic [23:0] write_data_hold;
   logic        acknowledge_sync;
   logic        blocked_sync;
+  logic        pending_sync;
   logic [1:0]  request_stages;
   logic        request_sync;
+  logic        pending;
   logic        write_late;
   logic [15:0] address_late;
   logic [23:0] write_data_late;
@@ -44,6 +49,7 @@ module rbf_cfg_port (
   logic        acknowledge;
   logic [1:0]  resume;
   logic        blocked;
+  logic        clear_stopped;
   logic [31:0] read_hold;
 
   // ------------------------------------------------------------------
@@ -51,11 +57,11 @@ module rbf_cfg_port (
   // ------------------------------------------------------------------
 
   // Request and acknowledge
-  // A request is raised only while the returned acknowledge and blocked
-  // levels read low, so that a level left high by the clk_h side is never
-  // taken for this one. A request that rst_cfg_n dropped during a rst_bf
-  // stop can still sit in the clk_h synchroniser, and the blocked level
-  // holds the next one back until the restart has flushed it.
+  // A request is raised only while the returned acknowledge, blocked and
+  // pending levels read low, so that a level left high by the clk_h side
+  // is never taken for this one. A request that rst_cfg_n dropped can
+  // still sit in the clk_h synchroniser, frozen while clk_bf is stopped,
+  // and the pending level holds the next one back until it has left.
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       request     <= 1'b0;
@@ -77,7 +83,7 @@ module rbf_cfg_port (
           cfg_rdata_o <= read_hold;
         end
       end
-    end else if (cfg_req_i && !acknowledge_sync && !blocked_sync) begin
+    end else if (cfg_req_i && !acknowledge_sync && !blocked_sync && !pending_sync) begin
       request <= 1'b1;
     end
   end
@@ -88,7 +94,8 @@ module rbf_cfg_port (
   // clk_h side never meets a changing address or data word. No register
   // stores write data above bit 23.
   always_ff @(posedge clk_cfg) begin
-    if (!request && !cfg_ack_o && cfg_req_i && !acknowledge_sync && !blocked_sync) begin
+    if (!request && !cfg_ack_o && cfg_req_i && !acknowledge_sync && !blocked_sync &&
+        !pending_sync) begin
       write_hold      <= cfg_we_i;
       address_hold    <= cfg_addr_i;
       write_data_hold <= cfg_wdata_i[23:0];
@@ -96,8 +103,8 @@ module rbf_cfg_port (
   end
 
   // Synchronisers into clk_cfg
-  // Both are set by rst_cfg_n, so that after the reset the port waits for
-  // the true level of the clk_h side before it raises a request.
+  // All three are set by rst_cfg_n, so that after the reset the port waits
+  // for the true level of the clk_h side before it raises a request.
   assign cfg_reset = !rst_cfg_n;
 
   rbf_sync #(
@@ -120,6 +127,16 @@ module rbf_cfg_port (
     .q   (blocked_sync)
   );
 
+  rbf_sync #(
+    .ASYNC_RESET (1'b1),
+    .RESET_VALUE (1'b1)
+  ) u_sync_pending (
+    .clk (clk_cfg),
+    .rst (cfg_reset),
+    .d   (pending),
+    .q   (pending_sync)
+  );
+
   // ------------------------------------------------------------------
   // clk_h side
   // ------------------------------------------------------------------
@@ -133,6 +150,12 @@ module rbf_cfg_port (
   end
 
   assign request_sync = request_stages[1];
+
+  // Pending level
+  // It is high while either stage holds a request. Both stages can change
+  // at one edge only when rst_cfg_n cuts a request short, and that reset
+  // holds the clk_cfg synchroniser set through any glitch.
+  assign pending = request_stages[0] || request_stages[1];
 
   // Crossing delay
   // Simulation shows the transfer fields to clk_h 8 ns late, the bound that
@@ -162,9 +185,20 @@ module rbf_cfg_port (
   // which is the time a rst_h_n request held through the stop needs to
   // reach rst_h. A transfer in flight then waits for that reset, rather
   // than being acknowledged at the restart and cleared two edges later.
-  // The edges before the stop still carry transfers out.
-  always_ff @(posedge clk_h) begin
-    if (rst_bf) begin
+  // The edges before the stop still carry transfers out. The stop clear
+  // covers a power-up state that stops the divider before any clk_h edge.
+  rbf_stop_clear u_stop_clear (
+    .clk_bf      (clk_bf),
+    .rst_bf      (rst_bf),
+    .clocks_stop (clocks_stop),
+    .test_mode   (test_mode),
+    .clear       (clear_stopped)
+  );
+
+  always_ff @(posedge clk_h or posedge clear_stopped) begin
+    if (clear_stopped) begin
+      resume <= 2'b00;
+    end else if (rst_bf) begin
       resume <= 2'b00;
     end else begin
       resume <= {resume[0], 1'b1};
@@ -193,8 +227,12 @@ module rbf_cfg_port (
   // Blocked level
   // rst_bf is taken here before the divider stops, and the level then
   // holds while clk_h is stopped and through the restart guard.
-  always_ff @(posedge clk_h) begin
-    blocked <= rst_h || rst_bf || !resume[1];
+  always_ff @(posedge clk_h or posedge clear_stopped) begin
+    if (clear_stopped) begin
+      blocked <= 1'b1;
+    end else begin
+      blocked <= rst_h || rst_bf || !resume[1];
+    end
   end
 
 endmodule
