@@ -129,7 +129,37 @@ $(eval $(call stage,eco,$(STAGES)/drt.odb flow/edit.tcl flow/extract.tcl $(SDC))
 $(eval $(call stage,mend,$(STAGES)/eco.odb flow/edit.tcl flow/extract.tcl $(SDC)))
 $(eval $(call stage,trim,$(STAGES)/mend.odb flow/edit.tcl flow/extract.tcl $(SDC)))
 $(eval $(call stage,pull,$(STAGES)/trim.odb flow/trim.tcl flow/edit.tcl flow/extract.tcl $(SDC)))
-$(eval $(call stage,final,$(STAGES)/pull.odb flow/edit.tcl $(SDC) constraints/shift.sdc))
+# The final stage takes the pull stage's database, or an ECO's
+FINAL_FROM ?= pull
+$(eval $(call stage,final,$(STAGES)/$(FINAL_FROM).odb flow/edit.tcl $(SDC) constraints/shift.sdc))
+
+# ------------------------------------------------------------------
+# Register port ECO
+# ------------------------------------------------------------------
+
+# The register port change of the RTL after 4a25342 goes into the pull
+# stage's database of the run 2026-12-27 reset rebuild (RTL of 4a25342,
+# flow of f88e0d4) by eco/cfg_port.tcl. That database is built at
+# f88e0d4; this RTL is then synthesised and the rest made with
+#   make -o build/flow/stages/pull.odb FINAL_FROM=cfg_port_eco signoff
+# A run from synthesis of this RTL needs no ECO, and the final stage then
+# takes the pull stage's database (FINAL_FROM, set above).
+ECO_INPUTS = $(STAGE_COMMON) eco/cfg_port.tcl flow/edit.tcl flow/extract.tcl flow/trim.tcl \
+             flow/pull.tcl $(SDC) constraints/shift.sdc $(STAGES)/pull.odb
+
+$(STAGES)/cfg_port_eco.odb: $(call hashed,$(ECO_INPUTS))
+	@mkdir -p $(STAGES)/partial $(LOGS) $(REPORTS)
+	@echo "cfg_port_eco: log in $(LOGS)/cfg_port_eco.log"
+	@rm -f $(STAGES)/partial/cfg_port_eco.odb
+	@start=$$(date +%s); \
+	 if $(STAGE_ENV) STAGE_IN=$(CURDIR)/$(STAGES)/pull.odb STAGE_OUT=$(CURDIR)/$(STAGES)/partial/cfg_port_eco.odb \
+	    openroad -threads $(THREADS) -no_init -exit eco/cfg_port.tcl > $(LOGS)/cfg_port_eco.log 2>&1 \
+	    && mv $(STAGES)/partial/cfg_port_eco.odb $@; then \
+	     echo "cfg_port_eco: done in $$(( $$(date +%s) - start )) s"; \
+	 else \
+	     tail -25 $(LOGS)/cfg_port_eco.log; \
+	     echo "cfg_port_eco: FAILED, see $(LOGS)/cfg_port_eco.log"; exit 1; \
+	 fi
 
 # ------------------------------------------------------------------
 # Final database and GDS

@@ -152,3 +152,12 @@ set_max_delay 8.0 -ignore_clock_latency -from $cfg_launch  -to $beam_capture
 set_max_delay 8.0 -ignore_clock_latency -from $beam_launch -to $cfg_capture
 set_false_path -hold -from $cfg_launch  -to $beam_capture
 set_false_path -hold -from $beam_launch -to $cfg_capture
+
+# The clk_cfg reset also clears the first stage of the request
+# synchroniser on clk_h. The request is cleared by the same reset, so the
+# release cannot change the stage, and the path is bounded as a crossing
+# rather than timed for recovery and removal against clk_h.
+set request_clear [get_pins -of_objects [get_cells -hierarchical *request_stages*] \
+    -filter "lib_pin_name == RESET_B"]
+set_max_delay 8.0 -ignore_clock_latency -from $cfg_launch -to $request_clear
+set_false_path -hold -from $cfg_launch -to $request_clear

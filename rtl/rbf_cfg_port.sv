@@ -39,7 +39,6 @@ module rbf_cfg_port (
   logic        pending_sync;
   logic [1:0]  request_stages;
   logic        request_sync;
-  logic        pending;
   logic        write_late;
   logic [15:0] address_late;
   logic [23:0] write_data_late;
@@ -60,7 +59,7 @@ module rbf_cfg_port (
   // A request is raised only while the returned acknowledge, blocked and
   // pending levels read low, so that a level left high by the clk_h side
   // is never taken for this one. A request that rst_cfg_n dropped can
-  // still sit in the clk_h synchroniser, frozen while clk_bf is stopped,
+  // still sit in the second clk_h stage, frozen while clk_bf is stopped,
   // and the pending level holds the next one back until it has left.
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
@@ -133,7 +132,7 @@ module rbf_cfg_port (
   ) u_sync_pending (
     .clk (clk_cfg),
     .rst (cfg_reset),
-    .d   (pending),
+    .d   (request_sync),
     .q   (pending_sync)
   );
 
@@ -142,20 +141,24 @@ module rbf_cfg_port (
   // ------------------------------------------------------------------
 
   // Request synchroniser and handshake state
-  // They take no reset, so that a transfer carried out just before rst_h
-  // or a rst_bf stop stays acknowledged and is not carried out again. The
-  // clk_cfg reset clears the request, which flushes them.
+  // They take no clk_h reset, so that a transfer carried out just before
+  // rst_h or a rst_bf stop stays acknowledged and is not carried out
+  // again. The clk_cfg reset clears the first stage, since logic may read
+  // only the second, which returns as the pending level. The first stage
+  // leaves that reset with a low input, as the request is cleared too.
+  always_ff @(posedge clk_h or posedge cfg_reset) begin
+    if (cfg_reset) begin
+      request_stages[0] <= 1'b0;
+    end else begin
+      request_stages[0] <= request;
+    end
+  end
+
   always_ff @(posedge clk_h) begin
-    request_stages <= {request_stages[0], request};
+    request_stages[1] <= request_stages[0];
   end
 
   assign request_sync = request_stages[1];
-
-  // Pending level
-  // It is high while either stage holds a request. Both stages can change
-  // at one edge only when rst_cfg_n cuts a request short, and that reset
-  // holds the clk_cfg synchroniser set through any glitch.
-  assign pending = request_stages[0] || request_stages[1];
 
   // Crossing delay
   // Simulation shows the transfer fields to clk_h 8 ns late, the bound that

@@ -149,13 +149,19 @@ reason = "no register field lies above bit 23, so writes ignore the top byte"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_port.acknowledge", "u_cfg_port.request"]
+from   = ["u_cfg_port.acknowledge", "u_cfg_port.request", "u_cfg_port.request_stages"]
 reason = "register port handshake levels, two flops into each side"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_cfg_port.blocked"]
 reason = "clk_h and clk_bf reset level seen by the register port through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_cfg_sync.sync_q"]
+to     = ["u_cfg_port.request_stages"]
+reason = "clk_cfg reset clearing the first stage of the register port's request synchroniser; it is released while the request is low"
 
 [[crossing]]
 scheme = "reset"
