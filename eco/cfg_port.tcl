@@ -7,8 +7,8 @@ source $::env(FLOW_DIR)/edit.tcl
 
 set ::cell_prefix eco
 
-set eco_dir $reports_dir/eco
-set report  $reports_dir/eco.rpt
+set eco_dir $reports_dir/cfg_port_eco
+set report  $reports_dir/cfg_port_eco.rpt
 
 # ------------------------------------------------------------------
 # Stage: edit, route the edits, then the pull stage's checks and mends
@@ -25,13 +25,13 @@ if {![info exists ::env(ECO_PHASE)]} {
     set in     $::env(STAGE_IN)
     set out    $::env(STAGE_OUT)
     set script [file normalize [info script]]
-    extract_to $in eco_before
-    run_session $script $reports_dir/eco_edit.log \
+    extract_to $in cfg_port_eco_before
+    run_session $script $reports_dir/cfg_port_eco_edit.log \
         ECO_PHASE=edit ECO_IN=$in ECO_OUT=$out.edit
-    run_session $::env(FLOW_DIR)/trim.tcl $reports_dir/eco_route.log \
+    run_session $::env(FLOW_DIR)/trim.tcl $reports_dir/cfg_port_eco_route.log \
         TRIM_PHASE=route TRIM_ROUND=9 TRIM_IN=$out.edit TRIM_OUT=$out.route \
-        TRIM_SPEF=$reports_dir/eco_before TRIM_AFTER=eco_after REPORTS_DIR=$eco_dir
-    run_session $::env(FLOW_DIR)/pull.tcl $reports_dir/eco_pull.log \
+        TRIM_SPEF=$reports_dir/cfg_port_eco_before TRIM_AFTER=cfg_port_eco_after REPORTS_DIR=$eco_dir
+    run_session $::env(FLOW_DIR)/pull.tcl $reports_dir/cfg_port_eco_pull.log \
         STAGE_IN=$out.route STAGE_OUT=$out.pull REPORTS_DIR=$eco_dir
     set summary [open $report a]
     foreach name {trim.rpt pull.rpt} {
