@@ -190,7 +190,6 @@ new_inst sg13g2_sdfrbpq_1 {u_cfg_port.u_sync_pending.sync_q\[0\]$_DFF_PP1_} 1550
 new_inst sg13g2_sdfrbpq_1 {u_cfg_port.u_sync_pending.sync_q\[1\]$_DFF_PP1_} 1550.0 1897.6 \
     [list CLK $cfg_clock RESET_B $cfg_reset D $pending_q0 SCD $pending_q0 SCE $cfg_scan_en Q $pending_n]
 rewire $rdata_1 SCD $pending_n
-note_inst [$rdata_1 getName]
 
 # The raise term gains the pending level
 set raise_inputs [list A [[$raise_gate findITerm A] getNet] B [[$raise_gate findITerm B] getNet] C $ack_sync_n]
@@ -202,7 +201,6 @@ new_inst sg13g2_nand4_1 eco_raise_nand [um $raise_x] [um $raise_y] [list {*}$rai
 # after request_sync
 drop_tie $stage_0 RESET_B
 [$stage_0 findITerm RESET_B] connect $cfg_reset
-note_inst [$stage_0 getName]
 rename_inst $stage_0 {u_cfg_port.request_stages\[0\]$_DFF_PP0_}
 rename_inst $stage_1 {u_cfg_port.request_sync$_DFF_P_}
 
@@ -223,12 +221,10 @@ new_inst sg13g2_sdfrbpq_1 {u_cfg_port.u_stop_clear.pulse$_DFF_P_} 1905.0 1792.0 
 new_inst sg13g2_nor2_1 eco_pulse_nor 1912.0 1788.0 [list A $pulse B $stop_n Y $pulse_d]
 new_inst sg13g2_nand3b_1 eco_clear_nand 1880.0 1800.0 [list A_N $test_mode B $rst_bf C $pulse Y $clear_n]
 rewire $rst_bf_buf A $pulse
-note_inst [$rst_bf_buf getName]
 
 foreach inst [list $resume_0 $resume_1 $blocked] {
     drop_tie $inst RESET_B
     [$inst findITerm RESET_B] connect $clear_n
-    note_inst [$inst getName]
 }
 rename_inst $resume_0 {u_cfg_port.resume\[0\]$_DFF_PP0_}
 rename_inst $resume_1 {u_cfg_port.resume\[1\]$_DFF_PP0_}
@@ -246,11 +242,12 @@ set inverted [[$blocked_inv findITerm Y] getNet]
 drop_inst $blocked_inv
 odb::dbNet_destroy $inverted
 rewire $blocked_0 D $blocked_q
-note_inst [$blocked_0 getName]
 rename_inst $blocked {u_cfg_port.blocked$_DFF_PP1_}
 
-# Rewired nets of unchanged cells lose their wires too
-foreach net [list $blocked_q $rst_bf $stage_1_q $cfg_reset $cfg_reset_near $ack_sync_n] {
+# Only the new cells go to the route phase, which takes the wires off
+# their nets. The one rewired net that no new cell is on loses its wires
+# here.
+foreach net [list $blocked_q] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
