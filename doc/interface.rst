@@ -353,7 +353,8 @@ Event                                     Outcome
 receive open at ``rst_h_n``               its outputs stay not valid, and West words are ignored,
                                           until it closes or the next ``s_start_i``. It keeps the
                                           ``L`` and ``p`` taken at its start and closes at
-                                          ``z = L + p + 8``, at the clk_s edge ``S_c``. The slice
+                                          ``z = L + p + 8``, or at the first clk_s edge in a
+                                          ``rst_s_n`` reset, at the clk_s edge ``S_c``. The slice
                                           adds its local sums only for a receive that the chain
                                           has taken since the reset. West words are passed again
                                           from the word of the clk_h cycle that starts at
@@ -379,11 +380,12 @@ holds clk_h, with a transfer in flight    edge after the restart, before any tra
 register transfer meeting ``rst_cfg_n``   the port drops the request, which may still be carried
                                           out if it has reached the clk_h side. After the reset
                                           the port raises none until the internal acknowledge
-                                          reads low and the clk_h domain runs out of reset, so
-                                          that the dropped request has left the clk_h
-                                          synchroniser. A request that is high after the
-                                          release, kept from before the reset or raised during
-                                          it, is then taken as a new transfer.
+                                          reads low, the dropped request has left the clk_h
+                                          synchroniser, which needs clk_h to run, and the clk_h
+                                          domain is neither in reset nor held by ``rst_bf_n``. A
+                                          request that is high after the release, kept from
+                                          before the reset or raised during it, is then taken as
+                                          a new transfer.
 ========================================  =========================================================
 
 ``cfg_ack_o`` is held low while the ``clk_h`` domain is in reset or its clock
@@ -421,12 +423,13 @@ one.
 per-event registers. A receive takes them together with the held states, at
 the first ``clk_h`` edge after ``S_0``, and keeps them until it closes, so a
 write while a receive is open, up to and including its last ``L + p + 8``
-invalid samples, takes effect at the next ``s_start_i``. A write in the
-``clk_h`` cycle that ends at that edge is likewise left to the next receive.
-While no receive is open, a write takes effect before it is acknowledged,
-which matters for West words that pass through at a position other than 0.
-Reads, and ``STATUS.SLOPE``, use the registers as written. Section 4 uses
-the values that the open receive took, or the registers while none is open.
+invalid samples, takes effect once it has closed. A write in the ``clk_h``
+cycle that ends at that edge is likewise kept from that receive. While no
+receive is open, a write takes effect before it is acknowledged, which
+matters for West words that pass through at a position other than 0. Reads,
+and ``STATUS.SLOPE``, use the registers as written. Section 4 uses, for each
+word as it leaves, the values that the open receive took, or the registers
+while none is open.
 
 6.2 Register Map
 ----------------
