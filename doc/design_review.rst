@@ -332,10 +332,14 @@ idle. The findings are listed below.
        with the previous request's frozen address and data, and
        acknowledged.
      - The ``clk_cfg`` side raises a request only while the returned
-       blocked level reads low, so a request that the reset dropped, and
-       that still sits in the ``clk_h`` synchroniser at the stop, is
-       flushed by the restart before the next one is raised (*Mures-RBF
-       Interface*, section 5).
+       acknowledge, blocked and pending levels read low. The ``clk_cfg``
+       reset clears the first ``clk_h`` request stage, and the second
+       returns as the pending level, so a request that the reset dropped
+       and that still sits in the ``clk_h`` synchroniser holds the next
+       one back until it has left, also while ``clk_bf`` is stopped
+       without ``rst_bf_n``. The stop clear sets the blocked level and
+       clears the restart guard for a power-up state that stops the
+       divider at once (*Mures-RBF Interface*, section 5).
      - ``+test=stop_cfg``: 96 stops that begin 0 to 11 ``clk_bf`` cycles
        after a write's request, each with ``rst_cfg_n`` at its minimum
        length and then a write to another word inside the stop. The restart

@@ -598,8 +598,11 @@ From         To           What crosses                                 How      
                           write data)                                  acknowledge, taken on ``clk_h`` only once it has  no hold
                                                                        settled, at the edge at which the synchronised
                                                                        request rises
-``clk_h``    ``clk_cfg``  acknowledge and blocked level                two-flop synchronisers, set by ``rst_cfg_n`` so   8.0 max,
-                                                                       that the port waits for the true level            no hold
+``clk_h``    ``clk_cfg``  acknowledge, blocked and pending level       two-flop synchronisers, set by ``rst_cfg_n`` so   8.0 max,
+                                                                       that the port waits for the true level. The       no hold
+                                                                       pending level is the second request stage
+``clk_cfg``  ``clk_h``    ``clk_cfg`` reset into the first request     asynchronous clear, released while the request    8.0 max,
+                          stage                                        is low                                            no hold
 ``clk_h``    ``clk_cfg``  read word, 32 bits                           held word on ``clk_h``, loaded into               8.0 max,
                                                                        ``cfg_rdata_o`` by the synchronised acknowledge   no hold
 ``clk_bf``   ``clk_h``,   ``rst_bf`` into the ``clk_h`` valids, the    synchronous clear. The divider runs four more     8.22
@@ -638,6 +641,8 @@ synchronisers, ``func``                                                         
                                                                                      bound keeps 5 ns of the 25 ns
 ``clk_cfg`` to and from ``clk_bf``, ``clk_h``,         max delay 8.0 ns, no hold     level handshake through two-flop synchronisers,
 ``clk_s``, clock gate enables included                                               data held until acknowledged
+``clk_cfg`` reset to the first request stage's reset   max delay 8.0 ns, no hold     the request is cleared by the same reset, so the
+pin, ``func``                                                                        release cannot change the stage
 ``scan_out_o`` in ``func``                             false path                    nothing samples the scan outputs outside test
 =====================================================  ============================  ===============================================
 

@@ -211,15 +211,23 @@ rename_inst $stage_1 {u_cfg_port.request_sync$_DFF_P_}
 # The pulse flop takes clk_bf beside the hub's reset register and joins
 # its scan chain there, ahead of the hold buffer that led to the next
 # register.
-set pulse    [new_net u_cfg_port.u_stop_clear.pulse]
-set pulse_d  [new_net eco_pulse_d]
-set pulse_hi [new_net eco_pulse_high]
-set clear_n  [new_net eco_clear_n]
+# The clear goes through a delay gate before and after its gate, as the
+# stop clears of the other units do: the pulse flop's early clk_bf leaf
+# against the late clk_h leaves missed removal by 0.57 ns without them.
+set pulse       [new_net u_cfg_port.u_stop_clear.pulse]
+set pulse_d     [new_net eco_pulse_d]
+set pulse_hi    [new_net eco_pulse_high]
+set pulse_late  [new_net eco_pulse_late]
+set clear_early [new_net eco_clear_early]
+set clear_n     [new_net eco_clear_n]
 new_inst sg13g2_tiehi eco_pulse_tie 1905.0 1795.5 [list L_HI $pulse_hi]
 new_inst sg13g2_sdfrbpq_1 {u_cfg_port.u_stop_clear.pulse$_DFF_P_} 1905.0 1792.0 \
     [list CLK $bf_clock RESET_B $pulse_hi D $pulse_d SCD $rst_bf SCE $bf_scan_en Q $pulse]
 new_inst sg13g2_nor2_1 eco_pulse_nor 1912.0 1788.0 [list A $pulse B $stop_n Y $pulse_d]
-new_inst sg13g2_nand3b_1 eco_clear_nand 1880.0 1800.0 [list A_N $test_mode B $rst_bf C $pulse Y $clear_n]
+new_inst sg13g2_dlygate4sd3_1 eco_clear_delay_in 1895.0 1800.0 [list A $pulse X $pulse_late]
+new_inst sg13g2_nand3b_1 eco_clear_nand 1880.0 1800.0 \
+    [list A_N $test_mode B $rst_bf C $pulse_late Y $clear_early]
+new_inst sg13g2_dlygate4sd3_1 eco_clear_delay_out 1870.0 1805.0 [list A $clear_early X $clear_n]
 rewire $rst_bf_buf A $pulse
 
 foreach inst [list $resume_0 $resume_1 $blocked] {
