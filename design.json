@@ -79,12 +79,12 @@
       "+test=reset_bf",
       "+test=reset_h,reset_h_port",
       "+test=reset_s,reset_h_receive",
-      "+test=reset_cfg,stop_cfg",
+      "+test=reset_cfg,stop_cfg,bf_stop_cfg",
       "+test=regs",
       "+test=limits",
-      "+test=pos0 +verilator+rand+reset+1",
+      "+test=power_up_read,pos0 +verilator+rand+reset+1",
       "+test=gaps",
-      "+test=events +verilator+rand+reset+2 +verilator+seed+2"
+      "+test=power_up_write,events +verilator+rand+reset+2 +verilator+seed+6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -144,7 +144,7 @@ module mures_rbf_tb;
   function automatic void fail(input string message);
     errors++;
     if (errors == 1)
-      first_error = $sformatf("%0.1f ns %s", $realtime, message);
+      first_error = $sformatf("%0.1f ns %s: %s", $realtime, test_name, message);
     if (errors <= MAX_ERRORS)
       $display("ERROR %0.1f ns %s: %s", $realtime, test_name, message);
     if (errors >= MAX_ERRORS) begin
@@ -2350,6 +2350,172 @@ module mures_rbf_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: bf_stop_cfg
+  // ------------------------------------------------------------------
+
+  // clk_bf stops without rst_bf_n while a held-state write is in flight,
+  // rst_cfg_n is given at its minimum length inside the stop, and a second
+  // write is raised before clk_bf restarts. The stop begins as the first
+  // request is raised (step 0) or after the first, second or third clk_h
+  // edge after the clk_cfg edge that takes it, so that it finds the
+  // request ahead of, in one and in both stages of the clk_h synchroniser.
+  // That clk_cfg edge is placed at four points of the clk_h period, and
+  // the restart comes 0, 4 or 8 clk_cfg edges after the second request, at
+  // five clk_bf phases of clk_cfg. The first write may be lost or carried
+  // out, and must be carried out if it was acknowledged. The second must
+  // be acknowledged after the restart and read back.
+  localparam int BF_STOP_STEPS    = 4;
+  localparam int BF_STOP_PHASES   = 4;
+  localparam int BF_STOP_RESTARTS = 3;
+
+  task automatic test_bf_stop_cfg();
+    watchdog_ns = $realtime + 1.5e6;
+    power_up();
+    for (int phase = 0; phase < BF_STOP_PHASES; phase++)
+      for (int step = 0; step < BF_STOP_STEPS; step++)
+        for (int restart = 0; restart < BF_STOP_RESTARTS; restart++)
+          write_across_bf_stop_and_rst_cfg(phase, step, restart);
+    note($sformatf("%0d clk_bf stops with rst_cfg_n across a write in flight",
+                   BF_STOP_PHASES * BF_STOP_STEPS * BF_STOP_RESTARTS));
+  endtask
+
+  task automatic write_across_bf_stop_and_rst_cfg(input int phase, input int step, input int restart);
+    int          variant;
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] first_old;
+    logic [31:0] second_old;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit          first_acked;
+    string       what;
+    variant      = (phase * BF_STOP_STEPS + step) * BF_STOP_RESTARTS + restart;
+    first        = held_address((8 + variant) % 16, 0, variant % 4);
+    second       = held_address((13 + variant) % 16, 1, variant % 4);
+    first_value  = junk32();
+    second_value = junk32();
+    what         = $sformatf("phase %0d, step %0d, restart %0d", phase, step, restart);
+    cfg_read(first, first_old);
+    cfg_read(second, second_old);
+    if (held_readback(second, second_value) === second_old)
+      second_value = second_value ^ 32'h0000_0001;
+
+    // The returned acknowledge of the last read must be low, so that the
+    // clk_cfg edge after the request takes it
+    repeat (6) @(posedge clk_cfg);
+    wait_s(2);
+    place_step  = phase * CROSSING_STEPS / BF_STOP_PHASES + 5;
+    first_acked = 1'b0;
+    fork
+      cfg_transfer(1'b1, first, first_value, unused, first_acked);
+      begin
+        wait (cfg_req_i);
+        if (step > 0) begin
+          @(posedge clk_cfg);
+          repeat (step) @(ev_h);
+        end
+        bf_hold = 1'b1;
+
+        // Shortest rst_cfg_n, two clk_cfg cycles
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b0;
+        repeat (2) @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
+
+        // Restart after the second request is raised
+        wait (cfg_req_i);
+        repeat (4 * restart) @(posedge clk_cfg);
+        #(3.1 + 7.3 * (variant % 5));
+        bf_hold         = 1'b0;
+        bf_release_time = $realtime;
+      end
+      begin
+        wait (!rst_cfg_n);
+        wait (rst_cfg_n);
+        cfg_write(second, second_value);
+      end
+    join
+
+    // Both words read back
+    if (cfg_ack_time < bf_release_time)
+      fail($sformatf("write to %04h acknowledged at %0.1f ns while clk_bf was stopped, %s", second, cfg_ack_time, what));
+    cfg_read(first, data);
+    if (data !== held_readback(first, first_value) && (first_acked || data !== first_old))
+      fail($sformatf("held word %04h is %08h after a write dropped by rst_cfg_n while clk_bf was stopped, %s",
+                     first, data, what));
+    cfg_expect(second, held_readback(second, second_value),
+               $sformatf("write raised while clk_bf was stopped after rst_cfg_n, %s", what));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests: power_up_read, power_up_write
+  // ------------------------------------------------------------------
+
+  // Power-up in the reset order of Mures-RBF Integration Notes, section
+  // 8.5, with rst_cfg_n released first, at its minimum length, while
+  // rst_bf_n holds the divided clocks, and the first transfer raised at
+  // once. The transfer must wait for the clk_h domain and be carried out.
+  // As the first test of a run it starts from the power-up state, which
+  // the gate-level and random-reset runs set at random. rst_h_n and
+  // rst_s_n are released once the divided clocks run, because a reset
+  // held low from time 0 gives a simulation no edge for the asynchronous
+  // set of their held requests.
+  localparam int          POWER_UP_HOLD    = 8;
+  localparam logic [31:0] POWER_UP_LATENCY = 32'h0000_01A5;
+
+  task automatic test_power_up_cfg(input bit write);
+    string what;
+    watchdog_ns = $realtime + 1.0e6;
+    what        = write ? "write of LATENCY" : "read of ID";
+    tracking    = 1'b0;
+    if ($realtime > 0.0)
+      @(negedge clk_bf);
+    rst_bf_n     = 1'b0;
+    rst_h_n      = 1'b0;
+    rst_s_n      = 1'b0;
+    rst_cfg_n    = 1'b0;
+    h_fall_edges = 0;
+    h_rise_edges = -1;
+    repeat (2) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+
+    fork
+      begin
+        if (write)
+          cfg_write(ADDR_LATENCY, POWER_UP_LATENCY);
+        else
+          cfg_expect(ADDR_ID, ID_VALUE, "ID read as the first transfer, raised during rst_bf_n at power-up");
+      end
+      begin
+        wait (cfg_req_i);
+        repeat (POWER_UP_HOLD) @(posedge clk_cfg);
+        @(negedge clk_bf);
+        rst_bf_n = 1'b1;
+        wait_s(4);
+        @(negedge clk_bf);
+        rst_h_n = 1'b1;
+        rst_s_n = 1'b1;
+      end
+    join
+    wait (h_fall_edges < 0);
+    if (cfg_ack_time < h_reset_end_time)
+      fail($sformatf("first %s acknowledged at %0.1f ns, before the clk_h domain left reset at %0.1f ns",
+                     what, cfg_ack_time, h_reset_end_time));
+    if (write) begin
+      cfg_expect(ADDR_LATENCY, POWER_UP_LATENCY, "LATENCY written as the first transfer, raised during rst_bf_n at power-up");
+      cfg_write(ADDR_LATENCY, LATENCY_RESET);
+    end
+    cfg_expect(ADDR_ID, ID_VALUE, $sformatf("ID after a first %s at power-up", what));
+    wait_s(2);
+    tracking = 1'b1;
+    quiet_receive();
+  endtask
+
+  // ------------------------------------------------------------------
   // Test: regs
   // ------------------------------------------------------------------
 
@@ -2784,6 +2950,9 @@ module mures_rbf_tb;
       "reset_s":         test_reset_s();
       "reset_cfg":       test_reset_cfg();
       "stop_cfg":        test_stop_cfg();
+      "bf_stop_cfg":     test_bf_stop_cfg();
+      "power_up_read":   test_power_up_cfg(1'b0);
+      "power_up_write":  test_power_up_cfg(1'b1);
       "regs":            test_regs();
       "limits":          test_limits();
       "pos0":            test_pos0();
