@@ -276,7 +276,7 @@ clean:
 SIGNOFF_CONFIG = signoff/mures_rbf.toml
 
 .PHONY: ci ci-function ci-model ci-early
-ci: ci-model ci-function check ci-early
+ci: ci-model ci-function power-up-test check ci-early
 
 ci-model:
 	python3 -m pytest -q model
@@ -288,6 +288,36 @@ ci-function:
 
 ci-early: $(STAGES)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGES)/place.odb --out build/signoff/ci_early
+
+# ------------------------------------------------------------------
+# Power-up test
+# ------------------------------------------------------------------
+
+# The register port's first transfer from a power-up state that the bench
+# sets inside the design, which the sign-off bench may not do
+POWER_UP_BUILD = build/power_up
+POWER_UP_SIM   = $(POWER_UP_BUILD)/obj/power_up
+POWER_UP_TB    = tb/mures_rbf_power_up_tb.sv
+KIT_VERILOG    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS     = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                 $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: power-up-test
+power-up-test: $(POWER_UP_SIM)
+	$(POWER_UP_SIM) +transfer=read +verilator+rand+reset+2 +verilator+seed+1
+	$(POWER_UP_SIM) +transfer=write +verilator+rand+reset+2 +verilator+seed+2
+
+$(POWER_UP_SIM): $(POWER_UP_TB) $(RTL_FILES)
+	@mkdir -p $(POWER_UP_BUILD)
+	@echo "power-up-test: build log in $(POWER_UP_BUILD)/build.log"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique \
+	    --top-module mures_rbf_power_up_tb --Mdir $(POWER_UP_BUILD)/obj -o power_up -j 4 \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+	    $(KIT_MODELS) $(RTL_FILES) $(POWER_UP_TB) > $(POWER_UP_BUILD)/build.log 2>&1 \
+	    || { tail -20 $(POWER_UP_BUILD)/build.log; echo "power-up-test: build FAILED"; exit 1; }
 
 # ------------------------------------------------------------------
 # Sign-off
