@@ -152,11 +152,11 @@ set region_rst  [old_inst {u_clock_hub.u_region.rst$_DFF_P_}]
 
 set cfg_clock      [old_net clknet_4_8__leaf_clk_cfg]
 set bf_clock       [old_net clknet_3_6_0_clk_bf_free_regs]
-set cfg_reset      [old_net _097603_]
-set cfg_reset_near [old_net net43031]
-set cfg_scan_en    [old_net net47252]
+set cfg_reset_a    [old_net net43029]
+set cfg_reset_b    [old_net net43030]
+set cfg_scan_en    [old_net net47251]
 set bf_scan_en     [old_net net47279]
-set stage_1_q      [old_net {u_cfg_port.request_stages\[1\]}]
+set stage_1_copy   [old_net net40191]
 set ack_sync_n     [old_net _007123_]
 set raise_n        [old_net _110588_]
 set rst_bf         [old_net rst_bf]
@@ -180,15 +180,17 @@ foreach {inst pin net} [list $rdata_1 SCD _007123_ $blocked_0 D _110965_ $rst_bf
 # that the clk_cfg reset sets. As synthesis maps it, both flops hold the
 # inverted level, so the raise term takes the second flop's output as it
 # is, and the new flops join the scan chain behind the acknowledge
-# synchroniser.
+# synchroniser. The second stage's level, the reset and the scan enable
+# come from buffers with loads to spare, since the stage itself and the
+# acknowledge synchroniser's buffers are at the fanout limit of 8.
 set pending_d  [new_net eco_pending_d]
 set pending_q0 [new_net eco_pending_q0]
 set pending_n  [new_net eco_pending_n]
-new_inst sg13g2_inv_1 eco_pending_inv 1562.0 1897.6 [list A $stage_1_q Y $pending_d]
+new_inst sg13g2_inv_1 eco_pending_inv 1562.0 1897.6 [list A $stage_1_copy Y $pending_d]
 new_inst sg13g2_sdfrbpq_1 {u_cfg_port.u_sync_pending.sync_q\[0\]$_DFF_PP1_} 1550.0 1901.3 \
-    [list CLK $cfg_clock RESET_B $cfg_reset_near D $pending_d SCD $ack_sync_n SCE $cfg_scan_en Q $pending_q0]
+    [list CLK $cfg_clock RESET_B $cfg_reset_b D $pending_d SCD $ack_sync_n SCE $cfg_scan_en Q $pending_q0]
 new_inst sg13g2_sdfrbpq_1 {u_cfg_port.u_sync_pending.sync_q\[1\]$_DFF_PP1_} 1550.0 1897.6 \
-    [list CLK $cfg_clock RESET_B $cfg_reset D $pending_q0 SCD $pending_q0 SCE $cfg_scan_en Q $pending_n]
+    [list CLK $cfg_clock RESET_B $cfg_reset_a D $pending_q0 SCD $pending_q0 SCE $cfg_scan_en Q $pending_n]
 rewire $rdata_1 SCD $pending_n
 
 # The raise term gains the pending level
@@ -200,7 +202,7 @@ new_inst sg13g2_nand4_1 eco_raise_nand [um $raise_x] [um $raise_y] [list {*}$rai
 # The clk_cfg reset clears the first stage; synthesis names the second
 # after request_sync
 drop_tie $stage_0 RESET_B
-[$stage_0 findITerm RESET_B] connect $cfg_reset
+[$stage_0 findITerm RESET_B] connect $cfg_reset_a
 rename_inst $stage_0 {u_cfg_port.request_stages\[0\]$_DFF_PP0_}
 rename_inst $stage_1 {u_cfg_port.request_sync$_DFF_P_}
 

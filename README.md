@@ -74,10 +74,12 @@ the last whole sign-off. `.ci/run` passed on a clean clone of b7c558c with an em
 documents and run records.
 
 ### RTL freeze
-The RTL is frozen at 4a25342, the last commit that changed rtl/. The
-freeze of 89cf04a was reopened for the review's findings, and that of
-ab23c2f for the reset faults seen at the ports, and for nothing else.
-Each change after 89cf04a is listed below with its reason.
+The RTL is frozen at fa8af25, the last commit that changed rtl/. The
+freeze of 89cf04a was reopened for the review's findings, that of
+ab23c2f for the reset faults seen at the ports, and that of 4a25342 for
+the register port's faults after a `clk_bf` stop and from a power-up
+state, and for nothing else. Each change after 89cf04a is listed below
+with its reason.
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -90,8 +92,18 @@ Each change after 89cf04a is listed below with its reason.
 | 9f39058 | Chain: local sums added only for a receive taken since `rst_h` | a receive open across `rst_h_n` added its last output to a West word |
 | 9f39058, 4a25342 | `rbf_stop_clear`: the chain and weighting valids, the East and beam words and the receive control cleared asynchronously while the divider is stopped in `rst_bf`, pulsing at every other `clk_bf` edge | power-up states that stop the divider before any divided edge |
 | 86a95ec | The read schedule's registers take their synchronous clear through `open_next` alone (no change of behaviour) | the stop clear's branch in the same process |
+| 66bad3c, fa8af25 | Register port: the second `clk_h` request stage returns to `clk_cfg` as the pending level, through a synchroniser that `rst_cfg_n` sets, a request is raised only while it reads low, and the `clk_cfg` reset clears the first stage | `rst_cfg_n` while `clk_bf` was stopped: the next write acknowledged and not carried out |
+| 66bad3c | Register port: a stop clear of its own clears the restart guard and sets the blocked level | a power-up state that stops the divider at once: a random access answered the host's first transfer |
 
 ### Closed
+- The register port's faults after a `clk_bf` stop without `rst_bf_n`
+  and from a power-up state that stops the divider at once, seen at the
+  ports on the RTL of 4a25342: mended at their cause, with the bench
+  cases `bf_stop_cfg`, `power_up_read` and `power_up_write` and the own
+  test `make power-up-test`, each failing on 4a25342 and passing on
+  fa8af25 (runs/2026-12-27_register_port_eco.rst). *Mures-RBF Interface*
+  states the rule as built (sections 5 and 6.1), with the per-event
+  registers after a close and the closing edge at `rst_s_n`.
 - The reset faults seen at the ports on the RTL of 3fb28cf, A5 of the
   review among them: each is mended at its cause, with a case in the
   bench's sign-off runs that fails on 3fb28cf and passes on 4a25342
@@ -209,6 +221,17 @@ Each change after 89cf04a is listed below with its reason.
   `cfg_ack_o` for the blocked level while the host still holds its
   request (rtl/rbf_cfg_port.sv, the two lines below `blocked_sync`), since
   the bench's host lowers the request as soon as it sees the acknowledge.
+  Nor does it reach the branch that drops a request lowered before its
+  acknowledge, which the four-phase handshake forbids the host; a random
+  start of the earlier seed of the `events` run reached it.
+- The bench's power-up cases meet the register port's failing power-up
+  state only by the draw of one Verilator seed (seed 6 of the `events`
+  run failed both on 4a25342), which any edit of the RTL or the bench
+  moves. `make power-up-test` sets that state at time 0 and is the test
+  that does not rest on chance.
+- `bf_stop_cfg` waits 6 `clk_cfg` edges before each first write, so
+  that the request is taken at the first `clk_cfg` edge after it is
+  raised; a request taken later is not swept.
 - The stop variant of `+test=reset_bf` accepts either outcome for a write
   acknowledged after the stop, except one requested inside it. Where the
   request reached the `clk_h` side only after the last edge before the
@@ -312,6 +335,15 @@ and it is not part of CI.
 `SIGNOFF_FLAGS=--record` makes the command renew runs/signoff.csv, which is
 then committed.
 
+The signed-off layout is an ECO. `eco/cfg_port.tcl` puts the register
+port's change of fa8af25 into the pull stage's database of the run
+`2026-12-27 reset rebuild`. To rebuild it, run `make pull` in a checkout
+of f88e0d4, then, with the same build folder, `make synth` and
+`make -o build/flow/stages/pull.odb FINAL_FROM=cfg_port_eco signoff` in a
+checkout of this commit. A `make signoff` from a clean checkout of this
+commit runs every stage from the synthesis of the present RTL instead,
+which needs no ECO and has not been made.
+
 `make final` writes the final database, the GDS as streamed
 (`final_unfilled.gds`), the list of nets that fill keeps clear of
 (`fill_guard.txt`) and the GDS with metal and Activ fill (`final.gds`),
@@ -338,11 +370,12 @@ which may be a link to a folder outside the checkout.
 | Path | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, and the benches of the reset and scan simulations |
+| tb/ | top-level testbench, the power-up test, and the benches of the reset and scan simulations |
 | model/ | Python reference model, case generator and self-tests |
 | tests/cases/ | generated test cases (from model/make_cases.py) |
 | constraints/ | func and shift SDC |
 | flow/ | ORFS synthesis settings and the own Tcl stages |
+| eco/ | ECO of the register port on the reset rebuild's pull database |
 | scripts/ | cell count, floorplan check, layout picture, target scripts |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification (reStructuredText) |
