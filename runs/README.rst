@@ -69,6 +69,9 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
 2026-12-27 reset rebuild      pull,       f88e0d4   +0.221 (worst)    0             +0.028  0         0            2.48
                               sign-off              +0.138 (with
                                                     fill)
+2026-12-27 register port ECO  ECO,        59e344a   +0.221 (worst)    0             +0.030  0         0            2.48
+                              sign-off              +0.138 (with
+                                                    fill)
 ============================  ==========  ========  ================  ============  ======  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
@@ -96,4 +99,6 @@ own fill_timing script's; the rebuild from its pull stage follows. The reset reb
 ECO row gives the flow's own figures on the extracted wires after that
 stage, with hold at fast; its sign-off row is that of the whole sign-off
 on the pull stage's fourth start, which passed, with hold in the shift
-mode at fast.
+mode at fast. The register port ECO puts the RTL of fa8af25 into the
+reset rebuild's pull database by eco/cfg_port.tcl; its row is the whole
+sign-off of its final database, with hold in the shift mode at fast.

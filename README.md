@@ -10,68 +10,71 @@ factor. The block runs on `clk_bf` (118 MHz) with `clk_h` (59 MHz) and `clk_s`
 (29.5 MHz) divided on the block, and a register port on an asynchronous
 `clk_cfg` (25 MHz).
 
-![Routed layout of the run 2026-12-27 reset rebuild, metal layers in the kit's colours](runs/2026-12-27_reset_rebuild_routed.png)
+![Routed layout of the run 2026-12-27 register port ECO, metal layers in the kit's colours](runs/2026-12-27_register_port_eco_routed.png)
 
-The picture is the final GDS of the run `2026-12-27 reset rebuild` (RTL of
-4a25342, flow of f88e0d4), drawn before fill. The banks sit in two
-columns of four at the east and west edges, and the logic fills the
-centre and the lane channels between the banks.
+The picture is the final GDS of the run `2026-12-27 register port ECO`
+(RTL of fa8af25, ECO stage and sign-off of 59e344a), drawn before fill.
+The banks sit in two columns of four at the east and west edges, and the
+logic fills the centre and the lane channels between the banks.
 
 ## Status
 
-**The design of 4a25342 is signed off.** `make signoff
-SIGNOFF_FLAGS=--record` on the run `2026-12-27 reset rebuild` ended in
-`SIGNOFF PASS mures_rbf: 28 passed`, and every one of the project's own
-scripts passed on the same database (flow of f88e0d4,
-runs/2026-12-27_reset_rebuild.rst). The pending list is empty.
+**The design of fa8af25 is signed off.** `make -o
+build/flow/stages/pull.odb FINAL_FROM=cfg_port_eco signoff
+SIGNOFF_FLAGS=--record` on the run `2026-12-27 register port ECO` ended in
+`SIGNOFF PASS mures_rbf: 29 passed`, and every one of the project's own
+scripts passed on the same database (runs/2026-12-27_register_port_eco.rst).
+The pending list is empty.
 
-The run rebuilt the layout from a clean checkout, `make` stage by stage
-in a clean clone at 8 threads, after the RTL changed to mend four reset
-faults seen at the ports (runs/2026-12-27_reset_faults.rst). Its pull
-stage was started four times from the trim stage's database, each time
-with the fix that the previous figures called for: the trunk's hub
-buffer set back to its tree-stage size at the hub, a buffer for every
-net near its capacitance limit, and delay cells for hold in the shift
-mode. The fill guard now also keeps fill clear of nets near a limit.
-`signoff run --release` and `make handoff` have not run on this
-database, and release 1.0 is not cut.
+The RTL changed to mend two faults of the register port, after a
+`clk_bf` stop without `rst_bf_n` and from a power-up state that stops the
+divider at once. The change went into the pull stage's database of the
+run `2026-12-27 reset rebuild` (RTL of 4a25342, flow of f88e0d4) by an
+ECO of 14 cells (`eco/cfg_port.tcl`), routed with the trim stage's route
+phase and checked by the pull stage, which found nothing to mend. Sign-off
+proves the final netlist equal to the resynthesised RTL register by
+register. `signoff run --release` and `make handoff` have not run on
+this database, and release 1.0 is not cut.
 
-Targets against measured results of the run `2026-12-27 reset rebuild`
-(RTL of 4a25342, flow of f88e0d4), with the run that gave each:
+Targets against measured results of the run `2026-12-27 register port
+ECO` (RTL of fa8af25, sign-off of 59e344a), with the run that gave each.
+The floorplan's figures are those of the reset rebuild, which the ECO
+keeps:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, whole sign-off, reset rebuild, f88e0d4 |
-| Bench runs | all pass | 12 of 12 runs, 16 of 16 items | whole sign-off, reset rebuild, f88e0d4 |
-| Coverage, lines and branches | 90% | 99.75% and 99.31% (passes in the whole sign-off) | `signoff run --only lock,design,bench,coverage,mutants`, b3276a9 (RTL of 4a25342) |
-| Mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 (passes in the whole sign-off) | as above, b3276a9 |
-| Bench, gate level | all pass | 24 of 24 items (synthesised and final netlist, 4 start states each) | whole sign-off, reset rebuild, f88e0d4 |
-| Cells (synthesised, logic) | at most 285,000 (1.5 x 190,000) | 95,264 (20,214 registers) | `signoff run --only size`, reset rebuild, 4a25342 |
-| Utilization at floorplan | 52% | 52.26% (62.46% with the repair cells and the banks, final) | reset rebuild, floorplan, 4a25342; `scripts/utilization.py`, reset rebuild, f88e0d4 |
+| Throughput | 118 M line-samples/s | 118.01 | bench `+test=workload`, whole sign-off, register port ECO, 59e344a |
+| Bench runs | all pass | 12 of 12 runs, 16 of 16 items | whole sign-off, register port ECO, 59e344a |
+| Coverage, lines and branches | 90% | 99.51% and 98.98% | whole sign-off, register port ECO, 59e344a |
+| Mutants, all / control | 85% / 70% | 30 of 30 / 20 of 20 | whole sign-off, register port ECO, 59e344a |
+| Bench, gate level | all pass | 24 of 24 items (synthesised and final netlist, 4 start states each) | whole sign-off, register port ECO, 59e344a |
+| Power-up test of the register port | passes | read and write pass (`make power-up-test`) | 5402f17 (RTL of fa8af25) |
+| Cells (synthesised, logic) | at most 285,000 (1.5 x 190,000) | 95,810 (20,217 registers) | whole sign-off, register port ECO, 59e344a |
+| Utilization at floorplan | 52% | 52.26% (62.47% with the repair cells and the banks, final) | reset rebuild, floorplan, 4a25342; `scripts/utilization.py`, register port ECO, 59e344a |
 | Die area | at most 6,000,000 um2 | 5,992,804 um2 (3096.48 x 1935.36 um) | reset rebuild, floorplan, 4a25342 |
 | Aspect | 1.6:1, long side east-west | 1.600, 3072.5 x 1920.2 um core | reset rebuild, floorplan, 4a25342 |
 | Placed WNS, slow, every clock | within 5% (clk_bf -0.42 ns) | 0.00 ns on every clock | reset rebuild, place, f96ae15 |
-| Routed setup, slow | met | +0.221 ns, every clock, both modes | whole sign-off, reset rebuild, f88e0d4 |
-| Routed hold, every corner | met | +0.028 ns (shift mode, fast), slow, typical and fast, both modes | whole sign-off, reset rebuild, f88e0d4 |
-| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.560, 2.964, 2.618 ns (slow wire spread); with the fill in the extraction as grounded metal 2.581, 2.974, 2.666 | `scripts/clock_tree_report.tcl` and `fill_timing`, reset rebuild, f88e0d4 |
-| Skew within a domain, slow | 0.6 ns | clk_bf 0.584, clk_h 0.544, clk_s 0.305 ns | `scripts/clock_tree_report.tcl`, reset rebuild, f88e0d4 |
-| Skew clk_bf to divided leaves, slow | 0.8 ns | 0.677 ns (clk_h to clk_bf), 0.552 (clk_bf to clk_h), clk_s pairs at most 0.472 | `scripts/clock_tree_report.tcl`, reset rebuild, f88e0d4 |
-| Clock-pin slew at typical | 150 ps | registers 101 ps, clock gates 100 ps, banks 46 ps; sign-off's clock checks 22 of 22 items | sign-off clocks and `scripts/clock_tree_report.tcl`, reset rebuild, f88e0d4 |
-| Insertion and skew, typical and fast | as at slow | met in every row, with and without the fill | `scripts/clock_tree_report.tcl` and `fill_timing`, reset rebuild, f88e0d4 |
-| Detailed routing | no violation | no marker | whole sign-off, reset rebuild, f88e0d4 |
-| Timing with the fill in the extraction (grounded) | met | setup +0.138 ns (slow), hold +0.035 ns (func) and +0.028 ns (shift) at fast; no slew or capacitance violation; clock tree as above | `fill_timing` in `make signoff`, reset rebuild, f88e0d4 |
-| DRC (the kit's main rules) | no marker | no marker on the filled GDS (extra rules not run) | whole sign-off, reset rebuild, f88e0d4 |
-| LVS | clean | clean on the filled GDS (banks as the kit's black boxes) | whole sign-off, reset rebuild, f88e0d4 |
-| West and East internal paths | at most 6.55 ns | at most 3.699 ns (`w_sum_i[24]`, slow wire spread) | `scripts/port_paths.tcl`, reset rebuild, f88e0d4 |
-| Idle power | at most 15% of full load | 4.6% (6.472 against 139.420 mW) | `scripts/idle_power.py`, typical, SPEF, reset rebuild, f88e0d4 |
-| Static IR drop | 2% per rail | 0.05% VDD, 0.05% VSS | whole sign-off, reset rebuild, f88e0d4 |
-| No control output unknown after reset | none | none on the routed netlist | `scripts/reset_x.py`, reset rebuild, f88e0d4 |
-| Scan shift through every chain | 16 chains | 16 of 16 (20,214 flops, longest 1,462) on the routed netlist | `scripts/scan_shift.py`, reset rebuild, f88e0d4 |
+| Routed setup, slow | met | +0.221 ns, every clock, both modes | whole sign-off, register port ECO, 59e344a |
+| Routed hold, every corner | met | +0.030 ns (shift mode, fast), slow, typical and fast, both modes | whole sign-off, register port ECO, 59e344a |
+| Insertion delay, latest leaf, slow | 2.7 ns clk_bf, 3.0 ns clk_h, clk_s | 2.560, 2.965, 2.620 ns (slow wire spread); with the fill in the extraction as grounded metal 2.581, 2.976, 2.669 | `scripts/clock_tree_report.tcl` and `fill_timing`, register port ECO, 59e344a |
+| Skew within a domain, slow | 0.6 ns | clk_bf 0.584, clk_h 0.544, clk_s 0.305 ns | `scripts/clock_tree_report.tcl`, register port ECO, 59e344a |
+| Skew clk_bf to divided leaves, slow | 0.8 ns | 0.678 ns (clk_h to clk_bf), 0.553 (clk_bf to clk_h), clk_s pairs at most 0.473 | `scripts/clock_tree_report.tcl`, register port ECO, 59e344a |
+| Clock-pin slew at typical | 150 ps | registers 101 ps, clock gates 100 ps, banks 46 ps; sign-off's clock checks 22 of 22 items | sign-off clocks and `scripts/clock_tree_report.tcl`, register port ECO, 59e344a |
+| Insertion and skew, typical and fast | as at slow | met in every row, with and without the fill | `scripts/clock_tree_report.tcl` and `fill_timing`, register port ECO, 59e344a |
+| Fanout, slew, capacitance | at most 8 loads; the limits | met in both modes at every corner | whole sign-off, register port ECO, 59e344a |
+| Detailed routing | no violation | no marker | whole sign-off, register port ECO, 59e344a |
+| Timing with the fill in the extraction (grounded) | met | setup +0.138 ns (slow), hold +0.035 ns (func) and +0.028 ns (shift) at fast; no slew or capacitance violation; clock tree as above | `fill_timing` in `make signoff`, register port ECO, 59e344a |
+| DRC (the kit's main rules) | no marker | no marker on the filled GDS (extra rules not run) | whole sign-off, register port ECO, 59e344a |
+| LVS | clean | clean on the filled GDS (banks as the kit's black boxes) | whole sign-off, register port ECO, 59e344a |
+| West and East internal paths | at most 6.55 ns | at most 3.700 ns (`w_sum_i[24]`, slow wire spread) | `scripts/port_paths.tcl`, register port ECO, 59e344a |
+| Idle power | at most 15% of full load | 4.6% (6.480 against 139.429 mW) | `scripts/idle_power.py`, typical, SPEF, register port ECO, 59e344a |
+| Static IR drop | 2% per rail | 0.05% VDD, 0.05% VSS | whole sign-off, register port ECO, 59e344a |
+| No control output unknown after reset | none | none on the routed netlist | `scripts/reset_x.py`, register port ECO, 59e344a |
+| Scan shift through every chain | 16 chains | 16 of 16 (20,217 flops, longest 1,462) on the routed netlist | `scripts/scan_shift.py`, register port ECO, 59e344a |
 
 The runs are recorded in runs/, and runs/signoff.csv holds the figures of
-the last whole sign-off. `.ci/run` passed on a clean clone of b7c558c with an empty HOME in
-1,024 s (default thread count). The later commits change only the
-documents and run records.
+the last whole sign-off. `.ci/run` has not yet run on a clean clone of
+this commit.
 
 ### RTL freeze
 The RTL is frozen at fa8af25, the last commit that changed rtl/. The
@@ -191,6 +194,9 @@ with its reason.
 - Release 1.0 is not cut: `signoff run --release` has not run on the
   signed-off database, and `make handoff` with `make handoff-check` has
   passed only on the final database of the run `2026-12-26 clock pull`.
+- The signed-off layout is an ECO of the reset rebuild's pull database.
+  A run from synthesis of fa8af25 has not been made, so the layout that
+  a plain `make signoff` of this commit gives is not known.
 - The `clk_bf` trunk is routed on Metal2 and Metal3 (984 um of Metal2 in
   the detailed routing), where the specification plans Metal4 at double
   width (section 3.2). The global router gave it Metal2 guides, while the
@@ -207,7 +213,8 @@ with its reason.
   against 3.0 (2.974 with the fill). The rule belongs in the edit stages
   (flow/edit.tcl), which a run from the ECO stage would take.
 - clk_bf's skew is 0.584 ns at slow against 0.6, and the shift-mode hold
-  margin +0.028 ns at fast, the least margins of the signed-off database.
+  margin +0.030 ns at fast (+0.028 ns with the fill), the least margins
+  of the signed-off database.
 - Sign-off and a release run need about 13 GB each, with their tools
   beside them; two at once with `make handoff` ran the machine (47 GB)
   out of memory.
