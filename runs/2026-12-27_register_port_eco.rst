@@ -178,6 +178,13 @@ idle power, share of full load              4.6%             4.6%
 coverage, lines and branches                99.75%, 99.31%   99.51%, 98.98%
 ==========================================  ===============  ===============
 
+``signoff run signoff/mures_rbf_eco.toml --only frozen`` compares the
+final database with the ECO's start and passed 4 of 4 items: the ports,
+the pins, their order and the outline are unchanged. It counts 19 cells
+added and 12 removed (14 new cells and 7 removed, and 5 registers under
+the names that synthesis gives them), none moved or resized, and 36 nets
+routed again.
+
 The pictures show the final GDS, drawn before fill, and the north edge
 at the register port (x 1500 to 1960 um, y 1740 um to the die's edge),
 where the ECO's cells sit among the port's registers.
