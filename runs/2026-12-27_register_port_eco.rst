@@ -193,7 +193,37 @@ where the ECO's cells sit among the port's registers.
 
 .. image:: 2026-12-27_register_port_eco_window.png
 
-5 Not Run
+5 Release
+=========
+
+``signoff run signoff/mures_rbf.toml --release`` on the same database
+ended in ``SIGNOFF PASS mures_rbf: 30 passed`` in 1,910 s, its record
+check within 2% of runs/signoff.csv on 20 of 20 figures. As in a release
+of over 10,000 cells, it ran the kit's main DRC rules without the extra
+rules, and no density rule.
+
+``make handoff HANDOFF_RUN="2026-12-27 register port ECO"`` wrote the
+hand-off in 2,263 s, at a980714 with the frozen configuration of 36ae13f
+not yet committed. Its manifest lists these verdicts::
+
+    clock_tree.rpt             clock tree: PASS
+    clock_tree_fill.rpt        fill_timing: PASS, func setup at slow with fill, factor 1.0: 0.138 ns; 0 slew and 0 capacitance violations
+    clock_tree_fill.rpt        fill_timing: PASS, func hold at fast with fill, factor 1.0: 0.035 ns; 0 slew and 0 capacitance violations
+    idle_power.rpt             idle power: PASS
+    pin_order.txt              pin order: PASS, 580 pins in 31 rows against doc/pin_order.rst, 0 differences
+    timing_func_slow.rpt       Worst setup 0.221 ns, worst hold 0.118 ns
+    timing_shift_fast.rpt      Worst setup 7.235 ns, worst hold 0.029 ns
+
+``make handoff-check`` timed each mode and corner from the hand-off files
+alone and passed::
+
+    mode   corner  setup, sign-off  setup, plain  difference  hold, sign-off  hold, plain  difference
+    func   fast           3.338089      3.335209   -0.002880        0.050258     0.050258   +0.000000
+    shift  fast           7.235109      7.235109   +0.000000        0.029964     0.028977   -0.000987
+    tolerance 0.0037 ns: reference pins up to 0.0027 ns from the mean, and 0.0010 ns beyond
+    handoff check: PASS, 0 figures differ by more than the tolerance
+
+6 Not Run
 =========
 
 A run from synthesis of fa8af25 has not been made, so the layout of a

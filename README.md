@@ -33,8 +33,7 @@ run `2026-12-27 reset rebuild` (RTL of 4a25342, flow of f88e0d4) by an
 ECO of 14 cells (`eco/cfg_port.tcl`), routed with the trim stage's route
 phase and checked by the pull stage, which found nothing to mend. Sign-off
 proves the final netlist equal to the resynthesised RTL register by
-register. `signoff run --release` and `make handoff` have not run on
-this database, and release 1.0 is not cut.
+register. This database is release 1.0 (section Release 1.0 below).
 
 Targets against measured results of the run `2026-12-27 register port
 ECO` (RTL of fa8af25, sign-off of 59e344a), with the run that gave each.
@@ -77,6 +76,27 @@ the last whole sign-off. `.ci/run` passed on a clean clone of a980714
 with an empty HOME in 1,249 s (default thread count, beside a release
 run). The later commits change only the documents and run records.
 
+### Release 1.0
+Release 1.0 is the final database of the run `2026-12-27 register port
+ECO`. `signoff run signoff/mures_rbf.toml --release` on it ended in
+`SIGNOFF PASS mures_rbf: 30 passed`, with its record check within 2% of
+runs/signoff.csv on 20 of 20 figures. As in any release of over 10,000
+cells, that run leaves out the kit's extra DRC rules, and it checks no
+density rule. `make handoff HANDOFF_RUN="2026-12-27 register port ECO"`
+wrote the hand-off in build/handoff at a980714, with the frozen
+configuration of 36ae13f not yet committed, and `make handoff-check`
+passed. Each mode and corner, timed from the hand-off files alone, lies
+within 0.0037 ns of sign-off's slack, and the pins match
+doc/pin_order.rst. The hand-off holds these files:
+- the filled GDS and the abstract;
+- the timing models and parasitics of slow, typical and fast;
+- the netlists with and without supplies;
+- both modes' constraints and the pin table;
+- the reports, and a manifest with each file's SHA-256.
+
+Its verdicts are in runs/2026-12-27_register_port_eco.rst, section 5. The
+tag `v1.0` marks the commit of these documents.
+
 ### RTL freeze
 The RTL is frozen at fa8af25, the last commit that changed rtl/. The
 freeze of 89cf04a was reopened for the review's findings, that of
@@ -100,6 +120,8 @@ with its reason.
 | 66bad3c | Register port: a stop clear of its own clears the restart guard and sets the blocked level | a power-up state that stops the divider at once: a random access answered the host's first transfer |
 
 ### Closed
+- Release 1.0: `signoff run --release`, `make handoff` and `make
+  handoff-check` pass on the signed-off database (section Release 1.0).
 - The register port's faults after a `clk_bf` stop without `rst_bf_n`
   and from a power-up state that stops the divider at once, seen at the
   ports on the RTL of 4a25342: mended at their cause, with the bench
@@ -192,9 +214,6 @@ with its reason.
   so `make` resumes a stopped rebuild from the last finished stage.
 
 ### Open
-- Release 1.0 is not cut: `signoff run --release` has not run on the
-  signed-off database, and `make handoff` with `make handoff-check` has
-  passed only on the final database of the run `2026-12-26 clock pull`.
 - The signed-off layout is an ECO of the reset rebuild's pull database.
   A run from synthesis of fa8af25 has not been made, so the layout that
   a plain `make signoff` of this commit gives is not known.
@@ -348,7 +367,9 @@ port's change of fa8af25 into the pull stage's database of the run
 `2026-12-27 reset rebuild`. To rebuild it, run `make pull` in a checkout
 of f88e0d4, then, with the same build folder, `make synth` and
 `make -o build/flow/stages/pull.odb FINAL_FROM=cfg_port_eco signoff` in a
-checkout of this commit. A `make signoff` from a clean checkout of this
+checkout of this commit. `signoff run signoff/mures_rbf_eco.toml --only
+frozen` then holds the ports, pins, pin order and outline to the ECO's
+start. A `make signoff` from a clean checkout of this
 commit runs every stage from the synthesis of the present RTL instead,
 which needs no ECO and has not been made.
 
