@@ -72,9 +72,9 @@ keeps:
 | Scan shift through every chain | 16 chains | 16 of 16 (20,217 flops, longest 1,462) on the routed netlist | `scripts/scan_shift.py`, register port ECO, 59e344a |
 
 The runs are recorded in runs/, and runs/signoff.csv holds the figures of
-the last whole sign-off. `.ci/run` passed on a clean clone of a980714
-with an empty HOME in 1,249 s (default thread count, beside a release
-run). The later commits change only the documents and run records.
+the last whole sign-off. `.ci/run` passed on a clean clone of a87210a
+(release 1.0) with an empty HOME in 1,314 s (default thread count). The
+later commits change only the documents.
 
 ### Release 1.0
 Release 1.0 is the final database of the run `2026-12-27 register port
