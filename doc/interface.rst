@@ -254,10 +254,10 @@ lines 2 and 3 from the cycle after. The pass-through latency is therefore two
 for 128 channels.
 
 At position 0 the West inputs are ignored and taken as zero. At position 0,
-output ``k`` is valid when the receive is open at ``S_F(k)`` and
-``z(F(k)) <= L``. At other positions, ``e_valid_o`` is ``w_valid_i`` of the
-word it carries, except in the cycles that a new receive drops
-(section 4.1). In a cycle that carries no output that the slice forms, its
+output ``k`` is valid when its receive took position 0, is open at
+``S_F(k)`` and ``z(F(k)) <= L``. At other positions, ``e_valid_o`` is
+``w_valid_i`` of the word it carries, except in the cycles that a new receive
+drops (section 4.1). In a cycle that carries no output that the slice forms, its
 local sums are zero, so the East sums are the West sums. A slice at a position
 other than 0 compares ``w_phase_i`` with its own phase in every ``clk_h`` cycle
 in which ``w_valid_i`` is high, and sets the ``PHASE`` flag on a mismatch.
