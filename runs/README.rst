@@ -75,6 +75,7 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
 2026-12-28 trunk on Metal4    ECO,        b296969   +0.221 (worst)    0             +0.032  0         0            2.48
                               sign-off              +0.115 (with
                                                     fill)
+2026-12-29 clean build        mend        9122855   +0.057 (flow)     0             +0.025  0         0            --
 ============================  ==========  ========  ================  ============  ======  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
@@ -108,3 +109,6 @@ sign-off of its final database, with hold in the shift mode at fast. The
 trunk on Metal4 run routes the ``clk_bf`` trunk of that database on
 Metal4 by eco/trunk.tcl and fills it with the changed fill guard; its
 row is likewise the whole sign-off of its final database.
+The clean build runs every stage from synthesis in a clean clone of
+9122855, as a plain ``make signoff`` does; its row is the mend stage's
+own figures with both corners loaded, hold at fast.

@@ -25,7 +25,21 @@ build/flow/stages/trunk_eco.odb FINAL_FROM=trunk_eco signoff
 SIGNOFF_FLAGS=--record` on the run `2026-12-28 trunk on Metal4` ended in
 `SIGNOFF PASS mures_rbf: 29 passed`, and every one of the project's own
 scripts passed on the same database (runs/2026-12-28_trunk_metal4.rst).
-The pending list is empty.
+The pending list holds one row, the excepted-endpoint record (below).
+
+A `make signoff` from a clean checkout builds another layout, from the
+synthesis of the present RTL, and on 9122855 it failed two crossings
+items and the record (run `2026-12-29 clean build`). The stitch orders
+each scan chain by placement, and that build ended the `clk_cfg` chain
+on a transfer field of the register port instead of a `cfg_rdata_o` bit.
+The crossing list now takes the chain's tail to `scan_out_o` in one
+entry from any register, ahead of the port's entries, and crossings pass
+14 of 14 on that build's placed database. Its exceptions cover more
+endpoints than the 1,892 of runs/signoff.csv (1,894 on its final
+database in that failed sign-off, 1,862 on the routed database here),
+and the record fails on any widening, so signoff/pending lists it until
+the whole sign-off of a clean build renews the record. That build has
+reached the mend stage.
 
 The layout is the pull stage's database of the run `2026-12-27 reset
 rebuild` (RTL of 4a25342, flow of f88e0d4) with two ECOs. The first
@@ -236,11 +250,16 @@ with its reason.
   the extraction as grounded metal, meets setup, hold, slew and
   capacitance limits in both modes at slow and fast, and every target of
   the clock report.
-- `make signoff` from a clean checkout, run to its end in a clean clone
-  across sessions (fill timing): the stage databases, the netlist, the
+- `make signoff` from a clean checkout of that time's RTL and flow, run
+  to its end in a clean clone across sessions (run `2026-12-26 fill
+  timing`): the stage databases, the netlist, the
   DEF, the abstract and the unfilled GDS equal those of the signed-off
   build (the GDS but for its date fields), and the filled GDS repeats
   too now that the fill's pieces are sorted.
+- The crossing of the `clk_cfg` scan chain's last register into
+  `scan_out_o`, whichever register the stitch puts last: crossings 14
+  of 14 on the placed database of a clean build (run `2026-12-29 clean
+  build`).
 - Antenna figures on every connected signal pin of the abstract
   (`flow/abstract_antenna.tcl`, run by `make views`).
 - A stage's database is moved into place only when the stage ends well,
@@ -248,10 +267,14 @@ with its reason.
 
 ### Open
 - The signed-off layout is the reset rebuild's pull database with two
-  ECOs. A run from synthesis of fa8af25 has not been made, so the layout
-  that a plain `make signoff` of this commit gives is not known; at
-  about six hours from synthesis it does not fit inside one session's
-  window for landing.
+  ECOs. A run from synthesis of 9122855 (RTL of fa8af25, run `2026-12-29
+  clean build`) has reached the mend stage; its trim, pull, final and
+  views stages and its whole sign-off have not run, so whether a plain
+  `make signoff` passes is not known. The record's excepted endpoints
+  stay in signoff/pending until that sign-off renews them.
+- The new crossing list has run on the clean build's placed database
+  alone. It has not run on the signed-off layout, whose database was lost
+  with an earlier machine.
 - The trunk ECO's stage first stopped at its own check (a limit of 60 um
   off Metal4, read 60.6 um with the hub's row). Its pull and check
   phases were then run from the route phase's database as the committed
@@ -417,8 +440,8 @@ checkout of this commit. `signoff run signoff/mures_rbf_eco.toml --only
 frozen` then holds the ports, pins, pin order and outline to the ECOs'
 start. A `make signoff` from a clean checkout of this commit runs every
 stage from the synthesis of the present RTL instead, which needs no
-register port ECO and has not been made; its global routing gives the
-trunk Metal2 (section Open).
+register port ECO; its global routing gives the trunk Metal2, and its
+run has reached the mend stage (section Open).
 
 `make final` writes the final database, the GDS as streamed
 (`final_unfilled.gds`), the list of nets that fill keeps clear of
