@@ -10,9 +10,17 @@ A plain ``make signoff`` from a clean checkout does not rebuild the
 signed-off layout, which is the reset rebuild's pull database with two
 ECOs. It runs every stage from the synthesis of the present RTL. This run
 is such a build: ``make`` at 8 threads in a clean clone of 9122855, with
-the stages of the table below. Its crossings failed with the crossing
+the stages of the table below, then the whole sign-off with the crossing
+list and pending list of b4595be. Its crossings failed with the crossing
 list of 9122855 (section 2), and its exceptions cover another count of
-endpoints than the record holds (section 3).
+endpoints than the record held (section 3). With the new list it passed
+every check of the sign-off command, and the project's fill timing
+failed on one net (section 4).
+
+.. image:: 2026-12-29_clean_build_routed.png
+
+The picture is the unfilled final GDS of this build
+(``scripts/gds_picture.py``).
 
 1 Stages
 ========
@@ -42,12 +50,24 @@ mend       7,438     2 rounds; setup +0.057 ns, hold +0.054 ns at slow and
                      +0.025 ns at fast (both corners loaded); 340 hold
                      cells, 216 group cells, 128 lift cells; every clock
                      target met after round 2
+trim       2,381     1 round; every clock target met, no clock edit; 7 hold
+                     cells; setup +0.057 ns
+pull       5,759     3 rounds; 25 slew cells, 6 shift-mode hold cells, 5
+                     hold cells, the hub buffer set back; setup +0.105 ns,
+                     0 pins over 90% of a slew or capacitance limit and
+                     no late leaf at slow after round 3; 0 router
+                     violations
+final      385       the final database
+fill       about     GDS, fill guard (func: 497 setup and 230 limit nets;
+           760       shift: 242 limit nets) and fill
+views      about     abstract, parasitics and a timing model a corner
+           560
 =========  ========  ======================================================
 
-The eco and mend figures are the stages' own, with both corners loaded
-in the mend. The stages after the mend (trim, pull, final, views) and
-the whole sign-off had not run when this record was written; the make
-that ran them was stopped with the session during the trim.
+The figures are the stages' own, with both corners loaded in the mend
+and the trim and pull routes. The make was stopped with a session during
+the trim and started again with ``make final views THREADS=8``, which
+resumed at the trim from the mend stage's database.
 
 2 Crossings
 ===========
@@ -108,6 +128,7 @@ Database                      Method                 Excepted endpoints
 this build, place             ``--early`` (sdc)      1,768
 this build, cts               ``--early`` (sdc)      1,768
 this build, drt               ``--only exceptions``  1,862
+this build, final             whole sign-off         1,894
 trunk ECO (recorded)          whole sign-off         1,892
 ============================  =====================  ==================
 
@@ -118,12 +139,76 @@ from 1,768 to 1,862 is not split between the method and the cells that
 the stages add. A whole sign-off of a clean build of 9122855 on other
 machines counted 1,894 on its final database, against the 1,892
 recorded, and failed the record, since any widening of the exceptions
-fails it. signoff/pending lists the record as open until the whole
-sign-off of a clean build renews runs/signoff.csv.
+fails it. b4595be listed the record in signoff/pending until the whole
+sign-off of a clean build renewed runs/signoff.csv. This build's whole
+sign-off counted 1,894 too, the figure of the failed sign-off elsewhere,
+and renewed the record (section 4).
 
-4 Not Run
+4 Sign-off
+==========
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on this build with the
+crossing list and the pending row of b4595be (build folder linked into
+a checkout of main). The sign-off command passed 29 checks and failed
+the record alone, on the pending row, since nothing failed under it; it
+wrote the build's figures to runs/signoff.csv, excepted endpoints 1,894::
+
+    PASS  crossings    14 of 14 items passed, 800 s
+    PASS  slack        39 of 39 items passed, 1675 s
+    PASS  electrical   19 of 19 items passed, 1648 s
+    PASS  exceptions   3 of 3 items passed, 2417 s
+    PASS  clocks       22 of 22 items passed, 2419 s
+    PASS  drc          3 of 3 items passed, 3452 s
+    FAIL  record       0 of 1 items passed, 0 s
+          fail pending/excepted_endpoints: nothing fails under the
+          pending row mures_rbf:record:excepted_endpoints: remove the row
+    SIGNOFF FAIL mures_rbf (not signed off): 29 passed; failed: record
+
+Setup +0.105 ns (func, slow), hold +0.032 ns (shift, fast), slew at slow
+0.532 ns worst against 0.595 ns (a bank data input). The row was removed.
+``make signoff-command`` then ran the sign-off command again on the same
+build with the renewed record and the pending list of ec762bd::
+
+    PASS  crossings    14 of 14 items passed, 904 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mures_rbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own scripts in the first make:
+
+::
+
+    fill_timing: FAIL, func setup at slow with fill, factor 1.0: 0.068 ns; 0 slew and 1 capacitance violations
+    fill_timing: PASS, func hold at fast with fill, factor 1.0: 0.049 ns; 0 slew and 0 capacitance violations
+    fill_timing: FAIL, shift setup at slow with fill, factor 1.0: 5.526 ns; 0 slew and 1 capacitance violations
+    fill_timing: PASS, shift hold at fast with fill, factor 1.0: 0.029 ns; 0 slew and 0 capacitance violations
+    fill_timing: PASS, clock tree with fill
+    clock tree: PASS
+    port paths: PASS
+    idle power: PASS (4.5% of full load)
+    PASS every control output known after reset
+    PASS 16 chains, 20217 flops, longest 1462
+
+The clock report at slow: latest leaves clk_bf 2.522, clk_h 2.898 and
+clk_s 2.745 ns; skew clk_bf 0.569, clk_h 0.432, clk_s 0.416 ns; the
+clk_h to clk_bf pairs 0.711 ns, the largest crossing figure. The worst
+West path is 3.731 ns (``w_valid_i``) against 6.55 ns.
+
+The fill-timing miss is one net in both modes.
+``u_bank[4].u_memory.read_data[27]`` drives a 1.3 mm net to an output
+buffer near the north edge. Its wire capacitance is 0.160 pF in the
+typical extraction and 0.179 pF at slow; the fill in the extraction
+raises it by 83%, to 0.328 pF at slow, and the pin carries 0.333 pF
+against its 0.3 pF limit. The fill guard keeps fill off a net whose pin
+passes 95% of a limit at 1.5 times the slow capacitance, 0.276 pF for
+this net, so the guard left it open to fill. signoff/pending lists the
+miss with its figure; it is not mended in this run.
+
+5 Not Run
 =========
 
-- The stages from eco to views, and the whole sign-off of this build,
-  which renews runs/signoff.csv and clears the pending row.
-- The crossings check with the new list on the signed-off layout.
+- The trunk ECO is not part of a plain ``make signoff``, so this
+  build's ``clk_bf`` trunk lies where the global router put it; its
+  layers were not measured in this run.
+- The crossings check with the new list on the ECO layout of release
+  1.1, whose database was lost with an earlier machine.
+- A mend of the fill-timing miss.

@@ -76,6 +76,9 @@ Run                           Stage       Commit    WNS (ns)          TNS (ns)  
                               sign-off              +0.115 (with
                                                     fill)
 2026-12-29 clean build        mend        9122855   +0.057 (flow)     0             +0.025  0         0            --
+2026-12-29 clean build        pull,       9122855   +0.105 (worst)    0             +0.032  0         0            2.49
+                              sign-off              +0.068 (with
+                                                    fill)
 ============================  ==========  ========  ================  ============  ======  ========  ===========  ==========
 
 Hold is the worst of the slow and fast corners, and is not measured before
@@ -110,5 +113,7 @@ trunk on Metal4 run routes the ``clk_bf`` trunk of that database on
 Metal4 by eco/trunk.tcl and fills it with the changed fill guard; its
 row is likewise the whole sign-off of its final database.
 The clean build runs every stage from synthesis in a clean clone of
-9122855, as a plain ``make signoff`` does; its row is the mend stage's
-own figures with both corners loaded, hold at fast.
+9122855, as a plain ``make signoff`` does; its first row is the mend
+stage's own figures with both corners loaded, hold at fast, and its
+second the whole sign-off of its final database with the sign-off lists
+of b4595be, hold in the shift mode at fast.

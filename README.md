@@ -25,24 +25,25 @@ build/flow/stages/trunk_eco.odb FINAL_FROM=trunk_eco signoff
 SIGNOFF_FLAGS=--record` on the run `2026-12-28 trunk on Metal4` ended in
 `SIGNOFF PASS mures_rbf: 29 passed`, and every one of the project's own
 scripts passed on the same database (runs/2026-12-28_trunk_metal4.rst).
-The pending list holds one row, the excepted-endpoint record (below).
 
 A `make signoff` from a clean checkout builds another layout, from the
-synthesis of the present RTL, and on 9122855 it failed two crossings
-items and the record (run `2026-12-29 clean build`). The stitch orders
-each scan chain by placement, and that build ended the `clk_cfg` chain
-on a transfer field of the register port instead of a `cfg_rdata_o` bit.
-The crossing list now takes the chain's tail to `scan_out_o` in one
-entry from any register, ahead of the port's entries, and crossings pass
-14 of 14 on that build's placed database. Its exceptions cover more
-endpoints than the 1,892 of runs/signoff.csv (1,894 on its final
-database in that failed sign-off, 1,862 on the routed database here),
-and the record fails on any widening, so signoff/pending lists it until
-the whole sign-off of a clean build renews the record. That build has
-reached the mend stage.
+synthesis of the present RTL without the ECOs. On 9122855 it failed two
+crossings items and the record. The stitch orders each scan chain by
+placement, and that build ended the `clk_cfg` chain on a transfer field
+of the register port instead of a `cfg_rdata_o` bit; the crossing list
+now takes the chain's tail to `scan_out_o` in one entry from any
+register, ahead of the port's entries. The run `2026-12-29 clean build`
+made that layout from a clean clone of 9122855. Its whole sign-off with
+the present lists renewed runs/signoff.csv (excepted endpoints 1,894),
+and the sign-off command then ended in `SIGNOFF PASS mures_rbf: 30
+passed` on it, crossings 14 of 14. The project's fill-timing script
+fails on that layout on one net, a bank read register's 1.3 mm output
+net at 0.333 pF against 0.3 with the fill in the extraction; it is the
+pending list's one row (section Open). That layout is not the release:
+its `clk_bf` trunk has no trunk ECO.
 
-The layout is the pull stage's database of the run `2026-12-27 reset
-rebuild` (RTL of 4a25342, flow of f88e0d4) with two ECOs. The first
+The released layout is the pull stage's database of the run `2026-12-27
+reset rebuild` (RTL of 4a25342, flow of f88e0d4) with two ECOs. The first
 (`eco/cfg_port.tcl`, run `2026-12-27 register port ECO`) puts in the
 register port's change of fa8af25 with 14 cells, and sign-off proves the
 final netlist equal to the resynthesised RTL register by register. The
@@ -92,9 +93,9 @@ ECOs keep:
 | Scan shift through every chain | 16 chains | 16 of 16 (20,217 flops, longest 1,462) on the routed netlist | `scripts/scan_shift.py`, trunk on Metal4, b296969 |
 
 The runs are recorded in runs/, and runs/signoff.csv holds the figures of
-the last whole sign-off. `.ci/run` passed on a clean clone of 64dd2a0
-with an empty HOME in 1,419 s (default thread count). The later commits
-change only the documents.
+the last whole sign-off, that of the run `2026-12-29 clean build`.
+`.ci/run` passed on a clean clone of ec762bd with an empty HOME in
+1,953 s (default thread count). The later commits change only the documents.
 
 ### Release 1.1
 Release 1.1 is the final database of the run `2026-12-28 trunk on
@@ -258,23 +259,30 @@ with its reason.
   too now that the fill's pieces are sorted.
 - The crossing of the `clk_cfg` scan chain's last register into
   `scan_out_o`, whichever register the stitch puts last: crossings 14
-  of 14 on the placed database of a clean build (run `2026-12-29 clean
-  build`).
+  of 14 on the placed and the final database of a clean build (run
+  `2026-12-29 clean build`).
+- `make signoff` from a clean checkout of 9122855 with the present
+  sign-off lists: `SIGNOFF PASS mures_rbf: 30 passed`, with the record
+  renewed from that build (run `2026-12-29 clean build`).
 - Antenna figures on every connected signal pin of the abstract
   (`flow/abstract_antenna.tcl`, run by `make views`).
 - A stage's database is moved into place only when the stage ends well,
   so `make` resumes a stopped rebuild from the last finished stage.
 
 ### Open
-- The signed-off layout is the reset rebuild's pull database with two
-  ECOs. A run from synthesis of 9122855 (RTL of fa8af25, run `2026-12-29
-  clean build`) has reached the mend stage; its trim, pull, final and
-  views stages and its whole sign-off have not run, so whether a plain
-  `make signoff` passes is not known. The record's excepted endpoints
-  stay in signoff/pending until that sign-off renews them.
-- The new crossing list has run on the clean build's placed database
-  alone. It has not run on the signed-off layout, whose database was lost
-  with an earlier machine.
+- Fill timing of a clean build (`fill_timing` in signoff/pending): with
+  the fill in the extraction, `u_bank[4].u_memory.read_data[27]` drives
+  0.333 pF at slow against its 0.3 pF limit, in both modes (func setup
+  +0.068 ns). Fill raises its 1.3 mm net by 83%, and the fill guard
+  allows for 1.5 times, so the guard left the net open to fill (run
+  `2026-12-29 clean build`). Not mended.
+- The released layout is the reset rebuild's pull database with two
+  ECOs; a plain `make signoff` builds the layout of the clean build
+  instead, without the trunk ECO.
+- The new crossing list and the renewed record (the clean build's
+  figures) have run on the clean build's databases alone, not on the ECO
+  layout of release 1.1, whose database was lost with an earlier
+  machine.
 - The trunk ECO's stage first stopped at its own check (a limit of 60 um
   off Metal4, read 60.6 um with the hub's row). Its pull and check
   phases were then run from the route phase's database as the committed
@@ -440,8 +448,8 @@ checkout of this commit. `signoff run signoff/mures_rbf_eco.toml --only
 frozen` then holds the ports, pins, pin order and outline to the ECOs'
 start. A `make signoff` from a clean checkout of this commit runs every
 stage from the synthesis of the present RTL instead, which needs no
-register port ECO; its global routing gives the trunk Metal2, and its
-run has reached the mend stage (section Open).
+register port ECO and no trunk ECO (run `2026-12-29 clean build`,
+section Open).
 
 `make final` writes the final database, the GDS as streamed
 (`final_unfilled.gds`), the list of nets that fill keeps clear of
